@@ -1,0 +1,126 @@
+Batik-WBP integration
+=====================
+
+Batik-WBP is integrated four times in the controller, once for every four
+flash channels. Each instance connects to the DRAM cache's eviction port
+on its north edge, to the flash read path on its west edge, to the flash
+channel on its east edge, and to the APB fabric, scan and the clock and
+reset sources on its south edge. The requirements below hold for every
+instance and are assumed by its sign-off. The ports and their behaviour
+are given in the Batik-WBP interface.
+
+Core-clock partners
+-------------------
+
+``rst_n`` must be the reset of the controller's whole core-clock domain.
+The DRAM cache's eviction port, the read path and the flash channel with
+its per-die credit state are reset with the block, because a core reset
+drops every line, page and codeword held in the block and clears its
+credit counters. No transfer on ``in_``, ``rq_``, ``rb_``, ``cw_`` or
+``cr_`` survives a core reset on either side. A partner that kept a half
+delivered page or its credit count through the reset would hand the block
+data or credits that no longer belong to anything it holds.
+
+After a core reset the block's ports stay not ready for the clearing sweep
+and the configuration reload, at most 276 ``clk`` cycles with ``pclk``
+running and the APB domain out of reset. Credits that the channel returns
+in that time are held by the channel, since ``cr_ready`` is low.
+
+Read path
+---------
+
+The read path must:
+
+* take requests on ``rq_`` in order and return whole pages in that order,
+  the 16 codewords of a page in any order among themselves and each as 32
+  consecutive beats,
+* return a page as programmed by every codeword already accepted on
+  ``cw_``, including codewords still on their way to the die
+  (read-after-write),
+* offer the first beat of a page at most 4,000 ``clk`` cycles after its
+  request was accepted, for the block to keep one page every 1,072
+  cycles,
+* hold a beat while ``rb_ready`` is low, for any number of cycles.
+
+The block never requests a page while an earlier write-back of it has a
+codeword not yet accepted on ``cw_``. Read-after-write therefore only
+concerns codewords that the channel has accepted but the die has not yet
+programmed.
+
+APB side
+--------
+
+``pclk`` must run whenever the core leaves reset, because the core stays
+not ready until the APB side has sent it the whole configuration again.
+After an APB reset alone the core keeps its last configuration while the
+registers return to their defaults, so the firmware writes ``IDLE_LIMIT``
+again after every APB reset. Each reset must be held low for at least 40
+ns.
+
+Clocks and resets
+-----------------
+
+=============  ================================================
+input          requirement
+=============  ================================================
+``clk``        888 ps, the controller's core clock
+``pclk``       10 ns, asynchronous to ``clk``
+both           10 ns in scan shift
+``rst_n``      asynchronous, low for at least 40 ns
+``presetn``    asynchronous, low for at least 40 ns
+=============  ================================================
+
+Both resets are synchronised inside the block, so either edge can arrive
+at any time.
+
+Port budgets and pin sides
+--------------------------
+
+The port budgets are the external delay taken by the partner's logic and
+the wiring to the block's pins, for input and output alike.
+
+=================================  ======  ===================
+interface                          edge    external delay
+=================================  ======  ===================
+``in_``                            north   490 ps
+``rq_``, ``rb_``                   west    355 ps
+``cw_``, ``cr_``                   east    355 ps
+APB                                south   4 ns
+``scan_``                          south   40% of the period
+``clk``, ``pclk``, resets          south
+=================================  ======  ===================
+
+The block assumes a ``BUFx2_ASAP7_75t_L`` driving each input and a 5 fF
+load on each output, and minimum delays of 0. The DRAM cache sits across
+the die, which is why the intake has the larger budget.
+
+Power grid
+----------
+
+The block's supply pins are its M9 straps. M8 and M9 over the block carry
+the chip grid, and the block routes signals on M1 to M7 only. The block's
+static IR drop was budgeted with these bump assumptions:
+
+* the bumps of each rail on a 50 um grid,
+* VDD and VSS bumps offset from each other by 25 um,
+* each bump a 16 um pad on the M9 straps beneath it.
+
+A chip floorplan with sparser bumps over the block, or bumps off the
+block's M9 straps, needs a new analysis of the block.
+
+The limit of 3% per rail (21 mV at 0.7 V) covers the drop from the bump
+pads to every cell and macro pin inside the block. Drops in a hierarchy
+add, so the package, the bumps and the chip grid outside the block must
+fit within whatever remains of the chip budget above the block's 3%.
+
+Keep-out
+--------
+
+A 20 um square keep-out lies a third of the way in from the block's east
+edge at mid-height, centred at (176, 110) um from the south-west corner of
+the core. It is reserved for the chip's thermal and voltage monitor and
+holds no block cells, macros or M1 to M3 routing. The monitor and its
+wiring on M1 to M3 belong to the chip, and M4 to M7 over the square carry
+block signals. The position was set by the chip floorplan over the
+block's hottest region and moves with the outline if the outline
+changes at RTL freeze.

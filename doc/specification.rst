@@ -1,0 +1,612 @@
+Batik-WBP specification
+=======================
+
+Batik-WBP is the write-back page packer of a CXL flash memory-expansion
+controller. It takes dirty 64-byte lines evicted by the DRAM cache,
+gathers them into 16 KB flash pages, merges each page with its unchanged
+data read back from flash, encodes every 1 KB codeword with a binary BCH
+code and sends the codewords to 16 flash dies under per-die credits. The
+controller holds four instances, one for every four flash channels.
+
+The block is one flat level in ASAP7 with about 48,000 placed cells and 16
+SRAM macros. It closes at the slow corner (SS, 0.63 V, 100 C) with a core
+clock period of 888 ps, which is 1.125 GHz rounded down to the picosecond.
+
+Data flow
+---------
+
+Lines arrive on a 512-bit valid/ready intake with a 40-bit line address.
+The slot tracker matches each line to one of eight open pages and writes
+it into the dirty-line store, and the page directory records for every
+line offset where in the store the newest copy of that line lies. When a
+page closes, it is queued for its die, its unchanged data is requested
+from the flash read path, and that data returns on a 256-bit stream into
+the read-back buffer. The merge walks each codeword of the page in line
+order, takes the dirty or the read-back copy of every line, and feeds two
+encoder lanes on alternate codewords. Each lane is a 64-bit parallel BCH
+encoder over GF(2\ :sup:`14`) with *t* = 24 and 336 parity bits, padded to
+48 bytes. Codewords wait in output staging and leave on a 128-bit stream
+with the die number.
+
+Every stream keeps valid and data steady until ready. In steady state the
+block sends one page every 1,072 cycles.
+
+Names
+-----
+
+=====================================  ============================================
+item                                   name
+=====================================  ============================================
+top module and level                   ``wbp``
+sign-off variants                      ``base``, ``eco1``, ``eco2`` (both ECOs)
+core clock and reset                   ``clk``, ``rst_n`` (active low)
+APB clock and reset                    ``pclk``, ``presetn`` (active low)
+modes                                  ``func``, ``scan`` (scan shift)
+parameters                             ``LANES`` (2), ``SCAN_CHAINS`` (24)
+port prefixes                          ``in_``, ``rq_``, ``rb_``, ``cw_``, ``cr_``, ``scan_``
+=====================================  ============================================
+
+A line address splits into page = ``in_addr[39:8]`` and offset =
+``in_addr[7:0]``. The offset splits into codeword = ``offset[7:4]`` and
+line within the codeword = ``offset[3:0]``, and the die is ``page[3:0]``.
+
+Throughput
+----------
+
+A codeword is 1,024 data bytes and 48 parity bytes, 67 beats of 16 bytes,
+and a page of 16 codewords is 1,072 beats. One page every 1,072 cycles
+therefore needs a beat on the output in every cycle, with no bubble at a
+codeword or page boundary.
+
+A lane encodes 64 bits a cycle, so a codeword takes it 128 cycles. With
+two lanes on alternate codewords each lane spends 1,024 cycles a page,
+which leaves 48 cycles a page in hand. One lane would need 2,048 cycles a
+page, so ``LANES`` is 2. The read path delivers a page in 512 beats of 256
+bits, half the page period.
+
+The intake takes at most one line every four cycles, which is 268 lines a
+page period. The sustained workload carries up to 64 dirty lines a page,
+and a page evicted whole carries 256.
+
+The sustained workload that measures the target spreads pages over the 16
+dies, with up to 64 dirty lines a page at random offsets, some of them
+written twice. Codewords return in random order after a fixed read latency
+of 4,000 cycles, ``cw_ready`` stays high and credits are ample. The
+testbench prints ``FIGURE page_cycles N``, the mean interval between page
+ends over at least eight pages after warm-up, and the target is 1,072
+cycles or less.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - module
+     - function
+     - memories
+   * - ``wbp_intake``
+     - registered ``in_ready``, the line register and the held-line
+       sample for the slot tracker
+     -
+   * - ``wbp_slot_tracker``
+     - page match over eight slots, slot states and ages, fill and valid
+       counters, close policy, tracking of the ACTIVE page
+     -
+   * - ``wbp_store``
+     - dirty-line store and its port arbitration, intake writes first
+     - 8 x ``fakeram_256x128``
+   * - ``wbp_directory``
+     - directory read-modify-write pipeline on its four-cycle schedule,
+       bypass, clearing sweep
+     - 1 x ``fakeram_256x64``
+   * - ``wbp_readback``
+     - read requests, read-back skid buffer, codeword slot map
+     - 4 x ``fakeram_256x128``
+   * - ``wbp_merge``
+     - one line fetcher per lane, line select over twelve macros,
+       512-bit line buffers, 64-bit serialisers
+     -
+   * - ``wbp_bch_lane``
+     - 64-bit parallel BCH encoder, one instance per lane
+     -
+   * - ``wbp_staging``
+     - staging write scheduler, parity queue, staging reads
+     - 2 x ``fakeram_256x128``
+   * - ``wbp_output``
+     - output FIFO, per-die credit counters, release rule
+     -
+   * - ``wbp_die_queue``
+     - page descriptors, two per die, and the write-back scheduler
+     - 1 x ``fakeram_32x46``
+   * - ``wbp_apb``
+     - APB slave, registers and the handshakes with the core
+     -
+   * - wrappers
+     - ``wbp_sram_256x128``, ``wbp_sram_256x64``, ``wbp_sram_32x46``,
+       ``wbp_clock_gate`` (``ICGx1_ASAP7_75t_R``), ``wbp_sync`` (two
+       flip-flops)
+     -
+
+Every SRAM, clock gate and synchroniser sits behind its wrapper. Wide
+registers (line buffers, skid data, the parity queue and FIFOs) are
+clocked through ``wbp_clock_gate`` instances.
+
+Memories
+--------
+
+All macros are single-port and have only a typical Liberty view, so their
+timing carries a 10% derate and figures that rest on them are estimates.
+Their pins lie on the west edge on M4. Read data is valid in the cycle
+after a read and unknown in every other cycle, so every user registers it
+in the cycle after its own read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - store
+     - organisation
+     - traffic a page
+   * - dirty-line store
+     - two groups of four macros, group = ``slot[2]``, word =
+       {``slot[1:0]``, ``index[5:0]``}, macro *q* holds bytes 16\ *q* to
+       16\ *q* + 15 of the line
+     - a 512-bit write for each accepted line, up to 64 line reads by the
+       merge in the workload and 256 for a page evicted whole
+   * - page directory
+     - word = offset, eight fields of 8 bits, field *s* =
+       {valid, ``index[5:0]``, 0} for slot *s*
+     - 256 merge reads and up to 256 merge clears, a read and a write for
+       each accepted line
+   * - read-back buffer
+     - 16 codeword slots of 16 lines, word = {``slot[3:0]``,
+       ``line[3:0]``}, macro *q* holds bytes 16\ *q* to 16\ *q* + 15
+     - 512 half-line writes to two macros each, up to 256 line reads
+   * - output staging
+     - eight codeword areas of 64 data words, data word *w* of a codeword
+       in macro ``w[0]``
+     - 64 writes and 64 reads a codeword
+   * - die queue
+     - word = {die, entry}, descriptor = ``page[31:0]``, slot mask
+       ``[7:0]``, 6 reserved bits
+     - a write when a page is queued, a read when it is scheduled
+
+Each read-back macro therefore sees 256 writes and at most 256 reads in a
+page period of 1,072 cycles.
+
+Parity words never enter the staging macros. With parity inside them each
+codeword would need 134 accesses in 67 cycles of two single ports, the
+macros would run full, and no bubble on the write side could be recovered.
+Parity waits instead in a queue of four 384-bit entries in codeword order,
+which lets the lanes run four codewords ahead of the output and leaves six
+free macro cycles a codeword. The output reads staging words alternately
+from the two macros, and the lanes write into whichever macro is not being
+read.
+
+The directory macro powers up, and keeps through a core reset, whatever it
+held. Every other macro is read only where a register says that its word
+is valid.
+
+Directory
+---------
+
+The directory runs a fixed schedule of four cycles:
+
+====  ==========================================
+slot  use
+====  ==========================================
+0     merge read or clear
+1     intake read
+2     merge read or clear
+3     intake write
+====  ==========================================
+
+The merge has two of every four cycles, 536 accesses a page period against
+the 512 that it can need. ``in_ready`` is registered and can be high only
+in the cycle two before an intake read, so an accepted line never waits. A
+line accepted in cycle *t* is read in *t* + 2 and written in *t* + 4. The
+bypass forwards a pending write to a later read of the same word, so the
+line is visible to a merge read from *t* + 3 on, well within the 6 cycles
+that the merge requires.
+
+A merge read returns, for the ACTIVE page, the newest valid field among
+all slots that hold the page at that moment, ordered by the age of the
+slot, and clears every field of those slots in the word. The clear passes
+through the same bypass, so an intake update of the word that follows the
+merge read is kept.
+
+After every core reset a clearing sweep writes zero into all 256 words
+through the directory pipeline. It takes about 260 cycles, and the ports
+stay not ready until it has ended.
+
+Page life cycle
+---------------
+
+A slot is FREE, OPEN, CLOSED, QUEUED or ACTIVE, and holds part of one
+page. A page can own several slots. Its newest slot takes its lines while
+the slot is OPEN and has a free store entry. Store entries are allocated
+in order from the slot's fill counter, so a line never waits for the
+directory before its store write, a rewritten line takes a new entry, and
+the store write of a line always comes before its directory update. A full
+slot (64 entries) takes no more lines. A line whose page has no OPEN slot
+with room opens a FREE slot, which becomes the page's newest.
+
+Eight pages can be open at once. In its intake cycle ``in_ready`` is high
+when a slot is FREE, or when the line held on the port belongs to a page
+whose newest slot is OPEN and has room. A page closes, with all its slots,
+in three cases:
+
+* it has been idle for the configured limit (``IDLE_LIMIT``),
+* a flush is commanded,
+* a held line needs a new slot while every slot is OPEN, and it is the
+  page opened longest ago.
+
+A closed page is QUEUED once its die has a free descriptor entry and no
+other write-back of the page is queued or active. The scheduler takes die
+queue heads round-robin and requests the page's read-back, and the page is
+ACTIVE from the start of its merge to its end. One page merges at a time.
+
+A write-back covers every slot that the page owns at each of its directory
+reads. Membership is looked up by the slot's page tag at every read rather
+than frozen when the page is queued, so it includes a slot opened after
+the page was queued and a slot that returned to OPEN after an earlier
+merge. The slot mask kept in the die queue records only the slots that
+were closed at queueing.
+
+The merge reads the directory word of each line in line order, takes the
+newest valid field of the page's slots and clears them all in the same
+access. At its last directory read the page's slots stop taking lines, and
+a later line of the page opens a new slot, which waits for the next
+write-back. The merge ends after its last store read and once no line of
+the page is on its way to the directory. A slot of the write-back that
+still holds valid fields then returns to OPEN with its age kept, and every
+other slot of the write-back becomes FREE.
+
+Late lines
+~~~~~~~~~~
+
+A line of the ACTIVE page accepted after the merge has read its
+directory word is late. It does not enter the current write-back, its
+position takes what the merge read (the read-back copy or an older dirty
+copy), and its field stays valid. The order is that of the directory
+pipeline, so a line accepted at *t* is in the write-back when the merge
+reads its word at *t* + 3 or later, and late when the merge read it at
+*t* + 1 or earlier.
+
+When a write-back ends with a late line in one of its slots, the page is
+flagged for rewrite. The flag sets a sticky status bit and counts in the
+``REWRITES`` register, and the late lines leave with the page's next
+write-back. ECO 1 removes the case by forwarding such lines into the merge
+(section ECO provisions).
+
+Ordering
+~~~~~~~~
+
+Pages are merged in the order of their read requests, and their codewords
+leave in the same order. The read path must return a page as programmed by
+every codeword already accepted on ``cw_``. A page is therefore never
+requested while an earlier write-back of it has a codeword not yet
+accepted on ``cw_``.
+
+The testbench checks write-back contents by the cut rule of the Batik-WBP
+interface, section Write-back contents, which bounds the merge's directory
+reads by events at the ports.
+
+Read-ahead and read latency
+---------------------------
+
+Up to six pages may be requested and not yet merged, the ACTIVE page
+included. The read path returns whole pages in request order, with the 16
+codewords of a page in any order among themselves, each as 32 beats of 256
+bits in line order with its index on ``rb_cw``. A codeword takes any free
+codeword slot of the read-back buffer, and a slot is freed when the merge
+has read its last line. ``rb_ready`` is low while no slot is free.
+
+With six pages in flight, the request for a page leaves when the page five
+places before it in request order starts its merge, so at the full rate it
+is requested 5 x 1,072 = 5,360 cycles before it becomes ACTIVE. Its 512
+beats must have arrived by then, which allows a read latency of up to
+5,360 - 512 = 4,848 cycles. The covered latency, from an accepted request
+to the first beat offered, is 4,000 cycles, which leaves 848 cycles for
+gaps in the read path's own delivery. The sustained workload runs at that
+latency.
+
+A single outstanding request would limit the block to one page per read
+latency plus 512 cycles, 4,512 cycles a page at the covered latency.
+
+Credits and output
+------------------
+
+Each die has an 8-bit beat credit counter, zero after a core reset. A
+return on ``cr_`` adds ``cr_beats`` to its die. In the base, a codeword is
+released when its die holds at least one credit and every beat spends one,
+so a codeword can pause between beats. A return that overflows a counter
+saturates it at 255 and sets a sticky error bit. ``cr_ready`` is low while
+the core is in reset or not ready, so the channel holds credits returned
+in that time.
+
+The output sends codewords in global codeword order, which alternates lane
+0 and lane 1, with codewords 0 to 15 of a page in order. Beats 0 to 63
+carry the data and beats 64 to 66 the parity, and ``cw_last`` marks beat
+66.
+
+Clocks, resets and modes
+------------------------
+
+The core clock ``clk`` runs at 888 ps and the APB clock ``pclk`` at 10 ns,
+asynchronous to each other. Each domain resets synchronously through its
+own two-flip-flop synchroniser, since the ASAP7 scan flip-flops have no
+asynchronous reset. Data-path registers carry no reset.
+
+``rst_n`` is the reset of the controller's whole core-clock domain, so the
+DRAM cache port, the read path and the channel with its credit state reset
+with the block. A core reset empties every slot, queue and pipeline and
+drops their data, clears counters and credits, and starts the clearing
+sweep. The core then requests the whole configuration from the APB side
+again and holds ``in_ready``, ``rb_ready``, ``cr_ready`` and ``rq_valid``
+low until both the sweep and the reload have finished. Its copy of the
+configuration then equals the APB registers.
+
+An APB reset returns the registers to their defaults. The core keeps the
+configuration it last received until the next write or the reload after a
+core reset. Configuration reaches the core by a handshake on each APB
+write, and status is sampled by a handshake on each read. A handshake cut
+by either reset is dropped, and the access completes with PSLVERR.
+
+Each reset must last at least 40 ns, four ``pclk`` periods. An APB reset
+needs two ``pclk`` edges through its synchroniser, and a core reset must
+reach the ``pclk`` domain through two flip-flops to drop a handshake in
+flight. Four periods cover both with one period of margin for the unknown
+phase between the clocks.
+
+In ``scan`` both clocks run at 10 ns and ``scan_en`` is held at 1 by case
+analysis. Every chain stays within one clock domain and holds at most 450
+flip-flops, within the limit of 500, and no chain ends on the first stage
+of a synchroniser.
+
+Ports
+-----
+
+The ports, their budgets and everything seen at them and at the registers
+are specified in the Batik-WBP interface.
+
+================  ===========================================================  ======  ==============
+interface         ports                                                        edge    budget
+================  ===========================================================  ======  ==============
+line intake       ``in_valid``, ``in_ready``, ``in_addr[39:0]``,               north   490 ps
+                  ``in_data[511:0]``
+read request      ``rq_valid``, ``rq_ready``, ``rq_page[31:0]``                west    355 ps
+read-back         ``rb_valid``, ``rb_ready``, ``rb_cw[3:0]``,                  west    355 ps
+                  ``rb_data[255:0]``
+codeword output   ``cw_valid``, ``cw_ready``, ``cw_die[3:0]``, ``cw_last``,    east    355 ps
+                  ``cw_data[127:0]``
+credits           ``cr_valid``, ``cr_ready``, ``cr_die[3:0]``,                 east    355 ps
+                  ``cr_beats[7:0]``
+APB               ``paddr[11:0]``, ``psel``, ``penable``, ``pwrite``,          south   4 ns
+                  ``pwdata[31:0]``, ``prdata[31:0]``, ``pready``, ``pslverr``
+scan              ``scan_en``, ``scan_in``, ``scan_out``                       south   40%
+clocks, resets    ``clk``, ``rst_n``, ``pclk``, ``presetn``                    south
+================  ===========================================================  ======  ==============
+
+``SCAN_CHAINS`` is the flip-flop count divided by 450, rounded up.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.2 wide to 1 high, fixed at RTL freeze from
+the measured area. Utilization is standard-cell plus macro area over core
+area, as the sign-off placement figure counts it.
+
+==============================  ===================================
+item                            area
+==============================  ===================================
+14 x ``fakeram_256x128``        14 x 16.72 x 84.0 = 19,662.7 um2
+1 x ``fakeram_256x64``          16.72 x 42.0 = 702.2 um2
+1 x ``fakeram_32x46``           6.08 x 11.2 = 68.1 um2
+macros                          20,433 um2
+cells (estimate)                48,000 x 0.13 = 6,240 um2
+core at 46%                     26,673 / 0.46 = 57,985 um2
+==============================  ===================================
+
+A core of 264 by 220 um (58,080 um2) holds that area at 1.2 to 1. The
+first estimate below uses these sizes, with x from the west edge and y
+from the south edge.
+
+Macros are placed in mirrored pairs whose pin edges face each other across
+a 13 um channel. A single pin edge has a 10 um channel. These widths leave
+room for the pin escapes and for the hold buffers that the SRAM inputs
+need. A pair is therefore 2 x 16.72 + 13 = 46.4 um wide, and four pairs
+take 185.8 um of the 192 um of the north row. Two pairs take 92.9 um of
+the 95 um of the read-back region.
+
+A 20 um square keep-out for the chip's thermal and voltage monitor is
+centred a third of the way in from the east edge at mid-height, at (176,
+110). It takes no cells, no macros and no routing on M1 to M3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - region
+     - contents
+   * - north row, x 4 to 196, y 130 to 214
+     - the eight store macros upright in four mirrored pairs, with the
+       intake's last stage in their channels and the ``in_`` pins above
+   * - north-east and south-east, x 196 to 233
+     - encoder lane 0 north of the keep-out, lane 1 south of it
+   * - east edge, x 243 to 260
+     - the two staging macros stacked, pin edges west across a 10 um
+       channel, with the output logic and the ``cw_`` and ``cr_`` pins in
+       the gap between them
+   * - south-west, x 4 to 99, y 6 to 90
+     - the four read-back macros in two mirrored pairs, with the ``rq_``
+       and ``rb_`` pins on the west edge beside them
+   * - centre-west, x 99 to 166
+     - merge line fetchers and line buffers, between store, read-back
+       buffer and directory
+   * - south centre
+     - the directory macro near the merge, APB and scan logic along the
+       south edge, the die queue macro near the output
+   * - keep-out, x 166 to 186, y 100 to 120
+     - nothing
+
+The line buffers sit beside the macros, so only 64 bits a lane travel to
+the encoders. Lane 0's words pass the keep-out on its north side and lane
+1's on its south side. The merge traffic from twelve macros into the
+parity trees crowds the channels beside the keep-out, and routing
+congestion there is the first thing to check after placement.
+
+Signals route on M1 to M7. M8 and M9 carry the chip grid.
+
+Clocking
+--------
+
+=====================================  =====================================
+item                                   value
+=====================================  =====================================
+``clk`` in ``func``                    888 ps
+``pclk`` in ``func``                   10 ns
+both clocks in ``scan``                10 ns
+setup and hold uncertainty             27 ps and 8 ps
+``in_`` external delay                 490 ps, 371 ps left inside
+``rq_``, ``rb_``, ``cw_``, ``cr_``     355 ps, 506 ps left inside
+APB external delay                     4 ns of 10 ns
+scan ports                             40% of the period
+clock-path transition                  60 ps
+=====================================  =====================================
+
+The inside figures subtract the external delay and the setup uncertainty
+from the period. Every port is driven by ``BUFx2_ASAP7_75t_L`` and loaded
+with 5 fF, and minimum delays are 0.
+
+The parity update of a lane closes on itself every cycle, near 420 ps at
+the slow corner. SRAM clock-to-output is about 240 ps with the derate
+(estimate), so the macro outputs are registered before any logic.
+
+A ``fakeram`` clock pin is 25 fF. On a leaf built for 20 flip-flops it
+would make 46 fF, about 92 ps of slew at the typical corner and 141 ps at
+the slow corner, against the 60 ps limit. Each SRAM clock pin therefore
+gets its own clock buffer beside the pin, hung on the register tree after
+the tree is built and before timing repair. The slew at every clock-tree
+pin is measured at each corner and mode by the clock-slew script in ``make
+signoff``.
+
+Repair runs at the slow and fast corners with 5% OCV, 10% on the macros,
+and the uncertainty above. The reset inputs and the APB handshake cross
+into their domains only through ``wbp_sync`` instances. The paths into the
+first stage of a synchroniser are the only timing exceptions, each with
+its reason written beside it in the constraints.
+
+Power
+-----
+
+M1 and M2 carry the rails, M5 and M6 the block straps over cells and
+macros, and M7 a vertical block layer. M8 and M9 carry the chip grid,
+whose M9 straps are the block's supply pins.
+
+Static drop is analysed with each rail fed at the chip's bump sites, taken
+as a 50 um grid for each rail with VDD and VSS offset by 25 um, and each
+bump a 16 um pad on the M9 straps beneath it. This assumption is an
+integration requirement.
+
+====================================  ===========================
+load                                  power
+====================================  ===========================
+14 x ``fakeram_256x128`` at 6 mW      84 mW
+``fakeram_256x64`` at 4 mW            4 mW
+``fakeram_32x46`` at 1.5 mW           1.5 mW
+logic (estimate)                      about 40 mW
+====================================  ===========================
+
+The macro figures are fixed by the specification, since the macros have
+typical-only models, and the logic figure is an estimate. The limit of 3%
+per rail at 0.7 V is 21 mV on VDD and 21 mV on VSS. The store row carries
+48 mW of macros on 192 by 84 um, near 3 W/mm2, and is the place to watch.
+A first estimate of the drop is about 2.1% on average and 2.8% over the
+store row.
+
+Verification
+------------
+
+The reference model (``model/wbp_model.py``) defines GF(2\ :sup:`14`), the
+generator polynomial, the encoding with its bit and byte order, the
+codeword beats and the merge of a page. Its self-test checks that the
+generator has degree 336 and roots α\ :sup:`1` to α\ :sup:`48`, that the
+syndromes S1 to S48 of encoded codewords are zero, and that single and
+multiple bit errors up to 24 give nonzero syndromes. It also generates the
+testbench's data files (the generator and four known-answer codewords) and
+checks that the committed copies are current.
+
+Two Murphi models check the page protocol at two slots of one page, two
+dies and two codewords a page, and the directory pipeline cycle by cycle
+with its schedule, bypass, clearing sweep and the end of a merge. Their
+results are given in Batik-WBP protocol models.
+
+The self-checking testbench is written from the Batik-WBP interface. It
+runs these cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - plusargs
+     - purpose
+   * - ``+test=workload``
+     - sustained workload at a read latency of 4,000 cycles, prints
+       ``FIGURE page_cycles N``
+   * - ``+test=random +seed=1``
+     - random traffic with stalls on every stream
+   * - ``+test=random +seed=2``
+     - the same with another seed and a short read latency
+   * - ``+test=late``
+     - lines of the ACTIVE page around the merge's directory reads and in
+       each of the last eight cycles of a merge
+   * - ``+test=whole_page``
+     - whole-page sequential eviction, pages with two slots, rewrites of
+       one offset back to back
+   * - ``+test=slots``
+     - eight open pages, full slot, flush, idle close, close of the oldest
+       page
+   * - ``+test=credits``
+     - credits at zero in the middle of a codeword, overflow with its
+       sticky error, credit returns around the end of each reset
+   * - ``+test=readahead``
+     - six pages requested ahead, read-after-write order on a rewritten
+       page
+   * - ``+test=core_reset``
+     - core reset alone in mid-traffic, an access in the first cycle after
+       the sweep, the configuration reload
+   * - ``+test=apb_reset``
+     - APB reset alone in mid-traffic and in each cycle of an APB transfer
+   * - ``+test=both_resets``
+     - both resets together at the minimum length from a random start
+   * - ``+test=apb``
+     - register map and PSLVERR cases
+
+The flow adds a floorplan check script (utilization, keep-out, pin sides,
+macro orientation, routing layers), a chain check script, a scan shift
+simulation through every chain, a four-state simulation in which no
+control output is unknown after reset, and the clock-slew script.
+
+ECO provisions
+--------------
+
+ECO 1 forwards a line accepted after the merge has read its directory word
+into the merge select, while the line has not yet entered an encoder. The
+base line fetcher already holds the offset and state of every line between
+its directory read and its entry into the encoder, can issue a store read
+and can hold its lane, and the slot tracker marks each line of the ACTIVE
+page one cycle after acceptance. ECO 1 adds the offset compare there,
+holds a lane's entry while a matching line is in flight, reads the store
+again at the line's new index and leaves the field cleared, about 130
+cells.
+
+ECO 2 releases a codeword to a die only when the die's credits cover all
+67 of its beats. It changes the release test of a codeword's first beat
+from a credit of 1 to a credit of 67, a single comparator.
+
+Each ECO adds at most 150 cells and moves or resizes at most 1% of the
+placed cells, with macros, power grid, clock tree and existing placement
+unchanged. New flip-flops join existing clock-gate leaves and scan chains.
