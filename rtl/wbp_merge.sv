@@ -1,0 +1,395 @@
+module wbp_merge #(
+  parameter int LANES = 2
+) (
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   scan_en,
+
+  input  logic                   wb_start,
+  input  logic [3:0]             wb_die,
+  input  logic [2:0]             wb_seq,
+
+  output logic                   dir_req,
+  output logic [7:0]             dir_offset,
+  input  logic                   dir_ack,
+  input  logic                   dir_rsp_valid,
+  input  logic                   dir_rsp_hit,
+  input  logic [2:0]             dir_rsp_slot,
+  input  logic [5:0]             dir_rsp_index,
+
+  output logic                   store_rd_req,
+  output logic [2:0]             store_rd_slot,
+  output logic [5:0]             store_rd_index,
+  input  logic                   store_rd_ack,
+  input  logic                   store_rd_valid,
+  input  logic [511:0]           store_rd_data,
+
+  output logic                   merge_done,
+
+  output logic [LANES-1:0][2:0]  look_seq,
+  output logic [LANES-1:0][3:0]  look_cw,
+  input  logic [LANES-1:0]       look_hit,
+  input  logic [LANES-1:0][3:0]  look_slot,
+
+  output logic                   line_req,
+  output logic [3:0]             line_slot,
+  output logic [3:0]             line_line,
+  output logic [LANES-1:0]       line_lane,
+  output logic [LANES-1:0]       release_req,
+  output logic [LANES-1:0][3:0]  release_slot,
+  input  logic                   line_valid,
+  input  logic [LANES-1:0]       line_valid_lane,
+  input  logic [511:0]           line_data,
+
+  output logic [LANES-1:0]       enc_valid,
+  output logic [LANES-1:0][63:0] enc_data,
+  output logic [LANES-1:0]       enc_first,
+  output logic [LANES-1:0][3:0]  enc_die,
+  output logic [LANES-1:0]       enc_page_last,
+  input  logic [LANES-1:0]       enc_ready
+);
+
+  localparam int QUEUE = 16;
+
+  // lane 0 takes the even codewords, lane 1 the odd ones
+  function automatic int lane_of(logic odd_codeword);
+    return (LANES == 2) ? int'(odd_codeword) : 0;
+  endfunction
+
+  // page walk
+  logic                         page_active;
+  logic [8:0]                   next_offset;
+  logic [8:0]                   next_offset_next;
+  logic [8:0]                   offset_after;
+  logic                         active_after;
+  logic [7:0]                   rsp_offset;
+  logic [3:0]                   page_die;
+  logic [2:0]                   page_seq;
+  logic                         dir_taken;
+  logic [8:0]                   fetched;
+  logic [1:0]                   fetched_now;
+
+  // per lane
+  logic [LANES-1:0][4:0]        alloc_ptr;
+  logic [LANES-1:0][4:0]        rsp_ptr;
+  logic [LANES-1:0][4:0]        fetch_ptr;
+  logic [LANES-1:0][4:0]        load_ptr;
+  logic [LANES-1:0][4:0]        count_next;
+  logic [LANES-1:0][QUEUE-1:0][7:0] entry_offset;
+  logic [LANES-1:0][QUEUE-1:0]  entry_hit;
+  logic [LANES-1:0][QUEUE-1:0][2:0] entry_slot;
+  logic [LANES-1:0][QUEUE-1:0][5:0] entry_index;
+  logic [LANES-1:0]             alloc;
+  logic [LANES-1:0]             respond;
+
+  logic [LANES-1:0][4:0]        cw_want;
+  logic [LANES-1:0]             cw_valid;
+  logic [LANES-1:0][3:0]        cw_slot;
+  logic [LANES-1:0]             busy;
+  logic [LANES-1:0][7:0]        fetch_offset;
+  logic [LANES-1:0][3:0]        fetch_die;
+  logic [LANES-1:0]             want;
+  logic [LANES-1:0]             want_store;
+  logic [LANES-1:0]             want_line;
+  logic [LANES-1:0]             grant_store;
+  logic [LANES-1:0]             grant_line;
+  logic [LANES-1:0]             granted;
+  logic [LANES-1:0][7:0]        head_offset;
+
+  logic [LANES-1:0]             returned;
+  logic [LANES-1:0]             land_valid;
+  logic [LANES-1:0]             land_to_buffer;
+  logic [LANES-1:0]             shift;
+  logic [LANES-1:0][3:0]        buffer_words;
+  logic [LANES-1:0][511:0]      buffer_data;
+  logic [LANES-1:0][7:0]        buffer_offset;
+  logic [LANES-1:0][3:0]        buffer_die;
+
+  // store port
+  logic                         store_free;
+  logic [LANES-1:0]             store_lane;
+  logic [1:0][LANES-1:0]        store_order;
+  logic                         store_order_write;
+  logic                         store_order_read;
+
+  // directory walk
+  assign dir_taken = dir_req & dir_ack;
+  assign next_offset_next = next_offset + 9'(dir_taken);
+  assign dir_offset = next_offset[7:0];
+  assign offset_after = wb_start ? 9'd0 : next_offset_next;
+  assign active_after = wb_start | (page_active & ~next_offset_next[8]);
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      alloc[l] = dir_taken & (lane_of(next_offset[4]) == l);
+      respond[l] = dir_rsp_valid & (lane_of(rsp_offset[4]) == l);
+      count_next[l] = alloc_ptr[l] - load_ptr[l] + 5'(alloc[l]) - 5'(land_to_buffer[l]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      page_active <= 1'b0;
+      next_offset <= '0;
+      rsp_offset <= '0;
+      dir_req <= 1'b0;
+    end else begin
+      page_active <= active_after;
+      next_offset <= offset_after;
+      dir_req <= active_after & ~offset_after[8] & (count_next[lane_of(offset_after[4])] != 5'(QUEUE));
+      if (dir_rsp_valid) begin
+        rsp_offset <= rsp_offset + 8'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wb_start) begin
+      page_die <= wb_die;
+      page_seq <= wb_seq;
+    end
+  end
+
+  // line queues
+  // Each entry keeps the offset and directory state of its line from the
+  // directory read until the line enters the encoder.
+  for (genvar l = 0; l < LANES; l++) begin : g_queue
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        alloc_ptr[l] <= '0;
+        rsp_ptr[l] <= '0;
+        fetch_ptr[l] <= '0;
+        load_ptr[l] <= '0;
+      end else begin
+        alloc_ptr[l] <= alloc_ptr[l] + 5'(alloc[l]);
+        rsp_ptr[l] <= rsp_ptr[l] + 5'(respond[l]);
+        fetch_ptr[l] <= fetch_ptr[l] + 5'(granted[l]);
+        load_ptr[l] <= load_ptr[l] + 5'(land_to_buffer[l]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (alloc[l]) begin
+        entry_offset[l][alloc_ptr[l][3:0]] <= next_offset[7:0];
+      end
+      if (respond[l]) begin
+        entry_hit[l][rsp_ptr[l][3:0]] <= dir_rsp_hit;
+        entry_slot[l][rsp_ptr[l][3:0]] <= dir_rsp_slot;
+        entry_index[l][rsp_ptr[l][3:0]] <= dir_rsp_index;
+      end
+    end
+
+    assign head_offset[l] = entry_offset[l][fetch_ptr[l][3:0]];
+  end
+
+  // codeword slots in the read-back buffer
+  for (genvar l = 0; l < LANES; l++) begin : g_codeword
+    assign look_seq[l] = page_seq;
+    assign look_cw[l] = cw_want[l][3:0];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        cw_want[l] <= 5'd16;
+        cw_valid[l] <= 1'b0;
+      end else begin
+        if (wb_start) begin
+          cw_want[l] <= 5'(l);
+        end else if (granted[l] & (head_offset[l][3:0] == 4'd15)) begin
+          cw_want[l] <= cw_want[l] + 5'(LANES);
+        end
+        if (granted[l] & (head_offset[l][3:0] == 4'd15)) begin
+          cw_valid[l] <= 1'b0;
+        end else if (~cw_want[l][4] & look_hit[l]) begin
+          cw_valid[l] <= 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (~cw_valid[l]) begin
+        cw_slot[l] <= look_slot[l];
+      end
+    end
+  end
+
+  // fetch arbitration
+  assign store_free = ~store_rd_req | store_rd_ack;
+
+  always_comb begin
+    logic store_taken;
+    logic line_taken;
+    store_taken = ~store_free;
+    line_taken = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      want[l] = (fetch_ptr[l] != rsp_ptr[l]) & cw_valid[l] & ~busy[l] & (~land_valid[l] | land_to_buffer[l]);
+      want_store[l] = want[l] & entry_hit[l][fetch_ptr[l][3:0]];
+      want_line[l] = want[l] & ~entry_hit[l][fetch_ptr[l][3:0]];
+      grant_store[l] = want_store[l] & ~store_taken;
+      grant_line[l] = want_line[l] & ~line_taken;
+      store_taken = store_taken | want_store[l];
+      line_taken = line_taken | want_line[l];
+    end
+    granted = grant_store | grant_line;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      store_rd_req <= 1'b0;
+      line_req <= 1'b0;
+      release_req <= '0;
+    end else begin
+      if (store_free) begin
+        store_rd_req <= |grant_store;
+      end
+      line_req <= |grant_line;
+      for (int l = 0; l < LANES; l++) begin
+        release_req[l] <= granted[l] & (head_offset[l][3:0] == 4'd15);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (grant_store[l]) begin
+        store_rd_slot <= entry_slot[l][fetch_ptr[l][3:0]];
+        store_rd_index <= entry_index[l][fetch_ptr[l][3:0]];
+        store_lane <= LANES'(1) << l;
+      end
+      if (grant_line[l]) begin
+        line_slot <= cw_slot[l];
+        line_line <= head_offset[l][3:0];
+        line_lane <= LANES'(1) << l;
+      end
+      if (granted[l]) begin
+        release_slot[l] <= cw_slot[l];
+        fetch_offset[l] <= head_offset[l];
+        fetch_die[l] <= page_die;
+      end
+    end
+  end
+
+  // store returns in request order
+  assign store_order_write = store_rd_req & store_rd_ack;
+  assign store_order_read = store_rd_valid;
+
+  logic store_write_pointer;
+  logic store_read_pointer;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      store_write_pointer <= 1'b0;
+      store_read_pointer <= 1'b0;
+    end else begin
+      store_write_pointer <= store_write_pointer ^ store_order_write;
+      store_read_pointer <= store_read_pointer ^ store_order_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (store_order_write) begin
+      store_order[store_write_pointer] <= store_lane;
+    end
+  end
+
+  // page end
+  assign fetched_now = 2'(store_order_write) + 2'(line_req);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetched <= '0;
+      merge_done <= 1'b0;
+    end else begin
+      if (fetched + 9'(fetched_now) == 9'd256) begin
+        fetched <= '0;
+        merge_done <= 1'b1;
+      end else begin
+        fetched <= fetched + 9'(fetched_now);
+        merge_done <= 1'b0;
+      end
+    end
+  end
+
+  // landing and line buffers
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic         land_clk;
+    logic         buffer_clk;
+    logic         from_store;
+    logic [511:0] landing;
+    logic [7:0]   landing_offset;
+    logic [3:0]   landing_die;
+    logic [511:0] buffer;
+    logic [7:0]   buffer_line;
+    logic [3:0]   buffer_owner;
+
+    assign from_store = store_rd_valid & store_order[store_read_pointer][l];
+    assign returned[l] = from_store | (line_valid & line_valid_lane[l]);
+    assign enc_valid[l] = buffer_words[l] != 4'd0;
+    assign shift[l] = enc_valid[l] & enc_ready[l];
+    assign land_to_buffer[l] = land_valid[l] & ((buffer_words[l] == 4'd0) | ((buffer_words[l] == 4'd1) & shift[l]));
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        busy[l] <= 1'b0;
+        land_valid[l] <= 1'b0;
+        buffer_words[l] <= '0;
+      end else begin
+        if (granted[l]) begin
+          busy[l] <= 1'b1;
+        end else if (returned[l]) begin
+          busy[l] <= 1'b0;
+        end
+        if (returned[l]) begin
+          land_valid[l] <= 1'b1;
+        end else if (land_to_buffer[l]) begin
+          land_valid[l] <= 1'b0;
+        end
+        if (land_to_buffer[l]) begin
+          buffer_words[l] <= 4'd8;
+        end else if (shift[l]) begin
+          buffer_words[l] <= buffer_words[l] - 4'd1;
+        end
+      end
+    end
+
+    wbp_clock_gate u_land_gate (
+      .clk       (clk),
+      .enable    (returned[l]),
+      .scan_en   (scan_en),
+      .gated_clk (land_clk)
+    );
+
+    always_ff @(posedge land_clk) begin
+      landing <= from_store ? store_rd_data : line_data;
+      landing_offset <= fetch_offset[l];
+      landing_die <= fetch_die[l];
+    end
+
+
+    wbp_clock_gate u_buffer_gate (
+      .clk       (clk),
+      .enable    (land_to_buffer[l] | shift[l]),
+      .scan_en   (scan_en),
+      .gated_clk (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
+      if (land_to_buffer[l]) begin
+        buffer <= landing;
+        buffer_line <= landing_offset;
+        buffer_owner <= landing_die;
+      end else begin
+        buffer <= {64'b0, buffer[511:64]};
+      end
+    end
+
+    assign buffer_data[l] = buffer;
+    assign buffer_offset[l] = buffer_line;
+    assign buffer_die[l] = buffer_owner;
+
+    assign enc_data[l] = buffer_data[l][63:0];
+    assign enc_first[l] = (buffer_words[l] == 4'd8) & (buffer_offset[l][3:0] == 4'd0);
+    assign enc_page_last[l] = buffer_offset[l][7:4] == 4'd15;
+    assign enc_die[l] = buffer_die[l];
+  end
+
+endmodule
