@@ -13,7 +13,7 @@ Ports
 -----
 
 The port list is that of the top module ``wbp`` with its default
-parameters (``LANES`` = 2, ``SCAN_CHAINS`` = 24).
+parameters (``LANES`` = 2, ``SCAN_CHAINS`` = 26).
 
 .. list-table:: Line intake
    :header-rows: 1

@@ -42,7 +42,7 @@ sign-off variants                      ``base``, ``eco1``, ``eco2`` (both ECOs)
 core clock and reset                   ``clk``, ``rst_n`` (active low)
 APB clock and reset                    ``pclk``, ``presetn`` (active low)
 modes                                  ``func``, ``scan`` (scan shift)
-parameters                             ``LANES`` (2), ``SCAN_CHAINS`` (24)
+parameters                             ``LANES`` (2), ``SCAN_CHAINS`` (26)
 port prefixes                          ``in_``, ``rq_``, ``rb_``, ``cw_``, ``cr_``, ``scan_``
 =====================================  ============================================
 

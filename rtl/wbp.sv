@@ -1,6 +1,6 @@
 module wbp #(
   parameter int LANES = 2,
-  parameter int SCAN_CHAINS = 24
+  parameter int SCAN_CHAINS = 26
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

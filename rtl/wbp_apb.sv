@@ -45,6 +45,8 @@ module wbp_apb (
 
   logic [15:0] idle_limit;
   logic        busy;
+  logic        done;
+  logic        error;
   logic        cut;
   logic        req;
   logic        send_reload;
@@ -65,6 +67,10 @@ module wbp_apb (
   assign address_ok = (paddr[11:5] == 7'd0) && (paddr[1:0] == 2'd0) && (index != 3'd7);
   assign writable = (index == REG_CTRL) || (index == REG_IDLE_LIMIT);
   assign access_error = !address_ok || (pwrite && !writable);
+
+  // completion is held low while the synchronised reset is asserted
+  assign pready = done && !apb_rst;
+  assign pslverr = error && !apb_rst;
 
   // apb side
   wbp_sync u_ack_sync (
@@ -97,25 +103,25 @@ module wbp_apb (
       busy <= 1'b0;
       cut <= psel;
       req <= 1'b0;
-      pready <= 1'b0;
-      pslverr <= 1'b0;
+      done <= 1'b0;
+      error <= 1'b0;
       prdata <= 32'd0;
     end else begin
-      pready <= 1'b0;
-      pslverr <= 1'b0;
+      done <= 1'b0;
+      error <= 1'b0;
       prdata <= 32'd0;
 
       // take a new access
       if (!psel) begin
         cut <= 1'b0;
       end
-      if (psel && !busy && !pready) begin
+      if (psel && !busy && !done && (cut || !penable)) begin
         if (cut || access_error) begin
-          pready <= 1'b1;
-          pslverr <= 1'b1;
+          done <= 1'b1;
+          error <= 1'b1;
           cut <= 1'b0;
         end else if (index == REG_ID) begin
-          pready <= 1'b1;
+          done <= 1'b1;
           prdata <= ID_VALUE;
         end else begin
           busy <= 1'b1;
@@ -128,7 +134,7 @@ module wbp_apb (
           req <= 1'b0;
           if (!send_reload) begin
             busy <= 1'b0;
-            pready <= 1'b1;
+            done <= 1'b1;
             if (!send_write) begin
               prdata <= read_value;
             end
@@ -139,8 +145,8 @@ module wbp_apb (
         end else if (!cfg_valid_apb && !send_reload) begin
           req <= 1'b0;
           busy <= 1'b0;
-          pready <= 1'b1;
-          pslverr <= 1'b1;
+          done <= 1'b1;
+          error <= 1'b1;
         end
       end else if (!ack_apb) begin
         if (!cfg_valid_apb) begin
@@ -161,8 +167,8 @@ module wbp_apb (
       // an access waiting while the core lacks its configuration ends with an error
       if (busy && !cfg_valid_apb && !(req && !send_reload)) begin
         busy <= 1'b0;
-        pready <= 1'b1;
-        pslverr <= 1'b1;
+        done <= 1'b1;
+        error <= 1'b1;
       end
     end
   end

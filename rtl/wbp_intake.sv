@@ -79,7 +79,7 @@ module wbp_intake (
   always_ff @(posedge clk) begin
     if (rst) begin
       st_lines_accepted <= '0;
-    end else if (accept) begin
+    end else if (line_valid) begin
       st_lines_accepted <= st_lines_accepted + 32'd1;
     end
   end

@@ -1,0 +1,136 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+PYTHON ?= python3
+LANES ?= 2
+OUT ?= build/wbp
+STAMPS := $(OUT)/stamps
+LOGS := $(OUT)/logs
+OPENROAD := openroad -no_init -no_splash -threads 4 -exit
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_COMMON := flow/config.tcl flow/load.tcl
+
+.PHONY: all synth floorplan pdn place cts route finish lanes1 ci check-floorplan check-floorplan-fails clean-flow FORCE
+
+all: place
+
+-include model/python.mk
+-include model/murphi/model.mk
+-include scripts/fourstate.mk
+
+# a stage is redone when the content of its inputs changes. Each signature holds a hash of the
+# stage's scripts and of the signature before it, and is rewritten only when that hash moves.
+define signature
+@mkdir -p $(STAMPS) $(LOGS)
+@{ echo "$(1)"; cat $(2); } | sha256sum | cut -d' ' -f1 > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+$(STAMPS)/synth.sig: FORCE
+	$(call signature,LANES=$(LANES),design.json $(RTL_FILES) flow/synth.tcl flow/config.tcl)
+
+$(OUT)/1_synth.v: $(STAMPS)/synth.sig
+	OUT_DIR=$(OUT) LANES=$(LANES) RTL_FILES="$(RTL_FILES)" yosys -q -l $(LOGS)/1_synth.log -c flow/synth.tcl
+	grep -E "cells$$|Chip area" $(OUT)/synth_stat.txt
+
+synth: $(OUT)/1_synth.v
+
+lanes1:
+	$(MAKE) --no-print-directory OUT=build/flow-lanes1 LANES=1 build/flow-lanes1/1_synth.v
+
+# floorplan, pins, keep-out, macros and taps
+$(STAMPS)/floorplan.sig: $(STAMPS)/synth.sig FORCE
+	$(call signature,,$< flow/floorplan.tcl $(FLOW_COMMON) constraints/wbp_func.sdc)
+
+$(OUT)/2_floorplan.odb: $(STAMPS)/floorplan.sig | $(OUT)/1_synth.v
+	OUT_DIR=$(OUT) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
+
+floorplan: $(OUT)/2_floorplan.odb
+
+# power grid
+$(STAMPS)/pdn.sig: $(STAMPS)/floorplan.sig FORCE
+	$(call signature,,$< flow/pdn.tcl flow/config.tcl)
+
+$(OUT)/3_pdn.odb: $(STAMPS)/pdn.sig | $(OUT)/2_floorplan.odb
+	OUT_DIR=$(OUT) $(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/3_pdn.log
+
+pdn: $(OUT)/3_pdn.odb
+
+# global placement
+$(STAMPS)/global_place.sig: $(STAMPS)/pdn.sig FORCE
+	$(call signature,,$< flow/global_place.tcl $(FLOW_COMMON) constraints/wbp_func.sdc)
+
+$(OUT)/4_global_place.odb: $(STAMPS)/global_place.sig | $(OUT)/3_pdn.odb
+	OUT_DIR=$(OUT) $(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/4_global_place.log
+
+# scan swap and stitching
+$(STAMPS)/scan.sig: $(STAMPS)/global_place.sig FORCE
+	$(call signature,,$< flow/scan.tcl flow/config.tcl)
+
+$(OUT)/5_scan.odb: $(STAMPS)/scan.sig | $(OUT)/4_global_place.odb
+	OUT_DIR=$(OUT) $(OPENROAD) flow/scan.tcl 2>&1 | tee $(LOGS)/5_scan.log
+
+# repair and detailed placement
+$(STAMPS)/place.sig: $(STAMPS)/scan.sig FORCE
+	$(call signature,,$< flow/detail_place.tcl $(FLOW_COMMON) constraints/wbp_func.sdc)
+
+$(OUT)/6_place.odb: $(STAMPS)/place.sig | $(OUT)/5_scan.odb
+	OUT_DIR=$(OUT) $(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(LOGS)/6_place.log
+
+place: $(OUT)/6_place.odb
+
+# clock tree
+$(STAMPS)/cts.sig: $(STAMPS)/place.sig FORCE
+	$(call signature,,$< flow/cts.tcl $(FLOW_COMMON) constraints/wbp_func.sdc)
+
+$(OUT)/7_cts.odb: $(STAMPS)/cts.sig | $(OUT)/6_place.odb
+	OUT_DIR=$(OUT) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/7_cts.log
+
+cts: $(OUT)/7_cts.odb
+
+# routing
+$(STAMPS)/route.sig: $(STAMPS)/cts.sig FORCE
+	$(call signature,,$< flow/route.tcl $(FLOW_COMMON) constraints/wbp_func.sdc)
+
+$(OUT)/8_route.odb: $(STAMPS)/route.sig | $(OUT)/7_cts.odb
+	OUT_DIR=$(OUT) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/8_route.log
+
+route: $(OUT)/8_route.odb
+
+# fill, netlist and GDS
+$(STAMPS)/finish.sig: $(STAMPS)/route.sig FORCE
+	$(call signature,,$< flow/finish.tcl flow/gds.py $(FLOW_COMMON))
+
+$(OUT)/final.odb: $(STAMPS)/finish.sig | $(OUT)/8_route.odb
+	OUT_DIR=$(OUT) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/9_finish.log
+	$${PYTHON_EXE:-$(PYTHON)} flow/gds.py $(OUT)/final.def $(OUT)/final.gds 2>&1 | tee $(LOGS)/9_gds.log
+
+finish: $(OUT)/final.odb
+
+# floorplan and scan targets on the placed design
+check-floorplan: $(OUT)/6_place.odb
+	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py $(OUT)/6_place.odb
+
+# the check must reject a placed design with a store macro moved into the keep-out.
+check-floorplan-fails: $(OUT)/6_place.odb
+	mkdir -p $(OUT)/bad
+	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py --break macro-in-keepout $(OUT)/6_place.odb $(OUT)/bad/macro_in_keepout.odb
+	if openroad -no_init -no_splash -exit -python scripts/check_floorplan.py --start $(OUT)/2_floorplan.odb $(OUT)/bad/macro_in_keepout.odb > $(LOGS)/check_floorplan_bad.log 2>&1; then \
+	  echo "check-floorplan passed a macro in the keep-out"; exit 1; fi
+	grep -q "FAIL keepout" $(LOGS)/check_floorplan_bad.log
+	@echo "check-floorplan rejects a macro in the keep-out"
+
+# continuous integration
+ci:
+	signoff run signoff/wbp.toml --only lock,design,bench
+	$(MAKE) --no-print-directory place
+	signoff run signoff/wbp.toml --early $(OUT)/6_place.odb
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-fails
+
+clean-flow:
+	rm -rf $(OUT)
+
+FORCE:

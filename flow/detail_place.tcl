@@ -1,0 +1,30 @@
+source flow/config.tcl
+source flow/load.tcl
+set out_dir $::env(OUT_DIR)
+
+read_db $out_dir/5_scan.odb
+set_dont_use $dont_use
+read_sdc constraints/wbp_func.sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ports and electrical repair
+buffer_ports
+estimate_parasitics -placement
+repair_design
+
+# legalisation
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+write_db $out_dir/6_place.odb
+
+# timing at the slow corner
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -corner slow -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
