@@ -54,6 +54,8 @@ module wbp_output #(
   logic                             return_valid;
   logic [3:0]                       return_die;
   logic [7:0]                       return_beats;
+  logic [8:0]                       return_kept;
+  logic [8:0]                       return_spent;
   logic [8:0]                       return_sum;
   logic                             return_spend;
 
@@ -124,7 +126,17 @@ module wbp_output #(
   );
 
   always_ff @(posedge cw_clk) begin
-    {cw_page_last, cw_last, cw_die, cw_data} <= head;
+    {cw_die, cw_data} <= head[131:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cw_page_last <= 1'b0;
+      cw_last <= 1'b0;
+    end else if (load) begin
+      cw_page_last <= head[133];
+      cw_last <= head_last;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -153,8 +165,11 @@ module wbp_output #(
     end
   end
 
+  // both sums are formed ahead of the spend, which arrives late from cw_ready
   assign return_spend = load & (head_die == return_die);
-  assign return_sum = {1'b0, credit[return_die]} + {1'b0, return_beats} - 9'(return_spend);
+  assign return_kept = {1'b0, credit[return_die]} + {1'b0, return_beats};
+  assign return_spent = return_kept - 9'd1;
+  assign return_sum = return_spend ? return_spent : return_kept;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -306,6 +306,7 @@ module wbp_slot_tracker (
   // write-back start, seal and end
   logic [7:0] start_match;
   logic       end_now;
+  logic       status_end;
   logic [7:0] returned;
 
   always_comb begin
@@ -457,11 +458,13 @@ module wbp_slot_tracker (
     if (rst) begin
       st_open_slots <= '0;
       st_pages_written <= '0;
+      status_end <= 1'b0;
       st_rewrites <= '0;
       st_rewrite <= 1'b0;
     end else begin
       st_open_slots <= nonfree;
-      if (end_now) begin
+      status_end <= end_now;
+      if (status_end) begin
         st_pages_written <= st_pages_written + 32'd1;
       end
       if (end_now & |returned) begin

@@ -1,0 +1,6 @@
+.PHONY: fourstate
+
+PYTHON ?= python3
+
+fourstate:
+	$(PYTHON) scripts/fourstate.py
