@@ -4,8 +4,6 @@ module wbp_tb;
 
   import wbp_tb_pkg::*;
 
-  localparam int SCAN_CHAINS = 24;
-
   localparam logic [11:0] ID = 12'h000;
   localparam logic [11:0] CTRL = 12'h004;
   localparam logic [11:0] IDLE_LIMIT = 12'h008;
@@ -22,6 +20,10 @@ module wbp_tb;
   localparam int SWEEP_LEAST = 256;
   localparam int READY_MOST = 276;
   localparam int APB_MOST = 12;
+
+  // partners change their outputs a little after the clock edge
+  localparam realtime CORE_SKEW = 0.1;
+  localparam realtime APB_SKEW = 1.0;
 
   // the request of a closed page follows its close after a short queueing delay
   localparam int QUEUE_SLACK = 40;
@@ -60,9 +62,6 @@ module wbp_tb;
   wire [31:0] prdata;
   wire pready;
   wire pslverr;
-  logic scan_en = 0;
-  logic [SCAN_CHAINS-1:0] scan_in = '0;
-  wire [SCAN_CHAINS-1:0] scan_out;
 
   wbp dut (
     .clk(clk),
@@ -97,9 +96,9 @@ module wbp_tb;
     .prdata(prdata),
     .pready(pready),
     .pslverr(pslverr),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
+    .scan_en(1'b0),
+    .scan_in('0),
+    .scan_out()
   );
 
   // clocks
@@ -129,6 +128,7 @@ module wbp_tb;
   int seed = 1;
   bit verbose = 0;
   int errors = 0;
+  bit finished = 0;
   longint watchdog = 60000;
 
   longint total_lines = 0;
@@ -138,6 +138,9 @@ module wbp_tb;
   longint total_resets = 0;
 
   function automatic void finish_run();
+    if (finished)
+      return;
+    finished = 1;
     $display("run %s: %0d lines accepted, %0d write-backs with %0d codewords checked, %0d lines left for a later write-back, %0d core resets",
              test, total_lines, total_writebacks, total_codewords, total_late, total_resets);
     if (errors == 0)
@@ -148,6 +151,8 @@ module wbp_tb;
   endfunction
 
   function automatic void fail(string message);
+    if (finished)
+      return;
     errors++;
     $display("ERROR cycle %0d: %s", cycle, message);
   endfunction
@@ -160,7 +165,6 @@ module wbp_tb;
   generator_t generator;
   bit generator_file [0:PARITY_BITS];
   logic [127:0] known_answers [0:267];
-  bit reference_missing = 0;
 
   function automatic bit file_present(string name);
     int handle;
@@ -181,7 +185,6 @@ module wbp_tb;
       fail("bench generator polynomial is not of degree 336");
 
     if (!file_present("tests/cases/bch_generator.txt") || !file_present("tests/cases/bch_kat.hex")) begin
-      reference_missing = 1;
       fail("reference vectors tests/cases/bch_generator.txt or tests/cases/bch_kat.hex missing");
       return;
     end
@@ -239,7 +242,6 @@ module wbp_tb;
   longint requests_since_reset = 0;
   longint read_beats = 0;
   longint first_read_beat = -1;
-  logic [39:0] last_address = '0;
   longint last_accepted = -1;
 
   int rewrites_low = 0;
@@ -277,6 +279,10 @@ module wbp_tb;
   logic cw_last_held;
   logic [127:0] cw_data_held;
   bit credit_faulted = 0;
+  bit quiet_faulted = 0;
+  bit cr_ready_faulted = 0;
+  longint idle_since = -1;
+  bit idle_faulted = 0;
 
   always @(posedge presetn)
     presetn_rise = $realtime;
@@ -504,8 +510,7 @@ module wbp_tb;
     for (int o = 0; o < 256; o++)
       if (low[o] > high[o]) begin
         w.faulted = 1;
-        fail($sformatf({"page %h write-back %0d: contents break the cut rule: the merge would read offset %0d at cycle %0d or later, since at offset %0d %s, ",
-                        "and at cycle %0d or earlier, since at offset %0d %s"},
+        fail($sformatf("page %h write-back %0d breaks the cut rule: the merge would read offset %0d at cycle %0d or later, since at offset %0d %s, and at cycle %0d or earlier, since at offset %0d %s",
                        w.page, w.number, o, low[o], low_from[o], low_reason(w, low_from[o]), high[o], high_from[o], high_reason(w, high_from[o])));
         return;
       end
@@ -513,6 +518,8 @@ module wbp_tb;
 
   function automatic void resolve_line(writeback w, int offset, logic [511:0] line, longint offered);
     logic [39:0] address;
+    logic [511:0] read_copy;
+    logic [511:0] newest_copy;
     int count;
     int chosen;
     address = {w.page, offset[7:0]};
@@ -529,13 +536,15 @@ module wbp_tb;
         chosen = j;
 
     if (chosen == -2) begin
-      if (count > 0)
+      read_copy = line_data(address, w.read_copy[offset]);
+      if (count > 0) begin
+        newest_copy = line_data(address, pending[address][count - 1].serial);
         fail($sformatf("line %h (codeword %0d, line %0d of write-back %0d): data %h... is neither the read-back copy %h... nor one of %0d copies accepted since the last write-back, the newest %h... at cycle %0d",
-                       address, offset / 16, offset % 16, w.number, line[63:0], line_data(address, w.read_copy[offset]) & 64'hFFFF_FFFF_FFFF_FFFF,
-                       count, line_data(address, pending[address][count - 1].serial) & 64'hFFFF_FFFF_FFFF_FFFF, pending[address][count - 1].accepted));
-      else
+                       address, offset / 16, offset % 16, w.number, line[63:0], read_copy[63:0], count, newest_copy[63:0], pending[address][count - 1].accepted));
+      end else begin
         fail($sformatf("line %h (codeword %0d, line %0d of write-back %0d): data %h... is not the read-back copy %h... and no copy is dirty",
-                       address, offset / 16, offset % 16, w.number, line[63:0], line_data(address, w.read_copy[offset]) & 64'hFFFF_FFFF_FFFF_FFFF));
+                       address, offset / 16, offset % 16, w.number, line[63:0], read_copy[63:0]));
+      end
       w.faulted = 1;
       return;
     end
@@ -547,6 +556,10 @@ module wbp_tb;
       flash[address] = pending[address][chosen].serial;
     end
     if (chosen + 1 < count) begin
+      if (verbose)
+        note($sformatf("line %h of write-back %0d carries %s, the copy accepted at cycle %0d is left for later",
+                       address, w.number, chosen < 0 ? "the read-back copy" : $sformatf("the copy accepted at cycle %0d", pending[address][chosen].accepted),
+                       pending[address][chosen + 1].accepted));
       total_late++;
       w.left_at[offset] = pending[address][chosen + 1].accepted;
       if (w.left_at[offset] + 2 < w.cut_high[offset])
@@ -663,6 +676,8 @@ module wbp_tb;
     cw_held = 0;
     in_ready_since = 0;
     credit_faulted = 0;
+    quiet_faulted = 0;
+    cr_ready_faulted = 0;
   endfunction
 
   function automatic string ports_now();
@@ -730,12 +745,16 @@ module wbp_tb;
         quiet = 1;
       end
     end
-    if (quiet && (in_ready || rb_ready || cr_ready || rq_valid || cw_valid))
+    if (quiet && (in_ready || rb_ready || cr_ready || rq_valid || cw_valid) && !quiet_faulted) begin
+      quiet_faulted = 1;
       fail($sformatf("core in reset or not ready (rst_n low at cycle %0d, high at %0d): in_ready %b rb_ready %b cr_ready %b rq_valid %b cw_valid %b",
                      reset_edge, release_edge, in_ready, rb_ready, cr_ready, rq_valid, cw_valid));
+    end
     if (core_state == CORE_READY && rst_n) begin
-      if (!cr_ready)
+      if (!cr_ready && !cr_ready_faulted) begin
+        cr_ready_faulted = 1;
         fail("cr_ready low while the core is ready");
+      end
       if (cycle == ready_edge + 4 && !in_ready_since)
         fail($sformatf("in_ready not high in the first intake cycle after the core became ready at cycle %0d", ready_edge));
     end
@@ -745,8 +764,21 @@ module wbp_tb;
       if (rq_held && (!rq_valid || rq_page !== rq_page_held))
         fail($sformatf("rq_ dropped or changed before ready: rq_valid %b rq_page %h, held page %h", rq_valid, rq_page, rq_page_held));
       if (cw_held && (!cw_valid || cw_die !== cw_die_held || cw_last !== cw_last_held || cw_data !== cw_data_held))
-        fail($sformatf("cw_ dropped or changed before ready: cw_valid %b cw_die %h cw_last %b, held die %h last %b, data %s",
-                       cw_valid, cw_die, cw_last, cw_die_held, cw_last_held, cw_data === cw_data_held ? "same" : "changed"));
+        fail($sformatf("cw_ dropped or changed before ready: cw_valid %b cw_die %h cw_last %b cw_data %h, held die %h last %b data %h",
+                       cw_valid, cw_die, cw_last, cw_data, cw_die_held, cw_last_held, cw_data_held));
+    end
+
+    // with every slot FREE, in_ready is high in each intake cycle
+    if (core_state == CORE_READY && rst_n && pending_lines == 0 && requested.size() == 0 && issue == null && !rq_valid && !cw_valid) begin
+      if (idle_since < 0)
+        idle_since = cycle;
+    end else begin
+      idle_since = -1;
+      idle_faulted = 0;
+    end
+    if (idle_since >= 0 && cycle >= idle_since + 8 && in_ready_since && (cycle - in_ready_first) % 4 == 0 && !in_ready && !idle_faulted) begin
+      idle_faulted = 1;
+      fail($sformatf("in_ready low in an intake cycle with every slot FREE (no dirty line and no write-back since cycle %0d)", idle_since));
     end
 
     // intake
@@ -766,7 +798,6 @@ module wbp_tb;
       pending_lines++;
       lines_accepted++;
       total_lines++;
-      last_address = in_addr;
       last_accepted = cycle;
     end
 
@@ -873,6 +904,7 @@ module wbp_tb;
 
   // apb side
   longint apb_reset_edge = 0;
+  bit pready_faulted = 0;
   longint apb_release_edge = -10;
   bit apb_in_reset = 1;
 
@@ -881,13 +913,16 @@ module wbp_tb;
       if (!apb_in_reset) begin
         apb_in_reset = 1;
         apb_reset_edge = pcycle;
+        pready_faulted = 0;
       end
     end else if (apb_in_reset) begin
       apb_in_reset = 0;
       apb_release_edge = pcycle;
     end
-    if (pready && pcycle >= apb_reset_edge + 3 && (apb_in_reset || pcycle <= apb_release_edge + 1))
+    if (pready && pcycle >= apb_reset_edge + 2 && (apb_in_reset || pcycle <= apb_release_edge + 1) && !pready_faulted) begin
+      pready_faulted = 1;
       fail($sformatf("pready high at pclk cycle %0d while the synchronised APB reset is asserted (presetn low at pclk cycle %0d)", pcycle, apb_reset_edge));
+    end
   end
 
   typedef struct {
@@ -897,6 +932,7 @@ module wbp_tb;
     longint setup_edge;
     longint done_edge;
     realtime setup_time;
+    bit completed;
   } apb_result_t;
 
   // one process drives the bus, so the transfer is not repeated at every call
@@ -910,15 +946,17 @@ module wbp_tb;
   initial begin : apb_master
     forever begin
       wait (apb_start);
-      psel <= 1;
-      penable <= 0;
-      pwrite <= apb_write_command;
-      paddr <= apb_address;
-      pwdata <= apb_value;
+      #(APB_SKEW);
+      psel = 1;
+      penable = 0;
+      pwrite = apb_write_command;
+      paddr = apb_address;
+      pwdata = apb_value;
       @(posedge pclk);
       apb_outcome.setup_edge = pcycle;
       apb_outcome.setup_time = $realtime;
-      penable <= 1;
+      #(APB_SKEW);
+      penable = 1;
       apb_outcome.cycles = 0;
       do begin
         @(posedge pclk);
@@ -927,10 +965,12 @@ module wbp_tb;
       apb_outcome.done_edge = pcycle;
       apb_outcome.data = prdata;
       apb_outcome.error = pslverr;
-      psel <= 0;
-      penable <= 0;
-      if (!pready)
-        fail($sformatf("APB %s of %h never completed", apb_write_command ? "write" : "read", apb_address));
+      apb_outcome.completed = pready;
+      #(APB_SKEW);
+      psel = 0;
+      penable = 0;
+      if (!apb_outcome.completed)
+        fail($sformatf("APB access to %h (pwrite %b) never completed", apb_address, apb_write_command));
       apb_start = 0;
     end
   end
@@ -1003,23 +1043,37 @@ module wbp_tb;
     end
   endtask
 
+  task automatic drive_rst_n(logic level);
+    @(posedge clk);
+    #(CORE_SKEW);
+    rst_n = level;
+  endtask
+
+  task automatic drive_presetn(logic level);
+    @(posedge pclk);
+    #(APB_SKEW);
+    presetn = level;
+  endtask
+
   task automatic power_up();
     rst_n = 0;
     presetn = 0;
     #60;
-    @(posedge pclk);
-    presetn <= 1;
-    @(posedge clk);
-    rst_n <= 1;
+    drive_presetn(1);
+    drive_rst_n(1);
     wait_ready("power-up");
   endtask
 
   task automatic core_reset(real length_ns);
-    @(posedge clk);
-    rst_n <= 0;
+    drive_rst_n(0);
     #(length_ns);
-    @(posedge clk);
-    rst_n <= 1;
+    rst_n = 1;
+  endtask
+
+  task automatic apb_reset(real length_ns);
+    drive_presetn(0);
+    #(length_ns);
+    presetn = 1;
   endtask
 
   task automatic wait_lines_taken(string where, int limit = 20000);
@@ -1413,10 +1467,19 @@ module wbp_tb;
     if (value[15:8] != 0)
       fail($sformatf("slots: STATUS slots %b after the write-back of the only page", value[15:8]));
 
+    // four pages of one die wait for its two descriptors
+    for (int p = 0; p < 4; p++) begin
+      pages[p] = new_page(13);
+      send_lines(pages[p], 16 * p, 2, 100);
+    end
+    wait_lines_taken("slots");
+    apb_write(CTRL, FLUSH);
+    wait_writebacks(5, "slots");
+
     // idle close, and a page that keeps receiving lines stays open
     apb_write(IDLE_LIMIT, 80);
     check_idle_close(80, "slots");
-    wait_writebacks(2, "slots");
+    wait_writebacks(6, "slots");
     steady = new_page(13);
     logged = request_log.size();
     send_lines(steady, 0, 8, 1, 60);
@@ -1535,18 +1598,14 @@ module wbp_tb;
     for (int k = 0; k < 3; k++) begin
       page = new_page(8 + k);
       fork
-        begin
-          @(posedge pclk);
-          presetn <= 0;
-          repeat (4)
-            @(posedge pclk);
-          presetn <= 1;
-        end
+        apb_reset(40);
         begin
           wait_cycles(45 - 1 + k);
           give_credits(8 + k, 3);
         end
       join
+      repeat (4)
+        @(posedge pclk);
       send_line(page, 1);
       wait_cycles(20);
       apb_write(CTRL, FLUSH);
@@ -1652,11 +1711,7 @@ module wbp_tb;
         2: while (!(requested.size() > 0 && requested[0].codewords >= 2 && cw_valid) && cycle < watchdog) @(posedge clk);
       endcase
       note($sformatf("core reset %0d: %0d lines pending, %0d write-backs requested", point, pending_lines, requested.size()));
-      @(posedge clk);
-      rst_n <= 0;
-      #($urandom_range(80, 40) * 1.0);
-      @(posedge clk);
-      rst_n <= 1;
+      core_reset($urandom_range(80, 40));
 
       // a line and an apb read in the first cycle after the reset
       page = new_page(point);
@@ -1689,9 +1744,10 @@ module wbp_tb;
         begin
           repeat (k)
             @(posedge pclk);
-          rst_n <= 0;
+          #(APB_SKEW);
+          rst_n = 0;
           #50;
-          rst_n <= 1;
+          rst_n = 1;
         end
       join
       if (result.cycles > APB_MOST)
@@ -1712,28 +1768,37 @@ module wbp_tb;
   task automatic apb_reset_in_transfer(bit write, int k, output apb_result_t result);
     longint reset_at;
     longint release_at;
+    string kind;
+    kind = write ? "write" : "read";
     @(posedge pclk);
     fork
       apb_transfer(write, write ? IDLE_LIMIT : LINES_ACCEPTED, 32'h77, result);
       begin
         repeat (k)
           @(posedge pclk);
-        presetn <= 0;
+        #(APB_SKEW);
+        presetn = 0;
         @(posedge pclk);
         reset_at = pcycle;
         repeat (3)
           @(posedge pclk);
-        presetn <= 1;
+        #(APB_SKEW);
+        presetn = 1;
         @(posedge pclk);
         release_at = pcycle;
       end
     join
+
+    // the synchronised reset holds for two more edges
+    while (pcycle < release_at + 3)
+      @(posedge pclk);
     if (result.done_edge >= reset_at + 2 && !result.error)
-      fail($sformatf("APB reset at pclk cycle %0d of a %s: the access completed at pclk %0d without pslverr", k, write ? "write" : "read", result.done_edge));
+      fail($sformatf("APB reset at pclk cycle %0d of a %s: setup phase at pclk %0d, presetn low from pclk %0d to %0d, the access completed at pclk %0d without pslverr",
+                     k, kind, result.setup_edge, reset_at, release_at, result.done_edge));
     if (result.done_edge < reset_at && result.error)
-      fail($sformatf("APB reset at pclk cycle %0d of a %s: the access completed before the reset with pslverr", k, write ? "write" : "read"));
+      fail($sformatf("APB reset at pclk cycle %0d of a %s: the access completed before the reset with pslverr", k, kind));
     if (result.done_edge > release_at + 4)
-      fail($sformatf("APB reset at pclk cycle %0d of a %s: the access completed %0d pclk cycles after the reset ended", k, write ? "write" : "read", result.done_edge - release_at));
+      fail($sformatf("APB reset at pclk cycle %0d of a %s: the access completed %0d pclk cycles after the reset ended", k, kind, result.done_edge - release_at));
   endtask
 
   task automatic run_apb_reset();
@@ -1748,11 +1813,7 @@ module wbp_tb;
     // mid-traffic, the core carries on
     random_lines(120, 4, 10, 20);
     wait_cycles($urandom_range(1200, 400));
-    @(posedge pclk);
-    presetn <= 0;
-    #($urandom_range(80, 40) * 1.0);
-    @(posedge pclk);
-    presetn <= 1;
+    apb_reset($urandom_range(80, 40));
 
     // an access in the first cycle after the reset is still inside the synchronised reset
     apb_transfer(0, IDLE_LIMIT, 0, result);
@@ -1784,11 +1845,7 @@ module wbp_tb;
 
     // registers back at their reset values, the core still on the last limit written
     apb_write(IDLE_LIMIT, 40);
-    @(posedge pclk);
-    presetn <= 0;
-    repeat (4)
-      @(posedge pclk);
-    presetn <= 1;
+    apb_reset(40);
     repeat (4)
       @(posedge pclk);
     apb_expect(IDLE_LIMIT, 32'h400, "APB reset: IDLE_LIMIT");
