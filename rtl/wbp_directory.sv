@@ -97,11 +97,12 @@ module wbp_directory (
   logic        write_merge;
 
   always_comb begin
+    // field written byte by byte: Yosys turns an indexed part-select write
+    // into a negative-offset select that Verilator reads as offset zero
     for (int s = 0; s < 8; s++) begin
       member_mask[8*s +: 8] = {8{mask2[s]}};
+      line_word[8*s +: 8] = place_slot == 3'(s) ? {1'b1, place_index, 1'b0} : word2[8*s +: 8];
     end
-    line_word = word2;
-    line_word[8*place_slot +: 8] = {1'b1, place_index, 1'b0};
     write_line = op2 == OP_LINE;
     write_merge = op2 == OP_MERGE & |hit2;
   end

@@ -62,7 +62,7 @@ module wbp_merge #(
   logic [8:0]                   next_offset_next;
   logic [8:0]                   offset_after;
   logic                         active_after;
-  logic [7:0]                   rsp_offset;
+  logic [7:0]                   response_offset;
   logic [3:0]                   page_die;
   logic [2:0]                   page_seq;
   logic                         dir_taken;
@@ -70,21 +70,21 @@ module wbp_merge #(
   logic [1:0]                   fetched_now;
 
   // per lane
-  logic [LANES-1:0][4:0]        alloc_ptr;
-  logic [LANES-1:0][4:0]        rsp_ptr;
-  logic [LANES-1:0][4:0]        fetch_ptr;
-  logic [LANES-1:0][4:0]        load_ptr;
+  logic [LANES-1:0][4:0]        request_pointer;
+  logic [LANES-1:0][4:0]        response_pointer;
+  logic [LANES-1:0][4:0]        fetch_pointer;
+  logic [LANES-1:0][4:0]        retire_pointer;
   logic [LANES-1:0][4:0]        count_next;
   logic [LANES-1:0][QUEUE-1:0][7:0] entry_offset;
   logic [LANES-1:0][QUEUE-1:0]  entry_hit;
   logic [LANES-1:0][QUEUE-1:0][2:0] entry_slot;
   logic [LANES-1:0][QUEUE-1:0][5:0] entry_index;
-  logic [LANES-1:0]             alloc;
-  logic [LANES-1:0]             respond;
+  logic [LANES-1:0]             request;
+  logic [LANES-1:0]             response;
 
-  logic [LANES-1:0][4:0]        cw_want;
-  logic [LANES-1:0]             cw_valid;
-  logic [LANES-1:0][3:0]        cw_slot;
+  logic [LANES-1:0][4:0]        codeword_next;
+  logic [LANES-1:0]             codeword_found;
+  logic [LANES-1:0][3:0]        codeword_slot;
   logic [LANES-1:0]             busy;
   logic [LANES-1:0][7:0]        fetch_offset;
   logic [LANES-1:0][3:0]        fetch_die;
@@ -97,13 +97,10 @@ module wbp_merge #(
   logic [LANES-1:0][7:0]        head_offset;
 
   logic [LANES-1:0]             returned;
-  logic [LANES-1:0]             land_valid;
-  logic [LANES-1:0]             land_to_buffer;
+  logic [LANES-1:0]             landing_valid;
+  logic [LANES-1:0]             landing_to_buffer;
   logic [LANES-1:0]             shift;
   logic [LANES-1:0][3:0]        buffer_words;
-  logic [LANES-1:0][511:0]      buffer_data;
-  logic [LANES-1:0][7:0]        buffer_offset;
-  logic [LANES-1:0][3:0]        buffer_die;
 
   // store port
   logic                         store_free;
@@ -111,6 +108,8 @@ module wbp_merge #(
   logic [1:0][LANES-1:0]        store_order;
   logic                         store_order_write;
   logic                         store_order_read;
+  logic                         store_write_pointer;
+  logic                         store_read_pointer;
 
   // directory walk
   assign dir_taken = dir_req & dir_ack;
@@ -121,9 +120,9 @@ module wbp_merge #(
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      alloc[l] = dir_taken & (lane_of(next_offset[4]) == l);
-      respond[l] = dir_rsp_valid & (lane_of(rsp_offset[4]) == l);
-      count_next[l] = alloc_ptr[l] - load_ptr[l] + 5'(alloc[l]) - 5'(land_to_buffer[l]);
+      request[l] = dir_taken & (lane_of(next_offset[4]) == l);
+      response[l] = dir_rsp_valid & (lane_of(response_offset[4]) == l);
+      count_next[l] = request_pointer[l] - retire_pointer[l] + 5'(request[l]) - 5'(landing_to_buffer[l]);
     end
   end
 
@@ -131,14 +130,14 @@ module wbp_merge #(
     if (rst) begin
       page_active <= 1'b0;
       next_offset <= '0;
-      rsp_offset <= '0;
+      response_offset <= '0;
       dir_req <= 1'b0;
     end else begin
       page_active <= active_after;
       next_offset <= offset_after;
       dir_req <= active_after & ~offset_after[8] & (count_next[lane_of(offset_after[4])] != 5'(QUEUE));
       if (dir_rsp_valid) begin
-        rsp_offset <= rsp_offset + 8'd1;
+        response_offset <= response_offset + 8'd1;
       end
     end
   end
@@ -156,58 +155,58 @@ module wbp_merge #(
   for (genvar l = 0; l < LANES; l++) begin : g_queue
     always_ff @(posedge clk) begin
       if (rst) begin
-        alloc_ptr[l] <= '0;
-        rsp_ptr[l] <= '0;
-        fetch_ptr[l] <= '0;
-        load_ptr[l] <= '0;
+        request_pointer[l] <= '0;
+        response_pointer[l] <= '0;
+        fetch_pointer[l] <= '0;
+        retire_pointer[l] <= '0;
       end else begin
-        alloc_ptr[l] <= alloc_ptr[l] + 5'(alloc[l]);
-        rsp_ptr[l] <= rsp_ptr[l] + 5'(respond[l]);
-        fetch_ptr[l] <= fetch_ptr[l] + 5'(granted[l]);
-        load_ptr[l] <= load_ptr[l] + 5'(land_to_buffer[l]);
+        request_pointer[l] <= request_pointer[l] + 5'(request[l]);
+        response_pointer[l] <= response_pointer[l] + 5'(response[l]);
+        fetch_pointer[l] <= fetch_pointer[l] + 5'(granted[l]);
+        retire_pointer[l] <= retire_pointer[l] + 5'(landing_to_buffer[l]);
       end
     end
 
     always_ff @(posedge clk) begin
-      if (alloc[l]) begin
-        entry_offset[l][alloc_ptr[l][3:0]] <= next_offset[7:0];
+      if (request[l]) begin
+        entry_offset[l][request_pointer[l][3:0]] <= next_offset[7:0];
       end
-      if (respond[l]) begin
-        entry_hit[l][rsp_ptr[l][3:0]] <= dir_rsp_hit;
-        entry_slot[l][rsp_ptr[l][3:0]] <= dir_rsp_slot;
-        entry_index[l][rsp_ptr[l][3:0]] <= dir_rsp_index;
+      if (response[l]) begin
+        entry_hit[l][response_pointer[l][3:0]] <= dir_rsp_hit;
+        entry_slot[l][response_pointer[l][3:0]] <= dir_rsp_slot;
+        entry_index[l][response_pointer[l][3:0]] <= dir_rsp_index;
       end
     end
 
-    assign head_offset[l] = entry_offset[l][fetch_ptr[l][3:0]];
+    assign head_offset[l] = entry_offset[l][fetch_pointer[l][3:0]];
   end
 
   // codeword slots in the read-back buffer
   for (genvar l = 0; l < LANES; l++) begin : g_codeword
     assign look_seq[l] = page_seq;
-    assign look_cw[l] = cw_want[l][3:0];
+    assign look_cw[l] = codeword_next[l][3:0];
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        cw_want[l] <= 5'd16;
-        cw_valid[l] <= 1'b0;
+        codeword_next[l] <= 5'd16;
+        codeword_found[l] <= 1'b0;
       end else begin
         if (wb_start) begin
-          cw_want[l] <= 5'(l);
+          codeword_next[l] <= 5'(l);
         end else if (granted[l] & (head_offset[l][3:0] == 4'd15)) begin
-          cw_want[l] <= cw_want[l] + 5'(LANES);
+          codeword_next[l] <= codeword_next[l] + 5'(LANES);
         end
         if (granted[l] & (head_offset[l][3:0] == 4'd15)) begin
-          cw_valid[l] <= 1'b0;
-        end else if (~cw_want[l][4] & look_hit[l]) begin
-          cw_valid[l] <= 1'b1;
+          codeword_found[l] <= 1'b0;
+        end else if (~codeword_next[l][4] & look_hit[l]) begin
+          codeword_found[l] <= 1'b1;
         end
       end
     end
 
     always_ff @(posedge clk) begin
-      if (~cw_valid[l]) begin
-        cw_slot[l] <= look_slot[l];
+      if (~codeword_found[l]) begin
+        codeword_slot[l] <= look_slot[l];
       end
     end
   end
@@ -221,9 +220,9 @@ module wbp_merge #(
     store_taken = ~store_free;
     line_taken = 1'b0;
     for (int l = 0; l < LANES; l++) begin
-      want[l] = (fetch_ptr[l] != rsp_ptr[l]) & cw_valid[l] & ~busy[l] & (~land_valid[l] | land_to_buffer[l]);
-      want_store[l] = want[l] & entry_hit[l][fetch_ptr[l][3:0]];
-      want_line[l] = want[l] & ~entry_hit[l][fetch_ptr[l][3:0]];
+      want[l] = (fetch_pointer[l] != response_pointer[l]) & codeword_found[l] & ~busy[l] & (~landing_valid[l] | landing_to_buffer[l]);
+      want_store[l] = want[l] & entry_hit[l][fetch_pointer[l][3:0]];
+      want_line[l] = want[l] & ~entry_hit[l][fetch_pointer[l][3:0]];
       grant_store[l] = want_store[l] & ~store_taken;
       grant_line[l] = want_line[l] & ~line_taken;
       store_taken = store_taken | want_store[l];
@@ -251,17 +250,17 @@ module wbp_merge #(
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
       if (grant_store[l]) begin
-        store_rd_slot <= entry_slot[l][fetch_ptr[l][3:0]];
-        store_rd_index <= entry_index[l][fetch_ptr[l][3:0]];
+        store_rd_slot <= entry_slot[l][fetch_pointer[l][3:0]];
+        store_rd_index <= entry_index[l][fetch_pointer[l][3:0]];
         store_lane <= LANES'(1) << l;
       end
       if (grant_line[l]) begin
-        line_slot <= cw_slot[l];
+        line_slot <= codeword_slot[l];
         line_line <= head_offset[l][3:0];
         line_lane <= LANES'(1) << l;
       end
       if (granted[l]) begin
-        release_slot[l] <= cw_slot[l];
+        release_slot[l] <= codeword_slot[l];
         fetch_offset[l] <= head_offset[l];
         fetch_die[l] <= page_die;
       end
@@ -271,9 +270,6 @@ module wbp_merge #(
   // store returns in request order
   assign store_order_write = store_rd_req & store_rd_ack;
   assign store_order_read = store_rd_valid;
-
-  logic store_write_pointer;
-  logic store_read_pointer;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -309,28 +305,28 @@ module wbp_merge #(
     end
   end
 
-  // landing and line buffers
+  // landing registers and line buffers
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    logic         land_clk;
+    logic         landing_clk;
     logic         buffer_clk;
     logic         from_store;
-    logic [511:0] landing;
-    logic [7:0]   landing_offset;
-    logic [3:0]   landing_die;
-    logic [511:0] buffer;
-    logic [7:0]   buffer_line;
-    logic [3:0]   buffer_owner;
+    logic [511:0] landed_line;
+    logic [7:0]   landed_offset;
+    logic [3:0]   landed_die;
+    logic [511:0] shifting_line;
+    logic [7:0]   shifting_offset;
+    logic [3:0]   shifting_die;
 
     assign from_store = store_rd_valid & store_order[store_read_pointer][l];
     assign returned[l] = from_store | (line_valid & line_valid_lane[l]);
     assign enc_valid[l] = buffer_words[l] != 4'd0;
     assign shift[l] = enc_valid[l] & enc_ready[l];
-    assign land_to_buffer[l] = land_valid[l] & ((buffer_words[l] == 4'd0) | ((buffer_words[l] == 4'd1) & shift[l]));
+    assign landing_to_buffer[l] = landing_valid[l] & ((buffer_words[l] == 4'd0) | ((buffer_words[l] == 4'd1) & shift[l]));
 
     always_ff @(posedge clk) begin
       if (rst) begin
         busy[l] <= 1'b0;
-        land_valid[l] <= 1'b0;
+        landing_valid[l] <= 1'b0;
         buffer_words[l] <= '0;
       end else begin
         if (granted[l]) begin
@@ -339,11 +335,11 @@ module wbp_merge #(
           busy[l] <= 1'b0;
         end
         if (returned[l]) begin
-          land_valid[l] <= 1'b1;
-        end else if (land_to_buffer[l]) begin
-          land_valid[l] <= 1'b0;
+          landing_valid[l] <= 1'b1;
+        end else if (landing_to_buffer[l]) begin
+          landing_valid[l] <= 1'b0;
         end
-        if (land_to_buffer[l]) begin
+        if (landing_to_buffer[l]) begin
           buffer_words[l] <= 4'd8;
         end else if (shift[l]) begin
           buffer_words[l] <= buffer_words[l] - 4'd1;
@@ -351,45 +347,40 @@ module wbp_merge #(
       end
     end
 
-    wbp_clock_gate u_land_gate (
+    wbp_clock_gate u_landing_gate (
       .clk       (clk),
       .enable    (returned[l]),
       .scan_en   (scan_en),
-      .gated_clk (land_clk)
+      .gated_clk (landing_clk)
     );
 
-    always_ff @(posedge land_clk) begin
-      landing <= from_store ? store_rd_data : line_data;
-      landing_offset <= fetch_offset[l];
-      landing_die <= fetch_die[l];
+    always_ff @(posedge landing_clk) begin
+      landed_line <= from_store ? store_rd_data : line_data;
+      landed_offset <= fetch_offset[l];
+      landed_die <= fetch_die[l];
     end
-
 
     wbp_clock_gate u_buffer_gate (
       .clk       (clk),
-      .enable    (land_to_buffer[l] | shift[l]),
+      .enable    (landing_to_buffer[l] | shift[l]),
       .scan_en   (scan_en),
       .gated_clk (buffer_clk)
     );
 
     always_ff @(posedge buffer_clk) begin
-      if (land_to_buffer[l]) begin
-        buffer <= landing;
-        buffer_line <= landing_offset;
-        buffer_owner <= landing_die;
+      if (landing_to_buffer[l]) begin
+        shifting_line <= landed_line;
+        shifting_offset <= landed_offset;
+        shifting_die <= landed_die;
       end else begin
-        buffer <= {64'b0, buffer[511:64]};
+        shifting_line <= {64'b0, shifting_line[511:64]};
       end
     end
 
-    assign buffer_data[l] = buffer;
-    assign buffer_offset[l] = buffer_line;
-    assign buffer_die[l] = buffer_owner;
-
-    assign enc_data[l] = buffer_data[l][63:0];
-    assign enc_first[l] = (buffer_words[l] == 4'd8) & (buffer_offset[l][3:0] == 4'd0);
-    assign enc_page_last[l] = buffer_offset[l][7:4] == 4'd15;
-    assign enc_die[l] = buffer_die[l];
+    assign enc_data[l] = shifting_line[63:0];
+    assign enc_first[l] = (buffer_words[l] == 4'd8) & (shifting_offset[3:0] == 4'd0);
+    assign enc_page_last[l] = shifting_offset[7:4] == 4'd15;
+    assign enc_die[l] = shifting_die;
   end
 
 endmodule

@@ -35,9 +35,9 @@ module wbp_staging #(
   logic [LANES-1:0][1:0]        lane_entry;
   logic [LANES-1:0][63:0]       low_half;
   logic [LANES-1:0]             accept;
-  logic [LANES-1:0][1:0]        pend_valid;
-  logic [LANES-1:0][1:0][127:0] pend_data;
-  logic [LANES-1:0][1:0][7:0]   pend_addr;
+  logic [LANES-1:0][1:0]        pending_valid;
+  logic [LANES-1:0][1:0][127:0] pending_data;
+  logic [LANES-1:0][1:0][7:0]   pending_addr;
   logic [LANES-1:0][1:0]        grant;
   logic [LANES-1:0]             parity_accept;
 
@@ -76,7 +76,7 @@ module wbp_staging #(
     logic        half_clk;
     logic [63:0] half;
 
-    assign lane_ready[l] = ~word_index[l][0] | ~pend_valid[l][word_index[l][1]] | grant[l][word_index[l][1]];
+    assign lane_ready[l] = ~word_index[l][0] | ~pending_valid[l][word_index[l][1]] | grant[l][word_index[l][1]];
     assign accept[l] = lane_valid[l] & lane_ready[l];
     assign parity_accept[l] = lane_parity_valid[l] & lane_parity_ready[l];
     assign lane_parity_ready[l] = ~entry_valid[lane_entry[l]];
@@ -86,7 +86,7 @@ module wbp_staging #(
         word_index[l] <= '0;
         lane_area[l] <= 3'(l);
         lane_entry[l] <= 2'(l);
-        pend_valid[l] <= '0;
+        pending_valid[l] <= '0;
       end else begin
         if (accept[l]) begin
           word_index[l] <= word_index[l] + 7'd1;
@@ -99,9 +99,9 @@ module wbp_staging #(
         end
         for (int m = 0; m < 2; m++) begin
           if (accept[l] & word_index[l][0] & (word_index[l][1] == m[0])) begin
-            pend_valid[l][m] <= 1'b1;
+            pending_valid[l][m] <= 1'b1;
           end else if (grant[l][m]) begin
-            pend_valid[l][m] <= 1'b0;
+            pending_valid[l][m] <= 1'b0;
           end
         end
       end
@@ -120,25 +120,25 @@ module wbp_staging #(
 
     assign low_half[l] = half;
 
-    for (genvar m = 0; m < 2; m++) begin : g_pend
-      logic         pend_clk;
+    for (genvar m = 0; m < 2; m++) begin : g_pending
+      logic         pending_clk;
       logic [127:0] data;
       logic [7:0]   addr;
 
-      wbp_clock_gate u_pend_gate (
+      wbp_clock_gate u_pending_gate (
         .clk       (clk),
         .enable    (accept[l] & word_index[l][0] & (word_index[l][1] == m[0])),
         .scan_en   (scan_en),
-        .gated_clk (pend_clk)
+        .gated_clk (pending_clk)
       );
 
-      always_ff @(posedge pend_clk) begin
+      always_ff @(posedge pending_clk) begin
         data <= {lane_data[l], low_half[l]};
         addr <= {lane_area[l], word_index[l][6:2]};
       end
 
-      assign pend_data[l][m] = data;
-      assign pend_addr[l][m] = addr;
+      assign pending_data[l][m] = data;
+      assign pending_addr[l][m] = addr;
     end
   end
 
@@ -152,7 +152,7 @@ module wbp_staging #(
       logic taken;
       taken = read_busy[m];
       for (int l = 0; l < LANES; l++) begin
-        if (pend_valid[l][m] & ~taken) begin
+        if (pending_valid[l][m] & ~taken) begin
           grant[l][m] = 1'b1;
           taken = 1'b1;
         end
@@ -166,7 +166,7 @@ module wbp_staging #(
     for (int l = 0; l < LANES; l++) begin
       for (int m = 0; m < 2; m++) begin
         if (grant[l][m]) begin
-          area_written[pend_addr[l][m][7:5]] = area_written[pend_addr[l][m][7:5]] + 2'd1;
+          area_written[pending_addr[l][m][7:5]] = area_written[pending_addr[l][m][7:5]] + 2'd1;
         end
       end
     end
@@ -288,12 +288,12 @@ module wbp_staging #(
     always_comb begin
       macro_we[m] = 1'b0;
       macro_addr[m] = {out_area, out_beat[5:1]};
-      macro_wdata[m] = pend_data[0][m];
+      macro_wdata[m] = pending_data[0][m];
       for (int l = 0; l < LANES; l++) begin
         if (grant[l][m]) begin
           macro_we[m] = 1'b1;
-          macro_addr[m] = pend_addr[l][m];
-          macro_wdata[m] = pend_data[l][m];
+          macro_addr[m] = pending_addr[l][m];
+          macro_wdata[m] = pending_data[l][m];
         end
       end
       macro_ce[m] = read_busy[m] | macro_we[m];
