@@ -13,6 +13,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 FLOW_COMMON := flow/config.tcl flow/load.tcl
 
 .PHONY: all synth floorplan pdn place cts route finish lanes1 ci check-floorplan check-floorplan-fails clean-flow FORCE
+.PHONY: clock-slew clock-slew-fails clock-tree-report signoff
 
 all: place
 
@@ -106,9 +107,23 @@ $(STAMPS)/finish.sig: $(STAMPS)/route.sig FORCE
 
 $(OUT)/final.odb: $(STAMPS)/finish.sig | $(OUT)/8_route.odb
 	OUT_DIR=$(OUT) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/9_finish.log
-	$${PYTHON_EXE:-$(PYTHON)} flow/gds.py $(OUT)/final.def $(OUT)/final.gds 2>&1 | tee $(LOGS)/9_gds.log
+	$${PYTHON_EXE:-$(PYTHON)} flow/gds.py $(OUT)/final.def $(OUT)/final.gds --picture $(OUT)/final.png 2>&1 | tee $(LOGS)/9_gds.log
 
 finish: $(OUT)/final.odb
+
+# clock tree on the final layout, with its extracted parasitics
+clock-slew: $(OUT)/final.odb
+	$(PYTHON) scripts/clock_slew.py $(OUT)/final.odb --spef $(OUT)/final.spef
+
+# the slew check must reject the final layout against a limit below its worst clock pin.
+clock-slew-fails: $(OUT)/final.odb
+	if $(PYTHON) scripts/clock_slew.py $(OUT)/final.odb --spef $(OUT)/final.spef --corners slow --modes func --limit 20 > $(LOGS)/clock_slew_bad.log 2>&1; then \
+	  echo "clock-slew passed a 20 ps limit"; exit 1; fi
+	grep -q "^FAIL slow func" $(LOGS)/clock_slew_bad.log
+	@echo "clock-slew rejects a 20 ps limit"
+
+clock-tree-report: $(OUT)/final.odb
+	$(PYTHON) scripts/clock_tree_report.py $(OUT)/final.odb --spef $(OUT)/final.spef --gates
 
 # floorplan and scan targets on the placed design
 check-floorplan: $(OUT)/6_place.odb
@@ -122,6 +137,17 @@ check-floorplan-fails: $(OUT)/6_place.odb
 	  echo "check-floorplan passed a macro in the keep-out"; exit 1; fi
 	grep -q "FAIL keepout" $(LOGS)/check_floorplan_bad.log
 	@echo "check-floorplan rejects a macro in the keep-out"
+
+# sign-off
+# every check runs, and the target fails if any of them failed.
+signoff:
+	$(MAKE) --no-print-directory finish
+	status=0; \
+	signoff run signoff/wbp.toml --out build/signoff/wbp || status=1; \
+	for check in clock-slew scan-shift fourstate check-floorplan; do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # continuous integration
 ci:

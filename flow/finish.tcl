@@ -10,13 +10,22 @@ read_sdc constraints/wbp_func.sdc
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-
-# the platform gives M8 and M9 no resistance, which stops the grid analysis.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# the database and DEF are written before extraction, which drops the router's patches
 write_db $out_dir/final.odb
 write_def $out_dir/final.def
 write_verilog $out_dir/final.v
+
+# parasitics
+define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
+extract_parasitics
+write_spef $out_dir/final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/final.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
