@@ -151,10 +151,10 @@ signoff:
 
 # continuous integration
 ci:
-	signoff run signoff/wbp.toml --only lock,design,bench
+	signoff run signoff/wbp.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) --no-print-directory place
 	signoff run signoff/wbp.toml --early $(OUT)/6_place.odb
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-fails
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-fails fourstate
 
 clean-flow:
 	rm -rf $(OUT)
