@@ -58,6 +58,10 @@ set_output_delay {*}$apb -max 4000 $apb_out
 set_output_delay {*}$apb -min 0 $apb_out
 
 # scan
+# scan_en is held low in functional use, so shift paths and scan-enable fan-out are timed in
+# mode scan alone, at its 10 ns period.
+set_case_analysis 0 [get_ports scan_en]
+
 # the last chain holds the APB clock's flip-flops, so its ends are timed against pclk.
 set chains [llength [get_ports scan_in*]]
 set apb_chain [expr {$chains - 1}]

@@ -13,6 +13,10 @@ buffer_ports
 estimate_parasitics -placement
 repair_design
 
+# setup repair
+estimate_parasitics -placement
+repair_timing -setup
+
 # legalisation
 detailed_placement
 optimize_mirroring
