@@ -2,65 +2,72 @@ Batik-WBP design review
 =======================
 
 The plan was reviewed against the requirements before design work, in two
-rounds. Rows DR come from the first round and rows SR from the second.
-Every fault was fixed in the specification, and the last column names the
-bench run (``tb/wbp_tb.sv`` with the plusargs given), Murphi model or flow
-check that must show the fix.
+rounds. Rows DR come from the first round and rows SR from the second. The
+rows named after a Murphi variant are the counterexamples of Batik-WBP
+protocol models, section Findings. Every fault was fixed in the
+specification. The covered-by column names the bench run (``tb/wbp_tb.sv``
+with ``+test=`` and the name), Murphi model or flow check that must show the
+fix, and the status column gives the result on the design as it stands.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 38 8 28 20
+   :widths: 10 26 7 20 20 17
 
    * - id
      - failing case
      - severity
      - fix
      - covered by
+     - status
    * - DR-1
-     - Directory fields power up at random and survive a core reset.
-       Slot 3 holds {valid, 5} at word 0x11 for page A. After a 45-cycle
-       reset page B opens slot 3, its merge takes store entry 5 (a line
-       of A) as B's offset 0x11, and the valid count wraps so the slot
-       never frees.
+     - Directory fields power up at random and survive a core reset. A
+       page that reopens a slot after a 45-cycle reset takes the old
+       page's store entries as its own lines, and the valid count wraps
+       so the slot never frees.
      - blocker
      - A clearing sweep writes all 256 words after every core reset, with
        the ports not ready until it ends.
-     - ``+test=core_reset``, four-state reset simulation
+     - bench run core_reset, with a full slot's fields valid at the reset
+       and a line in the first intake cycle after it, and the four-state
+       reset simulation
+     - core_reset passes
    * - DR-2
-     - Credits returned during a reset are lost. The channel returns 128
-       credits for die 5 in its first cycle out of reset while the block
-       is still in reset, die 5 stays at 0 and the output deadlocks.
+     - Credits returned during a reset are lost, so a die stays at zero
+       credits and the output deadlocks.
      - major
      - ``cr_ready``, low during reset and the sweep.
-     - ``+test=credits``
+     - bench run credits, with a return offered in each cycle around the
+       end of a core reset and of an APB reset
+     - credits passes
    * - DR-3
-     - A core reset alone cuts transfers with the core-clock partners.
-       100 of the 512 read-back beats of page P have arrived at the
-       reset, the rest are taken as the next page's data, and a die sees
-       97 beats before ``cw_last``.
+     - A core reset alone cuts transfers with the core-clock partners,
+       and the rest of a page's read-back beats are taken as the next
+       page's data.
      - major
      - ``rst_n`` resets the whole core-clock domain, partners included
        (Batik-WBP integration, section Core-clock partners).
-     - ``+test=core_reset``
+     - bench run core_reset, with resets during intake, read-back and
+       codeword output
+     - core_reset passes
    * - DR-4
-     - The directory port is over-booked. A line needs a read and a
-       write, so a line every two cycles takes the whole port, a
-       sequential eviction burst starves the merge for 128 cycles and the
-       page period settles near 1,146 cycles.
+     - The directory port is over-booked, a sequential eviction starves
+       the merge and the page period settles near 1,146 cycles.
      - major
      - Fixed four-cycle schedule with at most one line every four cycles,
        read at *t* + 2 and written at *t* + 4.
-     - ``+test=workload``, Murphi directory pipeline model
+     - bench run workload, the cut rule in every run and Murphi model
+       wbp_directory
+     - workload passes at 1,072 cycles a page
    * - DR-5
-     - A slot is freed while an intake update for it is in flight. A line
-       of the ACTIVE page accepted one cycle before the last directory
-       read finds the valid count at 0, the slot goes FREE, and the
-       line's field is then written into a slot that the next page takes.
+     - A slot is freed while an intake update for it is in flight, and
+       the next page takes the line's store entry.
      - major
      - The page's slots stop taking lines at the last directory read, the
        merge ends once no line of the page is in flight, and only a slot
        without a valid field goes FREE.
-     - ``+test=late``, Murphi directory pipeline model
+     - bench run late, with lines swept across the last directory read
+       one cycle further each round, and Murphi model wbp_directory
+     - late passes
    * - DR-6
      - Back-to-back write-backs of one page leave a gap of at least 75
        cycles plus the read latency, and a page evicted whole is written
@@ -68,99 +75,184 @@ check that must show the fix.
      - major
      - A write-back takes every slot of its page, the newest valid field
        in open order, and clears them all.
-     - ``+test=whole_page``, Murphi page protocol model
+     - bench run whole_page and Murphi model wbp_pages
+     - whole_page passes
    * - DR-7
-     - ECO 1 compares too late and by slot. A line accepted two cycles
-       before its line enters the encoder reaches the directory four
-       cycles after entry, and a late line in a new slot of the same page
-       never matches the fetcher's slot.
+     - ECO 1 compares too late and by slot, so a late line in a new slot
+       of the page is never forwarded.
      - major
-     - Lines of the ACTIVE page are marked one cycle after acceptance, and
-       ECO 1 compares offsets there.
-     - ``+test=late`` on variant ``eco1``
+     - Lines of the ACTIVE page are marked one cycle after acceptance,
+       and ECO 1 compares offsets there.
+     - bench run late on variant eco1
+     - late passes on the base, where late lines wait for the next
+       write-back. Variant eco1 is not built yet, so the forwarding is not
+       run.
    * - DR-8
      - The late-line rule was stated by acceptance time while the
-       pipeline decides by directory order, so a line accepted one cycle
-       before the merge's read was called not late and yet missed the
-       write-back.
+       pipeline decides by directory order.
      - minor
      - Late is defined by directory order, with either outcome allowed
        inside a stated window.
-     - ``+test=late``
+     - the cut rule in every run, and bench run late
+     - late passes with probes on both sides of each read
    * - DR-9
-     - SRAM clock pins break the 60 ps clock slew. A 25 fF pin on a leaf
-       built for 20 flip-flops makes 46 fF, about 141 ps at the slow
-       corner.
+     - SRAM clock pins break the 60 ps clock slew, about 141 ps at the
+       slow corner.
      - major
      - Each SRAM clock pin gets its own clock buffer, placed before
        repair.
      - clock-slew script in ``make signoff``
+     - flow check, not run with the bench
    * - DR-10
-     - The macro channels do not fit the coordinates. The north row needs
-       214 um in 188, the read-back pairs 107 in 93, and staging overruns
-       the core edge by 2.7 um.
+     - The macro channels do not fit the coordinates.
      - minor
      - Channels of 13 um between a mirrored pair and 10 um before a
        single pin edge, coordinates recomputed.
      - floorplan check script
+     - flow check, not run with the bench
    * - DR-11
-     - Scan stitched in placement order can end a chain on the first stage
-       of a synchroniser, which fails the crossings check.
+     - Scan stitched in placement order can end a chain on the first
+       stage of a synchroniser.
      - minor
      - No chain ends on a synchroniser's first stage.
-     - chain check script
+     - chain stitching in the scan step and the scan shift simulation in
+       ``make signoff``
+     - flow check, not run with the bench
    * - SR-1
-     - A second write-back with a stale slot mask takes another page's
-       data. Page A is queued with slot 2, a later line of A opens slot 5,
-       and slot 5 closes and queues A again with mask {2, 5}. The first
-       write-back frees slot 2, page B reopens it, and the second
-       write-back merges B's lines in slot 2 as lines of A.
+     - A second write-back with a stale slot mask merges another page's
+       lines from a slot that the first write-back freed.
      - blocker
      - One write-back at a time per page, with membership looked up by
        page tag at every directory read.
-     - Murphi page protocol model, ``+test=whole_page``
+     - bench run whole_page, with a page rewritten while its request
+       waits and its freed slots then taken by another page, and Murphi
+       model wbp_pages
+     - whole_page passes
    * - SR-2
-     - One read request at a time limits the block to one page per read
-       latency plus 512 cycles, 4,512 cycles a page at a latency of 4,000
-       cycles against a target of 1,072.
+     - One read request at a time limits the block to 4,512 cycles a page
+       at a latency of 4,000 cycles.
      - major
      - Read-ahead of up to six pages, the ACTIVE page included.
-     - ``+test=workload``, ``+test=readahead``
+     - bench runs workload and readahead
+     - both pass, six pages requested ahead
    * - SR-3
-     - Lines in a slot opened after queueing are invisible to the merge.
-       Page A is queued with slot 2, a line of A at offset 0x40 opens
-       slot 6 long before the merge reads word 0x40, and the merge writes
-       the older copy from slot 2 to flash.
+     - Lines in a slot opened after queueing are invisible to the merge,
+       which writes an older copy.
      - major
      - Every merge directory read uses and clears the fields of every
        slot that holds the page at that moment.
-     - Murphi page protocol model, ``+test=whole_page``
+     - bench run whole_page, with a newer copy of a queued offset in a
+       slot opened before the request, and Murphi model wbp_pages
+     - whole_page passes
    * - SR-4
      - Lines waiting in the intake skid buffer miss the 6-cycle
-       visibility. A line accepted at *t* while the skid holds another
-       line reaches its intake read four cycles later and is written at
-       *t* + 8, after a merge read at *t* + 6.
+       visibility.
      - major
-     - ``in_ready`` is registered and high only in the cycle two before an
-       intake read, so an accepted line never waits.
-     - ``+test=late``, Murphi directory pipeline model
+     - ``in_ready`` is registered and high only in the cycle two before
+       an intake read, so an accepted line never waits.
+     - bench run late, with back-to-back lines across the last directory
+       read, and the intake-cycle check in every run
+     - late passes
    * - SR-5
-     - The reserve of FREE slots allows only six open pages. With two slots
-       held in reserve, the first line of a seventh page closes the oldest
-       page, so eight pages written in turn are each written back many
-       times in part.
+     - A reserve of FREE slots allows only six open pages, so eight pages
+       written in turn are written back many times in part.
      - major
-     - Eight open pages. ``in_ready`` is high for a FREE slot or for a
-       held line that fits an OPEN slot, and the oldest page closes only
-       when a held line needs a slot that is not there.
-     - ``+test=slots``
+     - Eight open pages, and the oldest page closes only when a held line
+       needs a slot that is not there.
+     - bench run slots, with eight pages written in turn and then each
+       slot in turn closed as the oldest
+     - slots passes, each page written back once
    * - SR-6
      - After a core reset alone the core's configuration can differ from
-       the APB registers. ``IDLE_LIMIT`` is written to 64, the core resets,
-       its copy returns to 1,024 while the register still reads 64, and
-       pages stay open sixteen times longer than programmed.
+       the APB registers.
      - major
      - After every core reset the core reloads the whole configuration
-       and keeps its ports not ready until the reload and the sweep have
-       ended.
-     - ``+test=core_reset``
+       before it is ready.
+     - bench run core_reset, with an idle close at the programmed limit
+       after the reload
+     - core_reset passes
+   * - ``pages_read_before_send``
+     - A page is read back while codewords of its earlier write-back
+       still wait, and flash goes back to older data.
+     - major
+     - A page is requested only after every codeword of its earlier
+       write-back has been accepted.
+     - bench run readahead, with a rewrite while ``cw_ready`` is held low
+       and then rewrites of one offset across the second merge's read
+     - readahead passes
+   * - ``pages_ready_on_older_slot``
+     - ``in_ready`` rises for an older slot of the page with room while
+       its newest slot takes no lines, and the accepted line has no slot.
+     - major
+     - ``in_ready`` looks only at the page's newest slot.
+     - bench run slots, where a late line keeps an older slot OPEN, the
+       newer slot fills and six other pages hold the remaining slots
+     - slots passes, but the model's sequence is not reached. The newer
+       slot fills after the write-back has ended, while the model opens
+       it between the last directory read and the end, which the case
+       does not aim at.
+   * - ``pages_end_before_update``
+     - A write-back ends and frees a slot while a line for it is still on
+       its way to the directory.
+     - major
+     - The end waits for every line in flight to the page's ACTIVE slots.
+     - bench run late, with the sweep across the last directory read
+     - late passes
+   * - ``directory_no_intake_forward``
+     - A clear writes back a word read before an intake write, erasing
+       the newer line.
+     - major
+     - An intake write after a merge read of the same word replaces that
+       read's data.
+     - bench run late, with the sweep across the read of offset 0x87
+     - late passes
+   * - ``directory_no_clear_forward``
+     - An intake write carries a field that a clear has just removed, and
+       the valid count no longer matches.
+     - major
+     - A merge clear after an intake read of the same word replaces that
+       read's data.
+     - bench run late: sweep across the read of offset 0x87
+     - late passes
+   * - ``directory_ready_on_active``
+     - ``in_ready`` counts the ACTIVE slot's room in the cycle of the
+       last directory read, and the accepted line has no slot.
+     - major
+     - ``in_ready`` ignores the slots of the write-back in progress.
+     - bench run late, with every slot in use and a line of the ACTIVE
+       page held across its last directory read
+     - late passes
+   * - ``directory_end_waits_for_page``
+     - Lines of the ACTIVE page arriving after its last directory read
+       hold back the end of the write-back.
+     - major
+     - The end waits only for lines in flight to the page's ACTIVE slots.
+     - bench run whole_page, with a whole page evicted after the last
+       directory read and the next write-back expected meanwhile
+     - whole_page passes
+
+The status gives the last bench run of all twelve runs together on the
+design as it stands, with every run passing. The Murphi models are run by
+``make model`` and the flow checks by ``make signoff``, outside the bench.
+
+The same runs reach 99.8% of the RTL's lines and 99.6% of its branches. They
+catch 28 of 30 mutants drawn over all modules and 20 of 20 in control logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - surviving mutant
+     - reason
+   * - ``wbp_slot_tracker.sv`` line 343, bit 1 of the decrement of
+       ``seal_wait`` stuck at 0
+     - The end of a write-back then waits 4 cycles after the last directory
+       read instead of 8. The sweep of the late run places lines in every
+       cycle around that read, and a trial of the same sweep over pages
+       evicted whole did as well, yet neither shows a difference at the
+       ports. The mutant stays open.
+   * - ``wbp_merge.sv`` line 170, bit 1 of the offset in entry 5 of lane 0's
+       line queue stuck at 0
+     - Each lane requests exactly 16 lines a codeword from a pointer reset
+       with the core, so entry 5 always holds line 5 of a codeword, whose
+       bit 1 is 0. No traffic reaches the fault.

@@ -213,6 +213,7 @@ module wbp_tb;
   int rb_stall = 0;
   int rb_gap_most = 1;
   int cw_stall = 0;
+  bit read_in_order = 0;
 
   typedef enum {CREDITS_AMPLE, CREDITS_TRICKLE, CREDITS_HELD} credit_mode_t;
   credit_mode_t credit_mode = CREDITS_AMPLE;
@@ -243,6 +244,7 @@ module wbp_tb;
   longint read_beats = 0;
   longint first_read_beat = -1;
   longint last_accepted = -1;
+  longint accepted_of [int unsigned];
 
   int rewrites_low = 0;
   int rewrites_high = 0;
@@ -385,7 +387,7 @@ module wbp_tb;
           if (!read_started) begin
             for (int c = 0; c < 16; c++)
               read_order[c] = c;
-            for (int c = 15; c > 0; c--) begin
+            for (int c = 15; c > 0 && !read_in_order; c--) begin
               swap = $urandom_range(c);
               other = read_order[c];
               read_order[c] = read_order[swap];
@@ -799,6 +801,7 @@ module wbp_tb;
       lines_accepted++;
       total_lines++;
       last_accepted = cycle;
+      accepted_of[in_serial] = cycle;
     end
 
     // read requests
@@ -999,7 +1002,8 @@ module wbp_tb;
 
   task automatic apb_read(input logic [11:0] address, output logic [31:0] value, input bit error = 0);
     apb_result_t result;
-    apb_transfer(0, address, 0, result);
+    // pwdata means nothing in a read, so reads drive it all ones
+    apb_transfer(0, address, 32'hFFFF_FFFF, result);
     value = result.data;
     if (result.cycles > APB_MOST)
       fail($sformatf("APB read of %h took %0d pclk cycles after its setup phase", address, result.cycles));
@@ -1309,6 +1313,155 @@ module wbp_tb;
     final_checks("random");
   endtask
 
+  // the write-back of a page whose read request has just been accepted
+  task automatic wait_request_of(logic [31:0] page, output writeback w, input string where);
+    longint start;
+    start = cycle;
+    w = null;
+    while (w == null) begin
+      foreach (requested[i])
+        if (requested[i].page == page && requested[i].accepted >= 0 && requested[i].codewords == 0)
+          w = requested[i];
+      if (w == null)
+        @(posedge clk);
+      if (cycle - start > 8000) begin
+        fail($sformatf("%s: page %h not requested %0d cycles after its close: %s", where, page, cycle - start, ports_now()));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_sent(writeback w, string where);
+    longint start;
+    start = cycle;
+    while (w.codewords < 16) begin
+      @(posedge clk);
+      if (cycle - start > 8000) begin
+        fail($sformatf("%s: write-back %0d of page %h sent %0d codewords in %0d cycles: %s", where, w.number, w.page, w.codewords, cycle - start, ports_now()));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Lines of the ACTIVE page are swept across the merge's directory reads of
+  // two offsets, 0x87 and 0xFF, the last read. The read is not seen at the
+  // ports, so a binary search on the carried or late outcome finds it first,
+  // and the sweep then takes one cycle more each round. A third line, of an
+  // offset read long before, follows each last-read probe back to back.
+  task automatic sweep_reads(output int last_read);
+    int offsets [2];
+    int low [2];
+    int high [2];
+    int center [2];
+    int delay [2];
+    int carried [2];
+    int left [2];
+    int unsigned serial [2];
+    longint position;
+    logic [31:0] page;
+    writeback w;
+    int searched = 9;
+    int swept = 24;
+    offsets = '{8'h87, 8'hFF};
+    foreach (low[i]) begin
+      low[i] = 0;
+      high[i] = 1600;
+      carried[i] = 0;
+      left[i] = 0;
+    end
+    quiet_partners(24);
+    read_in_order = 1;
+    apb_write(IDLE_LIMIT, 0);
+
+    for (int round = 0; round < searched + swept; round++) begin
+      page = new_page(round % 16);
+      send_line(page, 8'h10);
+      send_line(page, offsets[0]);
+      send_line(page, 8'h40);
+      send_line(page, offsets[1]);
+      wait_lines_taken("late sweep");
+      apb_write(CTRL, FLUSH);
+      wait_request_of(page, w, "late sweep");
+
+      for (int i = 0; i < 2; i++) begin
+        if (round == searched)
+          center[i] = (low[i] + high[i]) / 2;
+        delay[i] = round < searched ? (low[i] + high[i]) / 2 : center[i] + round - searched - swept / 2;
+      end
+      for (int i = 0; i < 2; i++) begin
+        while (cycle < w.accepted + delay[i] && w.codewords < 16)
+          @(posedge clk);
+        send_line(page, offsets[i]);
+        serial[i] = next_serial - 1;
+        if (i == 1)
+          send_line(page, 8'h10);
+      end
+      wait_sent(w, "late sweep");
+
+      for (int i = 0; i < 2; i++) begin
+        if (!accepted_of.exists(serial[i]))
+          continue;
+        position = accepted_of[serial[i]] - w.accepted;
+        if (w.taken_at[offsets[i]] == accepted_of[serial[i]]) begin
+          if (position > low[i])
+            low[i] = int'(position);
+          if (round >= searched)
+            carried[i]++;
+        end else begin
+          if (position < high[i])
+            high[i] = int'(position);
+          if (round >= searched)
+            left[i]++;
+        end
+      end
+      drain("late sweep");
+    end
+
+    for (int i = 0; i < 2; i++) begin
+      note($sformatf("late sweep: offset %h read between %0d and %0d cycles after the request, %0d probes carried and %0d late around it",
+                     offsets[i], low[i], high[i], carried[i], left[i]));
+      if (carried[i] == 0 || left[i] == 0)
+        fail($sformatf("late sweep: the probes of offset %h did not straddle its directory read (%0d carried, %0d late)", offsets[i], carried[i], left[i]));
+    end
+    last_read = center[1];
+    read_in_order = 0;
+  endtask
+
+  // Every slot is in use when the ACTIVE page's merge makes its last
+  // directory read, and a line of that page is held across it. The line
+  // waits for the slot that the write-back frees.
+  task automatic hold_at_last_read(int last_read);
+    logic [31:0] pages [8];
+    logic [31:0] value;
+    writeback w;
+    int unsigned serial;
+    apb_write(IDLE_LIMIT, 0);
+    for (int p = 0; p < 8; p++) begin
+      pages[p] = new_page(p + 3);
+      send_line(pages[p], 8'h10);
+      send_line(pages[p], 8'hFF);
+    end
+    wait_lines_taken("late hold");
+    apb_write(CTRL, FLUSH);
+    while (!(requested.size() > 0 && requested[0].accepted >= 0))
+      @(posedge clk);
+    w = requested[0];
+    apb_read(STATUS, value);
+    if (value[15:8] != 8'hFF)
+      fail($sformatf("late hold: STATUS slots %b while page %h merges, every slot should be in use", value[15:8], w.page));
+    while (cycle < w.accepted + last_read - 40)
+      @(posedge clk);
+    send_line(w.page, 8'h10);
+    serial = next_serial - 1;
+    wait_lines_taken("late hold");
+    note($sformatf("late hold: line of page %h held from %0d cycles after the request, taken after %0d",
+                   w.page, last_read - 40, accepted_of[serial] - w.accepted));
+    wait_sent(w, "late hold");
+    if (w.taken_at[8'h10] == accepted_of[serial])
+      fail($sformatf("late hold: line %h held from cycle %0d, after the merge read its offset, was carried by write-back %0d", {w.page, 8'h10}, w.accepted + last_read - 40, w.number));
+    drain("late hold");
+  endtask
+
   task automatic run_late();
     logic [31:0] page;
     logic [31:0] other;
@@ -1317,7 +1470,8 @@ module wbp_tb;
     int ahead;
     logic [31:0] value;
     logic [31:0] status;
-    watchdog = 50000;
+    int last_read;
+    watchdog = 200000;
     quiet_partners(24);
     rb_stall = 15;
     rb_gap_most = 3;
@@ -1354,6 +1508,9 @@ module wbp_tb;
       end
     end
     drain("late");
+    rb_stall = 0;
+    sweep_reads(last_read);
+    hold_at_last_read(last_read);
     final_checks("late");
 
     // clearing the sticky bits leaves the counter
@@ -1363,6 +1520,74 @@ module wbp_tb;
     if (status[1])
       fail("late: STATUS rewrite bit still set after CLEAR_ERRORS");
     apb_expect(REWRITES, value, "late: REWRITES after CLEAR_ERRORS");
+  endtask
+
+  // A page waits for its read request while newer lines of it arrive, one
+  // of them at an offset already queued. The new slot joins the write-back,
+  // which carries the newer copy, and the freed slots then take another
+  // page's lines, which a later write-back of the first page must not carry.
+  task automatic queued_page();
+    logic [31:0] page;
+    logic [31:0] other;
+    writeback w;
+    page = new_page(5);
+    other = new_page(5);
+    rq_stall = 100;
+    send_line(page, 8'h40);
+    send_line(page, 8'h41);
+    wait_lines_taken("whole_page queued");
+    apb_write(CTRL, FLUSH);
+    while (!(rq_valid && rq_page == page))
+      @(posedge clk);
+    send_line(page, 8'h40);
+    send_line(page, 8'h90);
+    wait_lines_taken("whole_page queued");
+    apb_write(CTRL, FLUSH);
+    wait_cycles(100);
+    rq_stall = 0;
+    wait_request_of(page, w, "whole_page queued");
+    wait_sent(w, "whole_page queued");
+    wait_cycles(200);
+    if (requests_of[page] != 1)
+      fail($sformatf("whole_page queued: page %h requested %0d times for lines that all arrived before its first request was taken", page, requests_of[page]));
+    send_lines(other, 8'h40, 4);
+    send_line(page, 8'h41);
+    wait_lines_taken("whole_page queued");
+    apb_write(CTRL, FLUSH);
+    drain("whole_page queued");
+    if (requests_of[page] != 2)
+      fail($sformatf("whole_page queued: page %h requested %0d times, expected twice", page, requests_of[page]));
+  endtask
+
+  // A page evicted whole, line by line, right after the ACTIVE page's last
+  // directory read must not hold back the write-back queued behind it.
+  task automatic evict_after_last_read();
+    logic [31:0] page;
+    logic [31:0] next;
+    writeback w;
+    writeback following;
+    int left;
+    page = new_page(7);
+    next = new_page(8);
+    send_lines(page, 0, 8, 16);
+    send_lines(next, 0, 8, 16);
+    wait_lines_taken("whole_page evict");
+    apb_write(CTRL, FLUSH);
+    wait_request_of(page, w, "whole_page evict");
+    wait_request_of(next, following, "whole_page evict");
+
+    // beat 60 of codeword 15 is offered after the read of offset 255
+    while (!(w.codewords == 15 && beat_count > 60))
+      @(posedge clk);
+    send_lines(page, 0, 256);
+    while (following.codewords < 1 && (lines_to_send.size() > 0 || in_valid))
+      @(posedge clk);
+    left = lines_to_send.size();
+    note($sformatf("whole_page evict: codeword 0 of page %h sent with %0d of 256 lines of page %h still to come", next, left, page));
+    if (left < 64)
+      fail($sformatf("whole_page evict: codeword 0 of page %h, queued behind page %h, was sent only when %0d of the 256 lines evicted after that page's last directory read were left",
+                     next, page, left));
+    wait_lines_taken("whole_page evict");
   endtask
 
   task automatic run_whole_page();
@@ -1388,6 +1613,55 @@ module wbp_tb;
     foreach (writebacks_of[p])
       if (writebacks_of[p] != 1)
         fail($sformatf("whole_page: page %h written back %0d times, all its lines arrived before it closed", p, writebacks_of[p]));
+    queued_page();
+    evict_after_last_read();
+    drain("whole_page");
+    final_checks("whole_page");
+  endtask
+
+  // Lines of the ACTIVE page open a slot that joins its write-back and keeps
+  // its late lines OPEN afterwards. The page's newest slot then fills, and the
+  // next line must open a new slot although the older one has room. Six other
+  // pages hold the remaining slots.
+  task automatic older_slot();
+    logic [31:0] others [6];
+    logic [31:0] page;
+    logic [31:0] rewrites_before;
+    logic [31:0] rewrites_after;
+    writeback w;
+    drain("slots older slot");
+    apb_write(IDLE_LIMIT, 2000);
+    for (int p = 0; p < 6; p++) begin
+      others[p] = new_page(p);
+      send_line(others[p], 9);
+    end
+    page = new_page(7);
+    send_line(page, 0);
+    wait_lines_taken("slots older slot");
+    apb_read(REWRITES, rewrites_before);
+    while (!(requested.size() > 0 && requested[0].page == page && requested[0].accepted >= 0)) begin
+      wait_cycles(400);
+      foreach (others[p])
+        send_line(others[p], 9 + p);
+    end
+    w = requested[0];
+    while (w.codewords < 1)
+      @(posedge clk);
+
+    // lines of the page every 36 cycles, the six other pages kept open
+    for (int i = 0; i < 100; i++) begin
+      send_line(page, i % 32, 32);
+      if (i % 10 == 9)
+        foreach (others[p])
+          send_line(others[p], 9 + p);
+      if (i == 40) begin
+        wait_sent(w, "slots older slot");
+        apb_read(REWRITES, rewrites_after);
+        if (rewrites_after == rewrites_before)
+          fail($sformatf("slots older slot: REWRITES stayed at %0d over the first write-back of page %h, so no late line kept its slot OPEN", rewrites_before, page));
+      end
+      wait_lines_taken("slots older slot");
+    end
   endtask
 
   task automatic run_slots();
@@ -1397,17 +1671,17 @@ module wbp_tb;
     logic [31:0] value;
     int logged;
     longint accepted;
-    watchdog = 30000;
+    watchdog = 60000;
     quiet_partners(30);
     power_up();
     apb_write(IDLE_LIMIT, 0);
 
-    // eight open pages, nothing closes
+    // eight open pages written in turn, nothing closes
     for (int p = 0; p < 9; p++)
       pages[p] = new_page(p);
-    foreach (pages[p])
-      if (p < 8)
-        send_line(pages[p], 3 * p);
+    for (int round = 0; round < 4; round++)
+      for (int p = 0; p < 8; p++)
+        send_line(pages[p], 3 * p + 64 * round);
     wait_lines_taken("slots");
     wait_cycles(200);
     apb_read(STATUS, value);
@@ -1434,6 +1708,19 @@ module wbp_tb;
       fail("slots: the ninth page's line was taken before the oldest page was requested");
     if (request_log.size() != 1)
       fail($sformatf("slots: %0d pages requested, only the oldest should close", request_log.size()));
+
+    // each slot in turn holds the page opened longest ago
+    for (int k = 1; k < 8; k++) begin
+      logged = request_log.size();
+      send_line(new_page(k), 2);
+      wait_lines_taken("slots");
+      if (request_log.size() != logged + 1 || request_log[logged].page != pages[k])
+        fail($sformatf("slots: a new page with no FREE slot should close only page %h, opened longest ago, %0d requests, first %h",
+                       pages[k], request_log.size() - logged, request_log.size() > logged ? request_log[logged].page : 0));
+    end
+    for (int p = 0; p < 8; p++)
+      if (requests_of[pages[p]] != 1)
+        fail($sformatf("slots: page %h requested %0d times, its lines arrived before it closed", pages[p], requests_of[pages[p]]));
 
     // drop the open pages with a core reset
     core_reset(60);
@@ -1491,6 +1778,7 @@ module wbp_tb;
       @(posedge clk);
     if (request_log.size() == logged || request_log[logged].issued < accepted + 78)
       fail("slots: the page did not close on its idle limit after its last line");
+    older_slot();
     drain("slots");
     final_checks("slots");
   endtask
@@ -1658,13 +1946,26 @@ module wbp_tb;
       @(posedge clk);
     cw_stall = 100;
     w = requested[0];
+    send_line(page, 0);
     send_lines(page, 5, 4, 10);
     send_line(other, 3);
     wait_cycles(1500);
     if (requests_of[page] != 1)
       fail($sformatf("readahead: page %h requested again while codewords of its write-back wait on cw_", page));
     cw_stall = 0;
+
+    // rewrites of offset 0 across the second write-back's read of it
+    read_in_order = 1;
+    wait_request_of(page, w, "readahead");
+    while (!(requested[0] == w && cw_valid)) begin
+      send_line(page, 0, 8);
+      wait_lines_taken("readahead");
+    end
+    send_line(page, 0);
     wait_writebacks(11, "readahead");
+    if (w.taken_at[0] < 0 || w.left_at[0] < 0)
+      fail($sformatf("readahead: the rewrites of line %h did not straddle the second write-back's read of it (request taken at cycle %0d, copy taken %0d, left %0d, %0d codewords)", {page, 8'h00}, w.accepted, w.taken_at[0], w.left_at[0], w.codewords));
+    read_in_order = 0;
     if (requests_of[page] != 2)
       fail($sformatf("readahead: page %h requested %0d times, its rewrite should follow once", page, requests_of[page]));
     drain("readahead");
@@ -1759,6 +2060,17 @@ module wbp_tb;
       wait_ready("core reset in a transfer");
       apb_expect(LINES_ACCEPTED, 0, "core reset in a transfer: LINES_ACCEPTED after the reset");
     end
+    // a full slot's directory fields valid at the reset, a line at the first in_ready
+    apb_write(IDLE_LIMIT, 0);
+    send_lines(new_page(6), 0, 64, 4);
+    wait_lines_taken("core reset with valid fields");
+    wait_cycles(20);
+    core_reset(45);
+    send_line(new_page(6), 8'h11);
+    wait_ready("core reset with valid fields");
+    wait_lines_taken("core reset with valid fields");
+    if (last_accepted > ready_edge + 4)
+      fail($sformatf("core reset with valid fields: the waiting line was taken at cycle %0d, the core was ready at cycle %0d", last_accepted, ready_edge));
     send_line(new_page(5), 5);
     drain("core reset");
     final_checks("core reset");
@@ -1972,8 +2284,21 @@ module wbp_tb;
     if (!value[0])
       fail("apb: STATUS overflow bit clear after a return past 255");
     apb_expect(PAGES_WRITTEN, 2, "apb: CLEAR_ERRORS leaves the counters");
+
+    // only CTRL carries commands, whatever the data of other accesses
     send_line(first, 200);
     wait_lines_taken("apb");
+    logged = request_log.size();
+    apb_write(IDLE_LIMIT, 32'h0000_FFFF);
+    apb_read(STATUS, value);
+    apb_read(LINES_ACCEPTED, value);
+    apb_write(IDLE_LIMIT, 0);
+    wait_cycles(200);
+    if (request_log.size() != logged)
+      fail($sformatf("apb: page %h requested after writes to IDLE_LIMIT and reads, with no FLUSH", request_log[logged].page));
+    apb_read(STATUS, value);
+    if (!value[0])
+      fail("apb: STATUS overflow bit cleared by a write of 0xFFFF to IDLE_LIMIT");
     apb_write(CTRL, FLUSH | CLEAR_ERRORS);
     overflow_expected = 0;
     flagged_low = 0;
