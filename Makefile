@@ -12,7 +12,7 @@ OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_COMMON := flow/config.tcl flow/load.tcl
 
-.PHONY: all synth floorplan pdn place cts route finish lanes1 ci check-floorplan check-floorplan-fails clean-flow FORCE
+.PHONY: all synth floorplan pdn place cts route finish lanes1 ci picture check-floorplan check-floorplan-fails clean-flow FORCE
 .PHONY: clock-slew clock-slew-fails clock-tree-report signoff
 
 all: place
@@ -85,7 +85,7 @@ place: $(OUT)/6_place.odb
 
 # clock tree
 $(STAMPS)/cts.sig: $(STAMPS)/place.sig FORCE
-	$(call signature,,$< flow/cts.tcl $(FLOW_COMMON) constraints/wbp_func.sdc)
+	$(call signature,,$< flow/cts.tcl $(FLOW_COMMON) constraints/wbp_func.sdc constraints/wbp_scan.sdc)
 
 $(OUT)/7_cts.odb: $(STAMPS)/cts.sig | $(OUT)/6_place.odb
 	OUT_DIR=$(OUT) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/7_cts.log
@@ -94,7 +94,7 @@ cts: $(OUT)/7_cts.odb
 
 # routing
 $(STAMPS)/route.sig: $(STAMPS)/cts.sig FORCE
-	$(call signature,,$< flow/route.tcl $(FLOW_COMMON) constraints/wbp_func.sdc)
+	$(call signature,,$< flow/route.tcl $(FLOW_COMMON) constraints/wbp_func.sdc constraints/wbp_scan.sdc)
 
 $(OUT)/8_route.odb: $(STAMPS)/route.sig | $(OUT)/7_cts.odb
 	OUT_DIR=$(OUT) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/8_route.log
@@ -103,7 +103,7 @@ route: $(OUT)/8_route.odb
 
 # fill, netlist and GDS
 $(STAMPS)/finish.sig: $(STAMPS)/route.sig FORCE
-	$(call signature,,$< flow/finish.tcl flow/gds.py $(FLOW_COMMON))
+	$(call signature,,$< flow/finish.tcl flow/gds.py $(FLOW_COMMON) constraints/wbp_func.sdc)
 
 $(OUT)/final.odb: $(STAMPS)/finish.sig | $(OUT)/8_route.odb
 	OUT_DIR=$(OUT) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/9_finish.log
@@ -155,6 +155,11 @@ ci:
 	$(MAKE) --no-print-directory place
 	signoff run signoff/wbp.toml --early $(OUT)/6_place.odb
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-fails fourstate
+
+# layout picture of the placed design (runs/layout_place.png is made by this target)
+picture: $(OUT)/6_place.odb
+	DB=$(OUT)/6_place.odb DUMP=$(OUT)/place.dump openroad -no_init -no_splash -exit scripts/layout_dump.tcl
+	$${PYTHON_EXE:-$(PYTHON)} scripts/layout_picture.py $(OUT)/place.dump $(OUT)/layout_place.png
 
 clean-flow:
 	rm -rf $(OUT)

@@ -21,6 +21,21 @@ repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# supplies of the cells added here
+global_connect
+set floating 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      incr floating
+    }
+  }
+}
+if {$floating > 0} {
+  error "placement: $floating supply pins are not connected"
+}
 write_db $out_dir/6_place.odb
 
 # timing at the slow corner

@@ -1,0 +1,23 @@
+Runs
+====
+
+Every run is the flow of its commit at 4 threads, timed at the slow corner
+(SS, 0.63 V, 100 C) with 5% derates on cells and nets, 10% on the macros
+and 27 ps of setup uncertainty. Placement runs use ideal clocks and
+placement-estimated wires. Hold is the fast corner's, before any hold
+repair. Area is the placer's design area, macros included (20,413 um2).
+
+===  ========  ===================  =========  ==========  =========  ========  =====  =========
+run  commit    stage reached        WNS (ps)   TNS (ns)    hold (ps)  overflow  DRC    area um2
+===  ========  ===================  =========  ==========  =========  ========  =====  =========
+1    51b3e7a^  detailed placement   -540.5     -45.75      -16.9      n/a       n/a    30,485
+2    51b3e7a   detailed placement   -160.1     -19.86      -16.8      n/a       n/a    30,506
+3    047c8bb   detailed placement   -22.9      -0.048      -16.9      n/a       n/a    30,535
+4    0cf3353   detailed placement   -63.8      -11.94      -17.1      n/a       n/a    30,517
+5    a70a407   detailed placement   -15.4      -0.022      -17.1      n/a       n/a    30,520
+T1   f513042   clock tree (trial)   see T1     see T1      -182       n/a       n/a    n/a
+===  ========  ===================  =========  ==========  =========  ========  =====  =========
+
+Run 1 used the parent of 51b3e7a with the same flow. Records: run 1 (first placement), run 2 (credit and status paths), run 4
+(scan enable in functional mode) and T1 (first clock tree). Run 3 confirmed
+the fixes of run 2 and run 5 those of run 4.
