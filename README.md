@@ -22,7 +22,7 @@ and a record of each run that decided something).
 
 | target | required | measured | source |
 |---|---|---|---|
-| throughput, sustained workload | at most 1,072 cycles a page | 1,072 | bench run workload, commit COMMIT |
+| throughput, sustained workload | at most 1,072 cycles a page | 1,072 | bench run workload, commit 3e6af40 |
 | core clock, placed, slow corner | 888 ps, worst slack no worse than -44 ps at placement | worst -15.4 ps, total -21.7 ps | run 5, commit a70a407 |
 | core clock, signed off | 888 ps with extracted parasitics, both corners | not yet run | |
 | hold at the fast corner | met after the clock tree | not yet run | |
@@ -33,8 +33,8 @@ and a record of each run that decided something).
 | keep-out, pin sides, macro rows | as the floorplan section states | floorplan check passes | run 5 |
 | static IR drop | at most 3% a rail | not yet run | |
 | clock-path slew | at most 60 ps | not yet run on a routed tree | |
-| mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 19 of 20 | commit 0cf3353 |
-| coverage | 90% of lines and branches | passes | commit 0cf3353 |
+| mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | commit 3e6af40 |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | commit 3e6af40 |
 
 The cell count is 20% over the plan's estimate. The two BCH lanes take
 about 17,400 cells each, most of them the XOR trees of the parity update,
