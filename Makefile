@@ -20,6 +20,7 @@ all: place
 -include model/python.mk
 -include model/murphi/model.mk
 -include scripts/fourstate.mk
+-include scripts/scan_shift.mk
 
 # a stage is redone when the content of its inputs changes. Each signature holds a hash of the
 # stage's scripts and of the signature before it, and is rewritten only when that hash moves.
@@ -154,7 +155,7 @@ ci:
 	signoff run signoff/wbp.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) --no-print-directory place
 	signoff run signoff/wbp.toml --early $(OUT)/6_place.odb
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-fails fourstate
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-fails fourstate scan-shift
 
 # layout picture of the placed design (runs/layout_place.png is made by this target)
 picture: $(OUT)/6_place.odb
