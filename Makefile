@@ -146,7 +146,7 @@ signoff:
 	status=0; \
 	signoff run signoff/wbp.toml --out build/signoff/wbp || status=1; \
 	for check in clock-slew scan-shift fourstate check-floorplan; do \
-	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check SCAN_DATABASE=$(OUT)/final.odb || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 

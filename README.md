@@ -29,7 +29,7 @@ and a record of each run that decided something).
 | cells | about 48,000 | 57,753 after synthesis (LANES = 2), 40,273 with LANES = 1 | run 5 |
 | utilization | 46% at the start | 45.97% at the floorplan, 47.6% placed | run 5 |
 | SLVT cells | at most 25% | 0% (LVT only) | run 5 |
-| scan chains | at most 500 flops each | 26 chains of 80 to 454 flops | run 5 |
+| scan chains | at most 500 flops each | 26 chains of 80 to 454 flops, all shifted in simulation | run 5 |
 | keep-out, pin sides, macro rows | as the floorplan section states | floorplan check passes | run 5 |
 | static IR drop | at most 3% a rail | not yet run | |
 | clock-path slew | at most 60 ps | not yet run on a routed tree | |
@@ -51,14 +51,17 @@ Closed:
   coverage and mutants
 - constraints by mode, and the flow through detailed placement with scan
   stitched, at 888 ps within 5% of the period
-- the four-state reset check, the floorplan and scan check
+- the four-state reset check, the floorplan and scan check, and the scan
+  shift simulation through all 26 chains of the placed netlist
+- on the netlist of the placed database (run 5): the sign-off command's
+  structure, crossings and equivalence checks pass
 
 Open:
 
 - clock tree with the SRAM clock pins on their own buffers, hold repair,
-  routing, fill, GDS, SPEF and the whole sign-off run in both modes
-- static IR drop, clock-path slew on the routed tree, scan shift
-  simulation through every chain
+  routing, fill, GDS, SPEF and the whole sign-off run in both modes (a
+  first tree, run T1, had 145 ps of register skew and did not converge)
+- static IR drop and clock-path slew on the routed design
 - RTL freeze and the two ECOs
 
 signoff/pending lists every open sign-off item with its figure and reason.
@@ -72,11 +75,11 @@ The test command is `make ci`, which CI runs through `.ci/run`. It runs the
 sign-off command on the lock, design, bench, coverage and mutants, the flow
 through detailed placement, the early sign-off run on the placed database,
 the floorplan and scan check (and that check on a broken input) and the
-four-state reset check.
+four-state reset check, and the scan shift simulation.
 
 | command | what it does |
 |---|---|
-| `make ci` | the checks above, about 30 minutes |
+| `make ci` | the checks above, about 22 minutes |
 | `make place` | synthesis, floorplan, power grid, placement and scan into build/wbp |
 | `make model` | the Murphi models (needs the Debian package rumur) |
 | `make model-test` | the reference model's self-test |
