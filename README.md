@@ -54,7 +54,9 @@ Closed:
 - the four-state reset check, the floorplan and scan check, and the scan
   shift simulation through all 26 chains of the placed netlist
 - on the netlist of the placed database (run 5): the sign-off command's
-  structure, crossings and equivalence checks pass
+  structure, crossings, equivalence and gate-level simulation checks pass
+  (the bench on the synthesised and placed netlists from random and
+  all-ones starts)
 
 Open:
 
