@@ -32,8 +32,17 @@ foreach pattern $dont_use {
 read_slang --top $design -G LANES=$lanes {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
-# generic synthesis
-synth -top $design -flatten -run :fine
+# register arrays, mapped before synth can widen them or move flip-flops into their read ports
+yosys proc
+flatten
+memory_collect
+memory_map
+
+# an extra attribute makes a register's own wire outrank its aliases when opt_clean picks net names
+setattr -set register 1 {t:$dff} {%co1:+[Q]} w:* %i
+
+# generic synthesis, state machines kept as written
+synth -top $design -flatten -nofsm -run :fine
 synth -top $design -run fine:check
 opt -purge
 
