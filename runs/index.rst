@@ -15,9 +15,12 @@ run  commit    stage reached        WNS (ps)   TNS (ns)    hold (ps)  overflow  
 3    047c8bb   detailed placement   -22.9      -0.048      -16.9      n/a       n/a    30,535
 4    0cf3353   detailed placement   -63.8      -11.94      -17.1      n/a       n/a    30,517
 5    a70a407   detailed placement   -15.4      -0.022      -17.1      n/a       n/a    30,520
+7    70387a9   detailed placement   -2.2       -0.002      -16.8      n/a       n/a    30,504
 T1   f513042   clock tree (trial)   see T1     see T1      -182       n/a       n/a    n/a
 ===  ========  ===================  =========  ==========  =========  ========  =====  =========
 
 Run 1 used the parent of 51b3e7a with the same flow. Records: run 1 (first placement), run 2 (credit and status paths), run 4
 (scan enable in functional mode) and T1 (first clock tree). Run 3 confirmed
-the fixes of run 2 and run 5 those of run 4.
+the fixes of run 2 and run 5 those of run 4. Run 7 is the first with
+synthesis keeping the RTL's register names (register arrays mapped before
+generic synthesis, state machines kept as written).

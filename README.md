@@ -13,7 +13,7 @@ The design is **not signed off**. The RTL is complete at full size and
 passes its bench, and the placed design meets the placement goal. Clock
 tree, routing and the whole sign-off run are still open (see Status).
 
-![placed layout, run 5: store macros along the north edge, read-back macros south-west, staging on the east edge, the keep-out in red](runs/layout_place.png)
+![placed layout, run 7: store macros along the north edge, read-back macros south-west, staging on the east edge, the keep-out in red](runs/layout_place.png)
 
 ## Targets and results
 
@@ -23,14 +23,14 @@ and a record of each run that decided something).
 | target | required | measured | source |
 |---|---|---|---|
 | throughput, sustained workload | at most 1,072 cycles a page | 1,072 | bench run workload, commit 3e6af40 |
-| core clock, placed, slow corner | 888 ps, worst slack no worse than -44 ps at placement | worst -15.4 ps, total -21.7 ps | run 5, commit a70a407 |
+| core clock, placed, slow corner | 888 ps, worst slack no worse than -44 ps at placement | worst -2.2 ps, total -2.2 ps | run 7, commit 70387a9 |
 | core clock, signed off | 888 ps with extracted parasitics, both corners | not yet run | |
 | hold at the fast corner | met after the clock tree | not yet run | |
-| cells | about 48,000 | 57,753 after synthesis (LANES = 2), 40,273 with LANES = 1 | run 5 |
-| utilization | 46% at the start | 45.97% at the floorplan, 47.6% placed | run 5 |
-| SLVT cells | at most 25% | 0% (LVT only) | run 5 |
-| scan chains | at most 500 flops each | 26 chains of 80 to 454 flops, all shifted in simulation | run 5 |
-| keep-out, pin sides, macro rows | as the floorplan section states | floorplan check passes | run 5 |
+| cells | about 48,000 | 57,750 after synthesis (LANES = 2), 40,273 with LANES = 1 | run 7 |
+| utilization | 46% at the start | 45.97% at the floorplan, 47.6% placed | run 7 |
+| SLVT cells | at most 25% | 0% (LVT only) | run 7 |
+| scan chains | at most 500 flops each | 26 chains of 80 to 454 flops, all shifted in simulation | run 7 |
+| keep-out, pin sides, macro rows | as the floorplan section states | floorplan check passes | run 7 |
 | static IR drop | at most 3% a rail | not yet run | |
 | clock-path slew | at most 60 ps | not yet run on a routed tree | |
 | mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | commit 3e6af40 |
@@ -53,7 +53,7 @@ Closed:
   stitched, at 888 ps within 5% of the period
 - the four-state reset check, the floorplan and scan check, and the scan
   shift simulation through all 26 chains of the placed netlist
-- on the netlist of the placed database (run 5): the sign-off command's
+- on the netlist of the placed database (run 7): the sign-off command's
   structure, crossings, equivalence and gate-level simulation checks pass
   (the bench on the synthesised and placed netlists from random and
   all-ones starts)
