@@ -54,9 +54,9 @@ Closed:
 - the four-state reset check, the floorplan and scan check, and the scan
   shift simulation through all 26 chains of the placed netlist
 - on the netlist of the placed database (run 7): the sign-off command's
-  structure, crossings, equivalence and gate-level simulation checks pass
-  (the bench on the synthesised and placed netlists from random and
-  all-ones starts)
+  structure, crossings, equivalence, RTL comparison and gate-level
+  simulation checks pass (the bench on the synthesised and placed
+  netlists from random and all-ones starts)
 
 Open:
 
