@@ -8,124 +8,35 @@ read_sdc constraints/wbp_func.sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # the platform prices clock wires at 51 ohm/um, while the tree runs on M5 at 19.
 set_wire_rc -clock -layer M5
-set macro_feed_span 60
 
 # SRAM clock pins leave their net while the tree is built. Left on it, the builder gives the
 # macros a tree of their own and clocks them well ahead of the flops.
-set macro_clocks {}
+set macro_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [$inst findITerm clk]
-  lappend macro_clocks $inst [$pin getNet]
+  lappend macro_pins $pin [$pin getNet]
   $pin disconnect
 }
 
 # register tree
-# leaves are BUFx12, whose input is half that of BUFx12f, so the trunk ends that drive twenty of
-# them stay near the slew limit. Dummy loads would add up to 11 fF to a trunk net.
+# the clock gates are sinks with an insertion delay, so the builder pads the ungated registers
+# towards the gated branches. The tree gets no non-default rule, because repair_timing stops with
+# ODB-0445 on clock nets that carry one.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_buffer BUFx12_ASAP7_75t_L \
-  -dont_use_dummy_load -repair_clock_nets
-detailed_placement
+  -dont_use_dummy_load -repair_clock_nets -apply_ndr none
 
-# leaf buffers of the register tree
-# a leaf drives scan flop clock pins. Dummy loads have no output net. The leaves are listed before
-# any macro buffer joins the tree.
-proc leaf_buffers {net} {
-  set leaves {}
-  set frontier [list $net]
-  while {[llength $frontier]} {
-    set next {}
-    foreach current $frontier {
-      foreach iterm [$current getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
-        set output [[$inst findITerm Y] getNet]
-        if {$output eq "NULL"} continue
-        foreach sink [$output getITerms] {
-          if {[string match SDF* [[[$sink getInst] getMaster] getName]]} {
-            lappend leaves $inst
-            break
-          }
-        }
-        lappend next $output
-      }
-    }
-    set frontier $next
-  }
-  return $leaves
-}
-
-# SRAM clock buffers
-# each macro clock pin (25 fF) gets a buffer of its own beside the pin. On a shared leaf the pin
-# would break the 60 ps clock slew. A feed buffer beside the nearest leaf takes the clock one level
-# above that leaf, which leaves room for the repeaters on the way to the macro. It stands beside the
-# driver of that level, so the long feed stays off the shared net.
-set dbu [$block getDbUnitsPerMicron]
-set macro_offset [expr {3 * $dbu}]
-set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
-set feed_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set leaves {}
-foreach {macro net} $macro_clocks {
-  if {![dict exists $leaves $net]} {
-    dict set leaves $net [leaf_buffers $net]
-  }
-}
-foreach {macro net} $macro_clocks {
-  set pin [$macro findITerm clk]
-  lassign [$pin getAvgXY] found x y
-  set side [expr {[$macro getOrient] eq "MY" ? 1 : -1}]
-  set x [expr {$x + $side * $macro_offset}]
-
-  set nearest ""
-  set best 1e18
-  foreach leaf [dict get $leaves $net] {
-    lassign [$leaf getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest $leaf
-    }
-  }
-
-  set source [[$nearest findITerm A] getNet]
-  set feed_location [$nearest getLocation]
-  foreach iterm [$source getITerms] {
-    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set source [[[$iterm getInst] findITerm A] getNet]
-      set feed_location [[$iterm getInst] getLocation]
-    }
-  }
-
-  set name [regsub {u_macro$} [$macro getName] {}]
-  set feed [odb::dbInst_create $block $feed_master ${name}u_clock_feed]
-  $feed setLocation {*}$feed_location
-  $feed setPlacementStatus PLACED
-  [$feed findITerm A] connect $source
-  set feed_net [odb::dbNet_create $block ${name}macro_clk_feed]
-  $feed_net setSigType CLOCK
-  [$feed findITerm Y] connect $feed_net
-
-  set buffer [odb::dbInst_create $block $buffer_master ${name}u_clock_buffer]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $feed_net
-  set leaf_net [odb::dbNet_create $block ${name}macro_clk]
-  $leaf_net setSigType CLOCK
-  [$buffer findITerm Y] connect $leaf_net
-  $pin connect $leaf_net
-  puts [format "cts: %s fed beside %s, %.1f um away" [$macro getName] [$nearest getName] [expr {double($best) / $dbu}]]
-}
-
-# feeds longer than the buffer spacing get repeaters
+# long clock wires get repeaters before the tree is balanced. The builder's own repair leaves the
+# leaf nets of the wide gated branches, such as the intake's, near 200 ps of slew.
 estimate_parasitics -placement
-repair_clock_nets -max_wire_length $macro_feed_span
+repair_clock_nets -max_wire_length 50
 detailed_placement
 
-# constraints against the built tree
 set ::clock_tree_built 1
 read_sdc constraints/wbp_func.sdc
 estimate_parasitics -placement
@@ -160,23 +71,312 @@ for {set round 0} {$round < 4} {incr round} {
   if {$resized == 0} break
   estimate_parasitics -placement
 }
+
+# leaf balance
+# the builder balances the gated branches against the ungated registers only roughly, and
+# branches under one gate spread by up to 80 ps. Each leaf driver, a buffer or clock gate that
+# drives register clock pins alone, is held against a target near the latest leaves, and an early
+# one gets delay buffers in front of its clock input, about one per stage delay it is early.
+# Drivers that also feed other buffers are left alone, or their branches would move twice.
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set stage_delay 16.0
+set balance_tolerance 8.0
+set delay_count 0
+
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc drives_registers_alone {inst} {
+  foreach name {Y GCLK} {
+    set output [$inst findITerm $name]
+    if {$output eq "NULL"} continue
+    foreach load [[$output getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set master [[$load getInst] getMaster]
+      if {[$master isBlock] || [regexp {^(BUF|ICG|INV)} [$master getName]]} {
+        return 0
+      }
+    }
+    return 1
+  }
+  return 0
+}
+
+# puts a chain of delay buffers between an input pin and its clock net, beside the pin
+proc delay_clock_pin {iterm stages} {
+  global block delay_master delay_count
+  lassign [[$iterm getInst] getLocation] x y
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set net [$iterm getNet]
+    set name clock_delay_$delay_count
+    incr delay_count
+    set buffer [odb::dbInst_create $block $delay_master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set delayed [odb::dbNet_create $block ${name}_net]
+    $delayed setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $delayed
+    [$buffer findITerm Y] connect $delayed
+  }
+}
+
+# mean clock arrival of the register clock pins below each leaf driver
+proc leaf_arrivals {} {
+  set sums {}
+  foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_register_clock"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} continue
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    dict lappend sums [sta::sta_to_db_inst [get_cells -of_objects $driver]] $arrival
+  }
+  set means {}
+  dict for {inst values} $sums {
+    dict set means $inst [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $means
+}
+
+proc balance_leaves {target} {
+  global balance_tolerance stage_delay
+  for {set round 0} {$round < 3} {incr round} {
+    set means [leaf_arrivals]
+    set sorted [lsort -real [dict values $means]]
+    set delayed 0
+    set stages_added 0
+    dict for {inst mean} $means {
+      set early [expr {$target - $mean}]
+      if {$early < $balance_tolerance || ![drives_registers_alone $inst]} continue
+      set stages [expr {max(1, min(6, int(round($early / $stage_delay))))}]
+      delay_clock_pin [clock_input $inst] $stages
+      incr delayed
+      incr stages_added $stages
+    }
+    puts [format "cts: balance round %d, %d leaves from %.1f to %.1f ps, target %.1f ps, %d delayed by %d buffers" \
+      $round [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $target $delayed $stages_added]
+    if {$delayed == 0} break
+    estimate_parasitics -placement
+  }
+}
+
+set means [leaf_arrivals]
+set sorted [lsort -real [dict values $means]]
+set register_target [lindex $sorted [expr {int(0.9 * ([llength $sorted] - 1))}]]
+
+# gate balance
+# a clock gate whose whole branch is early is delayed in front of the gate, up to its latest leaf,
+# before the leaves are balanced. The branch below the gate then stays as short as the builder
+# made it, and the gate's enable keeps as much of the cycle as the tree allows.
+set gates_delayed 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set latest -1e18
+  set frontier [list $gate]
+  while {[llength $frontier]} {
+    set next {}
+    foreach inst $frontier {
+      if {[dict exists $means $inst]} {
+        set latest [expr {max($latest, [dict get $means $inst])}]
+      }
+      foreach name {Y GCLK} {
+        set output [$inst findITerm $name]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        foreach load [[$output getNet] getITerms] {
+          if {[$load isInputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]]} {
+            lappend next [$load getInst]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  set early [expr {$register_target - $latest}]
+  if {$early < $balance_tolerance} continue
+  delay_clock_pin [$gate findITerm CLK] [expr {min(6, int(round($early / $stage_delay)))}]
+  incr gates_delayed
+}
+puts "cts: $gates_delayed clock gates delayed as a whole"
+if {$gates_delayed} {
+  estimate_parasitics -placement
+}
+balance_leaves $register_target
+
+# SRAM clock buffers
+# each macro clock pin (25 fF) gets a buffer of its own beside the pin. On a shared leaf the pin
+# would break the 60 ps clock slew. A feed buffer beside the driver of an ungated tree net takes
+# the clock to it, so the long feed stays off the shared net. The pin is set a little ahead of the
+# registers, which takes part of the macros' 50 ps hold requirement.
+set macro_lead 25.0
+set macro_target [expr {$register_target - $macro_lead}]
+set macro_offset [expr {3 * $dbu}]
+set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+set feed_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+
+# branching nets of the ungated tree, walked from the clock port through buffers alone. The
+# builder's delay chains are left out, since a feed on one would slow every register below it.
+set ungated {}
+set frontier [list [[$block findBTerm clk] getNet]]
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} continue
+      lappend next $output
+      if {[llength [$output getITerms]] < 3} continue
+      lassign [$inst getLocation] x y
+      lappend ungated [list $output $inst $x $y \
+        [get_property [get_pins [$inst getName]/Y] arrival_max_rise]]
+    }
+  }
+  set frontier $next
+}
+
+# each feed starts from the nearest net whose arrival, with a generous guess at the feed's delay,
+# leaves the pin early. The pins are then brought to the target with delay buffers, which only
+# ever add delay, so the rounds below settle. The feeds get their own repeaters, since
+# repair_clock_nets would buffer long tree nets too and move whole branches.
+set macro_feed_span 60
+set feed_delay_per_um 0.6
+set feed_fixed_delay 90.0
+set macro_buffers {}
+foreach {pin net} $macro_pins {
+  set macro [$pin getInst]
+  lassign [$pin getAvgXY] found x y
+  set side [expr {[$macro getOrient] eq "MY" ? 1 : -1}]
+  set x [expr {$x + $side * $macro_offset}]
+
+  set best ""
+  set best_distance 1e18
+  set fallback ""
+  set fallback_estimate 1e18
+  foreach candidate $ungated {
+    lassign $candidate source driver driver_x driver_y arrival
+    set distance [expr {double(abs($driver_x - $x) + abs($driver_y - $y)) / $dbu}]
+    set estimate [expr {$arrival + $feed_delay_per_um * $distance + $feed_fixed_delay}]
+    if {$estimate <= $macro_target && $distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+    }
+    if {$estimate < $fallback_estimate} {
+      set fallback $candidate
+      set fallback_estimate $estimate
+    }
+  }
+  if {$best eq ""} {
+    set best $fallback
+  }
+  lassign $best source driver driver_x driver_y arrival
+
+  set name [regsub {u_macro$} [$macro getName] {}]
+  set feed [odb::dbInst_create $block $feed_master ${name}u_clock_feed]
+  $feed setLocation $driver_x $driver_y
+  $feed setPlacementStatus PLACED
+  [$feed findITerm A] connect $source
+  set feed_net [odb::dbNet_create $block ${name}macro_clk_feed]
+  $feed_net setSigType CLOCK
+  [$feed findITerm Y] connect $feed_net
+
+  # repeaters along the feed, evenly spaced
+  set distance [expr {double(abs($driver_x - $x) + abs($driver_y - $y)) / $dbu}]
+  set repeaters [expr {int(ceil($distance / $macro_feed_span)) - 1}]
+  for {set step 1} {$step <= $repeaters} {incr step} {
+    set share [expr {double($step) / ($repeaters + 1)}]
+    set repeater [odb::dbInst_create $block $feed_master ${name}u_clock_repeater_$step]
+    $repeater setLocation [expr {round($driver_x + $share * ($x - $driver_x))}] \
+      [expr {round($driver_y + $share * ($y - $driver_y))}]
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $feed_net
+    set feed_net [odb::dbNet_create $block ${name}macro_clk_feed_$step]
+    $feed_net setSigType CLOCK
+    [$repeater findITerm Y] connect $feed_net
+  }
+
+  set buffer [odb::dbInst_create $block $buffer_master ${name}u_clock_buffer]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed_net
+  set leaf_net [odb::dbNet_create $block ${name}macro_clk]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm Y] connect $leaf_net
+  $pin connect $leaf_net
+  lappend macro_buffers $buffer $pin
+  puts [format "cts: %s fed from %s at %.1f ps, %.1f um away, %d repeaters" [$macro getName] \
+    [$driver getName] $arrival $distance $repeaters]
+}
+estimate_parasitics -placement
+
+# early macro pins get delay buffers in front of their own buffer
+proc macro_arrival {pin} {
+  return [get_property [get_pins [[$pin getInst] getName]/clk] arrival_max_rise]
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  set changed 0
+  foreach {buffer pin} $macro_buffers {
+    set early [expr {$macro_target - [macro_arrival $pin]}]
+    if {$early < $balance_tolerance} continue
+    delay_clock_pin [$buffer findITerm A] [expr {max(1, min(8, int(round($early / $stage_delay))))}]
+    incr changed
+  }
+  puts "cts: macro round $round, $changed pins delayed"
+  if {$changed == 0} break
+  estimate_parasitics -placement
+}
+foreach {buffer pin} $macro_buffers {
+  puts [format "cts: %s clock at %.1f ps, target %.1f ps" [[$pin getInst] getName] [macro_arrival $pin] $macro_target]
+}
+
+# the feeds load the tree a little, so the registers are balanced once more
+balance_leaves $register_target
 detailed_placement
 
+estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
+write_db $out_dir/7_1_tree.odb
 
 # timing repair at both corners
 repair_timing -setup -setup_margin 0
+
+# hold repair may take the HB delay cells, which the general don't-use list bars. With buffers
+# alone it ran out of its buffer allowance (RSZ-0060).
+set hold_cells [get_lib_cells HB*_ASAP7_75t_L]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+
+# hold in shift
+# the scan constraints are read over the functional ones with scan_en left free, so shift paths
+# get their hold repair too. With scan_en held at 1 a clock gate passes no rising edge in
+# OpenSTA, and every flop behind a gate would go untimed.
+read_sdc constraints/wbp_scan.sdc
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+read_sdc constraints/wbp_func.sdc
+set_dont_use $hold_cells
+
+# the hold buffers crowd the intake channels between the store macros, where the default
+# displacement limit left flops unplaced
+detailed_placement -max_displacement {2000 400}
 check_placement -verbose
 write_db $out_dir/7_cts.odb
 
 # timing after repair
 estimate_parasitics -placement
-report_clock_skew
 foreach corner {slow fast} {
+  report_clock_skew -scenes $corner
   report_checks -path_delay max -scenes $corner -format end -group_path_count 5
   report_checks -path_delay min -scenes $corner -format end -group_path_count 5
 }

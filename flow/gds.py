@@ -1,5 +1,6 @@
 import argparse
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -29,6 +30,15 @@ options.lefdef_config.lef_files = [os.path.join(platform, "lef", name) for name 
 layout = db.Layout()
 layout.read(os.path.basename(arguments.def_file), options)
 top = layout.top_cell()
+
+# macro outlines for the picture, from the LEF sizes, since the abstracts carry pins alone
+macro_sizes = {}
+for macro in macros:
+    text = open(os.path.join(platform, "lef", f"{macro}.lef")).read()
+    width, height = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text).groups()
+    macro_sizes[macro] = db.Box(0, 0, round(float(width) / layout.dbu), round(float(height) / layout.dbu))
+macro_boxes = [instance.trans * macro_sizes[instance.cell.name] for instance in top.each_inst()
+               if instance.cell.name in macros]
 
 # cells take the library layout
 # the DEF reader fills each cell with its LEF abstract. Those are cleared and the library GDS is
@@ -77,10 +87,56 @@ print(f"gds: {target} written, top {streamed_top.name}, {len(list(streamed.each_
 if picture:
     import klayout.lay as lay
 
+    # the picture shows standard-cell density in tiles, the macros and the die, without fill,
+    # wiring or the power grid, which would cover everything else at this scale
+    tile = 2.0
+    unit = round(tile / layout.dbu)
+    skipped = ("FILLER", "DECAP", "TAPCELL")
+    area = {}
+    for instance in top.each_inst():
+        name = instance.cell.name
+        if name in macros or name.startswith(skipped) or name.startswith("VIA"):
+            continue
+        box = instance.bbox()
+        key = (box.center().x // unit, box.center().y // unit)
+        area[key] = area.get(key, 0.0) + box.area() * layout.dbu * layout.dbu
+
+    drawing = db.Layout()
+    drawing.dbu = layout.dbu
+    canvas = drawing.create_cell(top.name)
+    shades = ["#1f3a5f", "#2f6690", "#3a9bbf", "#9fd8cb", "#f4e285", "#f49d37"]
+    density_layers = [drawing.layer(100 + level, 0) for level in range(len(shades))]
+    for (column, row), used in area.items():
+        level = min(len(shades) - 1, int(used / (tile * tile) * len(shades)))
+        canvas.shapes(density_layers[level]).insert(db.Box(column * unit, row * unit, (column + 1) * unit, (row + 1) * unit))
+    macro_layer = drawing.layer(200, 0)
+    for box in macro_boxes:
+        canvas.shapes(macro_layer).insert(box)
+    die_layer = drawing.layer(201, 0)
+    canvas.shapes(die_layer).insert(top.bbox())
+
     view = lay.LayoutView()
-    view.load_layout(target, technology.name)
-    view.load_layer_props(os.path.join(platform, "KLayout", "asap7.lyp"))
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    index = view.create_layout(True)
+    view.cellview(index).layout().assign(drawing)
+    view.cellview(index).set_cell_name(top.name)
+    for level, color in enumerate(shades):
+        node = lay.LayerPropertiesNode()
+        node.source = f"{100 + level}/0@1"
+        node.fill_color = int(color[1:], 16)
+        node.frame_color = int(color[1:], 16)
+        node.dither_pattern = 0
+        view.insert_layer(view.end_layers(), node)
+    for source, color, dither in (("200/0@1", 0x7a7a7a, 2), ("201/0@1", 0x000000, 1)):
+        node = lay.LayerPropertiesNode()
+        node.source = source
+        node.fill_color = color
+        node.frame_color = 0x000000
+        node.width = 2
+        node.dither_pattern = dither
+        view.insert_layer(view.end_layers(), node)
     view.max_hier()
     view.zoom_fit()
     view.save_image(picture, 900, 750)
-    print(f"gds: {picture} written")
+    print(f"gds: {picture} written, cell density in {tile:g} um tiles, macros grey")

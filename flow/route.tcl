@@ -10,9 +10,13 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # global route
-set_global_routing_layer_adjustment $signal_layers 0.25
+# at a flat 0.25 the hold buffers in the intake channels left overflow after 30 rounds, so the
+# lower layers keep a little more in reserve than the upper ones. Any overflow left is reported
+# and left to the detailed router.
+set_global_routing_layer_adjustment M2-M3 0.15
+set_global_routing_layer_adjustment M4-M7 0.10
 pin_access
-global_route -congestion_iterations 30 -congestion_report_file $out_dir/congestion.rpt -verbose
+global_route -congestion_iterations 30 -congestion_report_file $out_dir/congestion.rpt -allow_congestion -verbose
 write_db $out_dir/8_1_global_route.odb
 
 estimate_parasitics -global_routing
@@ -21,16 +25,29 @@ report_worst_slack -min
 report_tns
 
 # repair against global-route parasitics, at both corners
+global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
+
+# hold repair may take the HB delay cells, as in the tree stage
+set hold_cells [get_lib_cells HB*_ASAP7_75t_L]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
-global_route -start_incremental
-detailed_placement
+
+# hold in shift, with scan_en left free as in the tree stage
+read_sdc constraints/wbp_scan.sdc
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+read_sdc constraints/wbp_func.sdc
+set_dont_use $hold_cells
+
+detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
 write_db $out_dir/8_2_global_route_repaired.odb
 
 estimate_parasitics -global_routing
 foreach corner {slow fast} {
+  report_clock_skew -scenes $corner
   report_checks -path_delay max -scenes $corner -format end -group_path_count 5
   report_checks -path_delay min -scenes $corner -format end -group_path_count 5
 }
@@ -38,6 +55,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
 
 # antennas
 # the ASAP7 technology LEF states no antenna rules, so the check is expected to find nothing and
@@ -45,6 +63,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 check_antennas -report_file $out_dir/antenna_global_route.rpt
 
 # detailed route
+# detailed routing runs on its own, so it takes twice the threads
+set_thread_count [expr {2 * $threads}]
 detailed_route -output_drc $out_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+set_thread_count $threads
 check_antennas -report_file $out_dir/antenna.rpt
 write_db $out_dir/8_route.odb

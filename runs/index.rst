@@ -17,10 +17,13 @@ run  commit    stage reached        WNS (ps)   TNS (ns)    hold (ps)  overflow  
 5    a70a407   detailed placement   -15.4      -0.022      -17.1      n/a       n/a    30,520
 7    70387a9   detailed placement   -2.2       -0.002      -16.8      n/a       n/a    30,504
 T1   f513042   clock tree (trial)   see T1     see T1      -182       n/a       n/a    n/a
+T2   T2        global route         -155.7     -1.644      +4.65      0         n/a    31,966
 ===  ========  ===================  =========  ==========  =========  ========  =====  =========
 
 Run 1 used the parent of 51b3e7a with the same flow. Records: run 1 (first placement), run 2 (credit and status paths), run 4
-(scan enable in functional mode) and T1 (first clock tree). Run 3 confirmed
+(scan enable in functional mode), T1 (first clock tree) and T2 (clock
+tree, repair and global route, on run 5's placement; its commit is the
+one that adds the record). Run 3 confirmed
 the fixes of run 2 and run 5 those of run 4. Run 7 is the first with
 synthesis keeping the RTL's register names (register arrays mapped before
 generic synthesis, state machines kept as written).
