@@ -17,7 +17,7 @@ run  commit    stage reached        WNS (ps)   TNS (ns)    hold (ps)  overflow  
 5    a70a407   detailed placement   -15.4      -0.022      -17.1      n/a       n/a    30,520
 7    70387a9   detailed placement   -2.2       -0.002      -16.8      n/a       n/a    30,504
 T1   f513042   clock tree (trial)   see T1     see T1      -182       n/a       n/a    n/a
-T2   T2        global route         -155.7     -1.644      +4.65      0         n/a    31,966
+T2   b24a24e   global route         -155.7     -1.644      +4.65      0         n/a    31,966
 ===  ========  ===================  =========  ==========  =========  ========  =====  =========
 
 Run 1 used the parent of 51b3e7a with the same flow. Records: run 1 (first placement), run 2 (credit and status paths), run 4
