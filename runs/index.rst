@@ -22,8 +22,7 @@ T2   b24a24e   global route         -155.7     -1.644      +4.65      0         
 
 Run 1 used the parent of 51b3e7a with the same flow. Records: run 1 (first placement), run 2 (credit and status paths), run 4
 (scan enable in functional mode), T1 (first clock tree) and T2 (clock
-tree, repair and global route, on run 5's placement; its commit is the
-one that adds the record). Run 3 confirmed
+tree, repair and global route, on run 5's placement). Run 3 confirmed
 the fixes of run 2 and run 5 those of run 4. Run 7 is the first with
 synthesis keeping the RTL's register names (register arrays mapped before
 generic synthesis, state machines kept as written).
