@@ -50,6 +50,8 @@ analysis and port buffering skips it. The placement stage must buffer it
 explicitly, or the electrical check will fail.
 
 Detailed routing from the repaired global route went from 26,002 to
-6,049 and 4,996 violations in its first three iterations in 30 minutes
-and was stopped there. Fill, the final database and the GDS were not
-reached.
+6,049 and 4,996 violations in its first three iterations at 8 threads
+and was stopped there. A second attempt from the same database at 10
+threads reached one violation at its 14th iteration
+and still held that one at the 43rd, when it was stopped. Fill, the final
+database and the GDS were not reached.

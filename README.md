@@ -25,14 +25,14 @@ and a record of each run that decided something).
 | throughput, sustained workload | at most 1,072 cycles a page | 1,072 | bench run workload, commit 3e6af40 |
 | core clock, placed, slow corner | 888 ps, worst slack no worse than -44 ps at placement | worst -2.2 ps, total -2.2 ps | run 7, commit 70387a9 |
 | core clock, signed off | 888 ps with extracted parasitics, both corners | not yet run | |
-| hold at the fast corner | met after the clock tree | not yet run | |
+| hold at the fast corner | met after the clock tree | +4.65 ps after global-route repair | run T2 |
 | cells | about 48,000 | 57,750 after synthesis (LANES = 2), 40,273 with LANES = 1 | run 7 |
 | utilization | 46% at the start | 45.97% at the floorplan, 47.6% placed | run 7 |
 | SLVT cells | at most 25% | 0% (LVT only) | run 7 |
 | scan chains | at most 500 flops each | 26 chains of 80 to 454 flops, all shifted in simulation | run 7 |
 | keep-out, pin sides, macro rows | as the floorplan section states | floorplan check passes | run 7 |
 | static IR drop | at most 3% a rail | not yet run | |
-| clock-path slew | at most 60 ps | not yet run on a routed tree | |
+| clock-path slew | at most 60 ps | 58.8 ps worst, on estimated wires after the tree | run T2 |
 | mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | commit 3e6af40 |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | commit 3e6af40 |
 
@@ -60,9 +60,12 @@ Closed:
 
 Open:
 
-- clock tree with the SRAM clock pins on their own buffers, hold repair,
-  routing, fill, GDS, SPEF and the whole sign-off run in both modes (a
-  first tree, run T1, had 145 ps of register skew and did not converge)
+- timing after the clock tree: on run 5's placement the tree has 38 ps
+  of register skew and at most 58.8 ps of clock-path slew, and global
+  routing ends without overflow, but setup misses by 155.7 ps after
+  repair, mostly at the intake's line clock gate (record T2)
+- detailed routing (one violation left after 43 iterations, stopped),
+  fill, GDS, SPEF and the whole sign-off run in both modes
 - static IR drop and clock-path slew on the routed design
 - RTL freeze and the two ECOs
 
