@@ -12,7 +12,7 @@ OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_COMMON := flow/config.tcl flow/load.tcl
 
-.PHONY: all synth floorplan pdn place cts route finish lanes1 ci picture check-floorplan check-floorplan-fails clean-flow FORCE
+.PHONY: all synth floorplan pdn place cts grt route finish views lanes1 ci picture check-floorplan check-floorplan-fails clean-flow FORCE
 .PHONY: clock-slew clock-slew-fails clock-tree-report signoff
 
 all: place
@@ -86,19 +86,28 @@ place: $(OUT)/6_place.odb
 
 # clock tree
 $(STAMPS)/cts.sig: $(STAMPS)/place.sig FORCE
-	$(call signature,,$< flow/cts.tcl $(FLOW_COMMON) constraints/wbp_func.sdc constraints/wbp_scan.sdc)
+	$(call signature,,$< flow/cts.tcl flow/hold.tcl $(FLOW_COMMON) constraints/wbp_func.sdc constraints/wbp_scan.sdc)
 
 $(OUT)/7_cts.odb: $(STAMPS)/cts.sig | $(OUT)/6_place.odb
 	OUT_DIR=$(OUT) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/7_cts.log
 
 cts: $(OUT)/7_cts.odb
 
-# routing
-$(STAMPS)/route.sig: $(STAMPS)/cts.sig FORCE
-	$(call signature,,$< flow/route.tcl $(FLOW_COMMON) constraints/wbp_func.sdc constraints/wbp_scan.sdc)
+# global route and its repair
+$(STAMPS)/grt.sig: $(STAMPS)/cts.sig FORCE
+	$(call signature,,$< flow/global_route.tcl flow/hold.tcl $(FLOW_COMMON) constraints/wbp_func.sdc constraints/wbp_scan.sdc)
 
-$(OUT)/8_route.odb: $(STAMPS)/route.sig | $(OUT)/7_cts.odb
-	OUT_DIR=$(OUT) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/8_route.log
+$(OUT)/8_2_global_route_repaired.odb: $(STAMPS)/grt.sig | $(OUT)/7_cts.odb
+	OUT_DIR=$(OUT) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/8_global_route.log
+
+grt: $(OUT)/8_2_global_route_repaired.odb
+
+# detailed route
+$(STAMPS)/route.sig: $(STAMPS)/grt.sig FORCE
+	$(call signature,,$< flow/detail_route.tcl $(FLOW_COMMON))
+
+$(OUT)/8_route.odb: $(STAMPS)/route.sig | $(OUT)/8_2_global_route_repaired.odb
+	OUT_DIR=$(OUT) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/8_detail_route.log
 
 route: $(OUT)/8_route.odb
 
@@ -111,6 +120,16 @@ $(OUT)/final.odb: $(STAMPS)/finish.sig | $(OUT)/8_route.odb
 	$${PYTHON_EXE:-$(PYTHON)} flow/gds.py $(OUT)/final.def $(OUT)/final.gds --picture $(OUT)/final.png 2>&1 | tee $(LOGS)/9_gds.log
 
 finish: $(OUT)/final.odb
+
+# hand-off views: abstract LEF, one Liberty model a corner (each in its own session) and the SDC
+$(STAMPS)/views.sig: $(STAMPS)/finish.sig FORCE
+	$(call signature,,$< flow/views.tcl flow/config.tcl constraints/wbp_func.sdc)
+
+$(OUT)/wbp_slow.lib $(OUT)/wbp_fast.lib $(OUT)/wbp.lef &: $(STAMPS)/views.sig | $(OUT)/final.odb
+	OUT_DIR=$(OUT) CORNER=slow $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/10_views_slow.log
+	OUT_DIR=$(OUT) CORNER=fast $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/10_views_fast.log
+
+views: $(OUT)/wbp_slow.lib $(OUT)/wbp_fast.lib $(OUT)/wbp.lef
 
 # clock tree on the final layout, with its extracted parasitics
 clock-slew: $(OUT)/final.odb
@@ -127,10 +146,12 @@ clock-tree-report: $(OUT)/final.odb
 	$(PYTHON) scripts/clock_tree_report.py $(OUT)/final.odb --spef $(OUT)/final.spef --gates
 
 # floorplan and scan targets on the placed design
-check-floorplan: $(OUT)/6_place.odb
-	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py $(OUT)/6_place.odb
+FLOORPLAN_DATABASE ?= $(OUT)/6_place.odb
+check-floorplan: $(FLOORPLAN_DATABASE)
+	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py --start $(OUT)/2_floorplan.odb $(FLOORPLAN_DATABASE)
 
-# the check must reject a placed design with a store macro moved into the keep-out.
+# the check must reject a placed design with a store macro moved into the keep-out, and one with
+# a third of its cells in SLVT.
 check-floorplan-fails: $(OUT)/6_place.odb
 	mkdir -p $(OUT)/bad
 	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py --break macro-in-keepout $(OUT)/6_place.odb $(OUT)/bad/macro_in_keepout.odb
@@ -138,15 +159,24 @@ check-floorplan-fails: $(OUT)/6_place.odb
 	  echo "check-floorplan passed a macro in the keep-out"; exit 1; fi
 	grep -q "FAIL keepout" $(LOGS)/check_floorplan_bad.log
 	@echo "check-floorplan rejects a macro in the keep-out"
+	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py --break slvt $(OUT)/6_place.odb $(OUT)/bad/slvt.odb
+	if openroad -no_init -no_splash -exit -python scripts/check_floorplan.py --start $(OUT)/2_floorplan.odb $(OUT)/bad/slvt.odb > $(LOGS)/check_floorplan_slvt.log 2>&1; then \
+	  echo "check-floorplan passed a third of the cells in SLVT"; exit 1; fi
+	grep -q "FAIL slvt" $(LOGS)/check_floorplan_slvt.log
+	@echo "check-floorplan rejects a third of the cells in SLVT"
 
 # sign-off
-# every check runs, and the target fails if any of them failed.
+# the whole flow to GDS and the hand-off views, then the sign-off command and the project's own
+# checks on the final layout. Every check runs, and the target fails if any of them failed.
+# RECORD=1 writes the run's figures to runs/signoff.csv.
+RECORD ?=
+SIGNOFF_THREADS ?= 8
 signoff:
-	$(MAKE) --no-print-directory finish
+	$(MAKE) --no-print-directory finish views
 	status=0; \
-	signoff run signoff/wbp.toml --out build/signoff/wbp || status=1; \
-	for check in clock-slew scan-shift fourstate check-floorplan; do \
-	  $(MAKE) --no-print-directory $$check SCAN_DATABASE=$(OUT)/final.odb || { echo "signoff: $$check failed"; status=1; }; \
+	signoff run signoff/wbp.toml -j $(SIGNOFF_THREADS) --out build/signoff/wbp $(if $(RECORD),--record) || status=1; \
+	for check in clock-slew clock-tree-report scan-shift fourstate check-floorplan; do \
+	  $(MAKE) --no-print-directory $$check SCAN_DATABASE=$(OUT)/final.odb FLOORPLAN_DATABASE=$(OUT)/final.odb || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 

@@ -61,6 +61,10 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_buffer BUFx6f_ASAP7_75t_L
 set hold_margin 10
 
+# routing
+# the router's last 30 rounds in a trial held one violation without change, so it stops after 40
+set droute_iterations 40
+
 # scan
 set scan_chain_limit 450
 set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}

@@ -1,5 +1,6 @@
 source flow/config.tcl
 source flow/load.tcl
+source flow/hold.tcl
 set out_dir $::env(OUT_DIR)
 
 read_db $out_dir/6_place.odb
@@ -351,21 +352,8 @@ write_db $out_dir/7_1_tree.odb
 # timing repair at both corners
 repair_timing -setup -setup_margin 0
 
-# hold repair may take the HB delay cells, which the general don't-use list bars. With buffers
-# alone it ran out of its buffer allowance (RSZ-0060).
-set hold_cells [get_lib_cells HB*_ASAP7_75t_L]
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-
-# hold in shift
-# the scan constraints are read over the functional ones with scan_en left free, so shift paths
-# get their hold repair too. With scan_en held at 1 a clock gate passes no rising edge in
-# OpenSTA, and every flop behind a gate would go untimed.
-read_sdc constraints/wbp_scan.sdc
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
-read_sdc constraints/wbp_func.sdc
-set_dont_use $hold_cells
+# hold repair in functional and shift mode
+repair_hold_both_modes $hold_margin
 
 # the hold buffers crowd the intake channels between the store macros, where the default
 # displacement limit left flops unplaced

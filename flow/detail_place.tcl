@@ -9,9 +9,14 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ports and electrical repair
+# the functional constraints hold scan_en by case analysis, and port buffering and electrical
+# repair both pass over a constant net. scan_en still has to reach its chain trunks and every
+# clock gate's test enable with a legal slew, so it is repaired here as an ordinary input.
+unset_case_analysis [get_ports scan_en]
 buffer_ports
 estimate_parasitics -placement
 repair_design
+read_sdc constraints/wbp_func.sdc
 
 # setup repair
 estimate_parasitics -placement

@@ -52,9 +52,16 @@ module wbp_intake (
   end
 
   // line register
+  // The register loads in every cycle in which in_ready is high, with or
+  // without a line, and line_valid qualifies what it holds. Its clock gate
+  // then takes its enable from a flip-flop: from in_valid, whose budget is
+  // counted from the registers' clock, the enable missed the gate's clock,
+  // which runs ahead of the 552 flip-flops it feeds. in_ready is high at
+  // most one cycle in four, so the register keeps each line for the three
+  // cycles in which the store and the merge read it.
   wbp_clock_gate u_line_gate (
     .clk       (clk),
-    .enable    (accept),
+    .enable    (in_ready),
     .scan_en   (scan_en),
     .gated_clk (line_clk)
   );

@@ -7,6 +7,7 @@ import odb
 
 TARGET_UTILIZATION = 0.46
 UTILIZATION_TOLERANCE = 0.005
+SLVT_LIMIT = 0.25
 ASPECT = 1.2
 KEEPOUT_SIZE = 20.0
 KEEPOUT_LAYERS = ("M1", "M2", "M3")
@@ -103,6 +104,24 @@ def check_utilization(block, start_block, dbu):
     start = utilization(start_block, dbu)
     result("utilization", abs(start - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
            f"{100 * start:.2f}% at the floorplan, {100 * utilization(block, dbu):.2f}% placed")
+
+
+def check_threshold(block):
+    # share of standard cells in the super-low threshold flavour, fill, decap and taps left out
+    cells = 0
+    slvt = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.getType() != "CORE":
+            continue
+        if master.getName().startswith(("FILLER", "DECAP", "TAPCELL")):
+            continue
+        cells += 1
+        if master.getName().endswith("_SL"):
+            slvt += 1
+    share = slvt / cells if cells else 1.0
+    result("slvt", cells > 0 and share <= SLVT_LIMIT,
+           f"{slvt} of {cells} cells SLVT ({100 * share:.2f}%, limit {100 * SLVT_LIMIT:.0f}%)")
 
 
 def check_keepout(block, dbu):
@@ -419,17 +438,38 @@ def break_macro(source, target):
     print(f"moved {store.getName()} into the keep-out, written to {target}")
 
 
+def break_threshold(source, target):
+    # every third standard cell takes its SLVT twin, which puts about a third of the cells over
+    # the limit
+    db = load(source)
+    block = db.getChip().getBlock()
+    lef = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef", "asap7sc7p5t_28_SL_1x_220121a.lef")
+    library = odb.read_lef(db, lef)
+    swapped = 0
+    cells = [inst for inst in block.getInsts()
+             if inst.getMaster().getType() == "CORE" and inst.getMaster().getName().endswith("_L")]
+    for inst in cells[::3]:
+        twin = library.findMaster(inst.getMaster().getName()[:-1] + "SL")
+        if twin is not None and inst.swapMaster(twin):
+            swapped += 1
+    odb.write_db(db, target)
+    print(f"swapped {swapped} cells to SLVT, written to {target}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("database")
     parser.add_argument("target", nargs="?")
     parser.add_argument("--start", help="floorplan database for the starting utilization")
     parser.add_argument("--config", default="flow/config.tcl")
-    parser.add_argument("--break", dest="breakage", choices=["macro-in-keepout"])
+    parser.add_argument("--break", dest="breakage", choices=["macro-in-keepout", "slvt"])
     args = parser.parse_args()
 
-    if args.breakage:
+    if args.breakage == "macro-in-keepout":
         break_macro(args.database, args.target)
+        return 0
+    if args.breakage == "slvt":
+        break_threshold(args.database, args.target)
         return 0
 
     settings = flow_settings(args.config)
@@ -441,6 +481,7 @@ def main():
     check_settings(settings)
     check_outline(block, dbu)
     check_utilization(block, start_block, dbu)
+    check_threshold(block)
     check_keepout(block, dbu)
     check_pins(block, settings)
     check_macros(block, dbu)

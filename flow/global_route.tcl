@@ -1,5 +1,6 @@
 source flow/config.tcl
 source flow/load.tcl
+source flow/hold.tcl
 set out_dir $::env(OUT_DIR)
 
 read_db $out_dir/7_cts.odb
@@ -29,17 +30,8 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
 
-# hold repair may take the HB delay cells, as in the tree stage
-set hold_cells [get_lib_cells HB*_ASAP7_75t_L]
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-
-# hold in shift, with scan_en left free as in the tree stage
-read_sdc constraints/wbp_scan.sdc
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
-read_sdc constraints/wbp_func.sdc
-set_dont_use $hold_cells
+# hold repair in functional and shift mode
+repair_hold_both_modes $hold_margin
 
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
@@ -61,11 +53,3 @@ report_design_area
 # the ASAP7 technology LEF states no antenna rules, so the check is expected to find nothing and
 # there is no diode to repair with.
 check_antennas -report_file $out_dir/antenna_global_route.rpt
-
-# detailed route
-# detailed routing runs on its own, so it takes twice the threads
-set_thread_count [expr {2 * $threads}]
-detailed_route -output_drc $out_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
-set_thread_count $threads
-check_antennas -report_file $out_dir/antenna.rpt
-write_db $out_dir/8_route.odb
