@@ -131,7 +131,15 @@ Units
 
 Every SRAM, clock gate and synchroniser sits behind its wrapper. Wide
 registers (line buffers, skid data, the parity queue and FIFOs) are
-clocked through ``wbp_clock_gate`` instances.
+clocked through ``wbp_clock_gate`` instances. A gate's clock runs ahead
+of the registers behind it, by the depth of its own branch of the tree,
+so an enable that starts at a port would lose that much of its budget.
+The intake's line register therefore loads in every cycle in which
+``in_ready`` is high, whether or not a line arrives, and its gate takes
+the registered ``in_ready`` as enable; ``line_valid`` says whether the
+register holds a line. ``in_ready`` is high at most one cycle in four,
+so each line stays in the register for the three cycles in which the
+store and the merge read it.
 
 Memories
 --------

@@ -74,4 +74,8 @@ set scan_enable_leaf BUFx4f_ASAP7_75t_L
 set scan_enable_trunk BUFx12f_ASAP7_75t_L
 
 # finishing
-set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# the RVT clock gates sit in their own implant, so the filler needs the RVT fillers too (DPL-0050)
+set fill_cells {
+  FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L
+  DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+}

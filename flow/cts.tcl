@@ -24,6 +24,84 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
+# wide clock gates
+# a gate that feeds hundreds of registers gets a deep branch of its own, long wires included,
+# and wire delay does not scale between the corners as the cell delays of the ungated tree do.
+# The intake's line register (552 flip-flops behind one gate) was clocked 75 ps before the mean
+# at the slow corner and 50 ps after it at the fast one, so its inputs failed setup once they
+# had their hold buffers. Each gate with more sinks than the limit is split by location: the sinks
+# are halved along the longer side of their box until each group is small enough, and each group
+# gets its own copy of the gate at its centre, on the same clock, enable and test enable.
+set gate_sink_limit 96
+set icg_split_count 0
+
+proc split_by_location {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex [[$sink getInst] getLocation] 0}]
+  set ys [lmap sink $sinks {lindex [[$sink getInst] getLocation] 1}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set high [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$wide >= $high ? 0 : 1}]
+  set keyed [lmap sink $sinks {list [lindex [[$sink getInst] getLocation] $axis] $sink}]
+  set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_by_location [lrange $sorted $half end] $limit]]
+}
+
+proc centre_of {sinks} {
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] px py
+    incr x $px
+    incr y $py
+  }
+  return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
+}
+
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set gclk [[$gate findITerm GCLK] getNet]
+  set sinks [lmap iterm [$gclk getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $sinks] <= $gate_sink_limit} continue
+  set groups [split_by_location $sinks $gate_sink_limit]
+  $gate setLocation {*}[centre_of [lindex $groups 0]]
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set name [$gate getName]_split_$index
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    $copy setLocation {*}[centre_of $group]
+    $copy setPlacementStatus PLACED
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block ${name}_gclk]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach sink $group {
+      $sink disconnect
+      $sink connect $net
+    }
+    incr icg_split_count
+  }
+  puts "cts: [$gate getName] with [llength $sinks] sinks split into [llength $groups] gates"
+}
+puts "cts: $icg_split_count gate copies added"
+global_connect
+detailed_placement
+
+# the copies load the enable and scan_en nets, which get their electrical repair again. scan_en is
+# released from case analysis for it, as in the placement stage.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+read_sdc constraints/wbp_func.sdc
+detailed_placement
+
 # register tree
 # the clock gates are sinks with an insertion delay, so the builder pads the ungated registers
 # towards the gated branches. The tree gets no non-default rule, because repair_timing stops with
