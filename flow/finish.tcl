@@ -19,8 +19,8 @@ write_def $out_dir/final.def
 write_verilog $out_dir/final.v
 
 # parasitics
-define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
-extract_parasitics
+define_process_corner -ext_model_index 0 slow
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $out_dir/final.spef

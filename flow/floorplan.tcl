@@ -159,7 +159,34 @@ set east [ports_like {cw_* cr_*}]
 set south [ports_like {paddr* psel penable pwrite pwdata* prdata* pready pslverr scan_* clk rst_n pclk presetn}]
 set staging_gap_bottom [expr {$core_bottom + $edge_y + $macro_height}]
 set staging_gap_top [expr {$core_top - $edge_y - $macro_height}]
-set_io_pin_constraint -pin_names $north -region top:*
+
+# the intake pins stand above the store channels, a quarter of the line over each, so that the
+# line register and its port and hold buffers spread over the four channels. Left to the pin
+# placer, all 552 pins gathered in 53 um above one channel, and the cells there crowded it. A
+# quarter of the line is written to macro q of both store groups, whose pairs are q / 2 and
+# 2 + q / 2, so quarters 0 and 1 take the channels of pairs 0 and 2, and quarters 2 and 3 those
+# of pairs 1 and 3. The address and handshake join the channel of pair 2, nearest the centre.
+set channel_centres {}
+foreach {west_macro east_macro} $store {
+  set west_box [[$block findInst $west_macro] getBBox]
+  set east_box [[$block findInst $east_macro] getBBox]
+  lappend channel_centres [expr {([$west_box xMax] + [$east_box xMin]) / 2.0 / $dbu}]
+}
+set quarter_channel {0 2 1 3}
+set channel_pins {{} {} {} {}}
+foreach name [ports_like {in_data*}] {
+  regexp {\[([0-9]+)\]} $name -> bit
+  set channel [lindex $quarter_channel [expr {$bit / 128}]]
+  lset channel_pins $channel [concat [lindex $channel_pins $channel] [list $name]]
+}
+lset channel_pins 2 [concat [lindex $channel_pins 2] [ports_like {in_addr* in_valid in_ready}]]
+set pin_span 20.0
+for {set channel 0} {$channel < 4} {incr channel} {
+  set centre [lindex $channel_centres $channel]
+  set_io_pin_constraint -pin_names [lindex $channel_pins $channel] \
+    -region top:[expr {$centre - $pin_span}]-[expr {$centre + $pin_span}]
+}
+
 set_io_pin_constraint -pin_names $west -region left:[expr {$core_bottom + $edge_y}]-[expr {$core_bottom + $edge_y + $macro_height}]
 set_io_pin_constraint -pin_names $east -region right:$staging_gap_bottom-$staging_gap_top
 set_io_pin_constraint -pin_names $south -region bottom:*
