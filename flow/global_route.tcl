@@ -26,11 +26,11 @@ report_worst_slack -min
 report_tns
 
 # repair against global-route parasitics, at both corners
-# scan_en is released from case analysis for the electrical repair, as in the placement stage
+# scan_en keeps its case analysis here: its nets were repaired at placement and after the clock
+# gates were split, and with it released inside the incremental route the router stopped at the
+# following setup repair (GRT-0229, an edge usage of 65535 on one gcell)
 global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
 repair_design
-read_sdc constraints/wbp_func.sdc
 repair_timing -setup -setup_margin 0
 
 # hold repair in functional and shift mode
