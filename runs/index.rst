@@ -18,6 +18,10 @@ run  commit    stage reached        WNS (ps)   TNS (ns)    hold (ps)  overflow  
 7    70387a9   detailed placement   -2.2       -0.002      -16.8      n/a       n/a    30,504
 T1   f513042   clock tree (trial)   see T1     see T1      -182       n/a       n/a    n/a
 T2   b24a24e   global route         -155.7     -1.644      +4.65      0         n/a    31,966
+8    9aa38fd   global route         -269.8     -3.618      -60.7      0         n/a    n/a
+E1   b17fced   global route         -344.6     -8.673      +8.1       0         n/a    n/a
+9    b17fced   global route         stopped    stopped     stopped    0         n/a    n/a
+T3   f67f2c4   whole sign-off       -124.0     see T3      -78.2      0         1      n/a
 ===  ========  ===================  =========  ==========  =========  ========  =====  =========
 
 Run 1 used the parent of 51b3e7a with the same flow. Records: run 1 (first placement), run 2 (credit and status paths), run 4

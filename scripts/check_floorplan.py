@@ -94,7 +94,9 @@ def utilization(block, dbu):
     area = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
-        if master.getType() in ("CORE_WELLTAP", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST"):
+        if master.getType() in ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST"):
+            continue
+        if master.getName().startswith(("FILLER", "DECAP")):
             continue
         area += master.getWidth() * master.getHeight() / dbu / dbu
     return area / core_area
@@ -157,18 +159,8 @@ def check_keepout(block, dbu):
                     continue
                 if shape.getTechLayer().getName() in KEEPOUT_LAYERS and overlaps(box_of(shape), inner):
                     wires += 1
-        wire = net.getWire()
-        if wire is None:
-            continue
-        shapes = odb.dbWireShapeItr()
-        shapes.begin(wire)
-        while True:
-            shape = odb.dbShape()
-            if not shapes.next(shape):
-                break
-            if shape.isVia():
-                continue
-            if shape.getTechLayer().getName() in KEEPOUT_LAYERS and overlaps(box_of(shape), inner):
+        for shape, layer in wire_shapes(net):
+            if layer in KEEPOUT_LAYERS and overlaps(box_of(shape), inner):
                 wires += 1
     result("keepout wires", wires == 0, f"{wires} M1 to M3 shapes inside")
 
@@ -401,19 +393,32 @@ def check_settings(settings):
            f"{settings['scan_chain_limit']} flops a chain")
 
 
+def wire_shapes(net):
+    # the routed wire segments of a net, walked path by path, each with its layer
+    wire = net.getWire()
+    if wire is None:
+        return []
+    shapes = []
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        shape = odb.dbWirePathShape()
+        while paths.getNextShape(shape):
+            if not shape.shape.isVia():
+                shapes.append((shape.shape, shape.layer.getName()))
+            shape = odb.dbWirePathShape()
+    return shapes
+
+
 def check_wire_layers(block):
     high = 0
     top = layer_number(TOP_SIGNAL_LAYER)
     for net in block.getNets():
-        if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
+        if net.getSigType() in ("POWER", "GROUND"):
             continue
-        shapes = odb.dbWireShapeItr()
-        shapes.begin(net.getWire())
-        while True:
-            shape = odb.dbShape()
-            if not shapes.next(shape):
-                break
-            if not shape.isVia() and layer_number(shape.getTechLayer().getName()) > top:
+        for shape, layer in wire_shapes(net):
+            if layer_number(layer) > top:
                 high += 1
     for bterm in block.getBTerms():
         for bpin in bterm.getBPins():
