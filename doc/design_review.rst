@@ -102,14 +102,15 @@ fix, and the status column gives the result on the design as it stands.
      - Each SRAM clock pin gets its own clock buffer, placed before
        repair.
      - clock-slew script in ``make signoff``
-     - flow check, not run with the bench
+     - fails in run 10: every SRAM clock pin is within 60 ps, but one
+       register leaf of the intake reaches 78.8 ps at the slow corner
    * - DR-10
      - The macro channels do not fit the coordinates.
      - minor
      - Channels of 13 um between a mirrored pair and 10 um before a
        single pin edge, coordinates recomputed.
      - floorplan check script
-     - flow check, not run with the bench
+     - passes on run 10's final database
    * - DR-11
      - Scan stitched in placement order can end a chain on the first
        stage of a synchroniser.
@@ -117,7 +118,8 @@ fix, and the status column gives the result on the design as it stands.
      - No chain ends on a synchroniser's first stage.
      - chain stitching in the scan step and the scan shift simulation in
        ``make signoff``
-     - flow check, not run with the bench
+     - passes in run 10: all 26 chains shift on the final netlist, and
+       the sign-off command's crossings check passes
    * - SR-1
      - A second write-back with a stale slot mask merges another page's
        lines from a slot that the first write-back freed.
@@ -232,8 +234,9 @@ fix, and the status column gives the result on the design as it stands.
      - whole_page passes
 
 The status gives the last bench run of all twelve runs together on the
-design as it stands, with every run passing. The Murphi models are run by
-``make model`` and the flow checks by ``make signoff``, outside the bench.
+design as it stands, with every run passing, and for the flow checks the
+result of ``make signoff`` in run 10 (commit 7d4398d). The Murphi models
+are run by ``make model``, outside the bench.
 
 The same runs reach 99.8% of the RTL's lines and 99.6% of its branches. They
 catch 28 of 30 mutants drawn over all modules and 20 of 20 in control logic.

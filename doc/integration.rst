@@ -94,6 +94,23 @@ The block assumes a ``BUFx2_ASAP7_75t_L`` driving each input and a 5 fF
 load on each output, and minimum delays of 0. The DRAM cache sits across
 the die, which is why the intake has the larger budget.
 
+The ``in_`` pins stand in four groups along the north edge, each within
+20 um of the centre of a store channel: ``in_data[127:0]`` over the first
+channel from the west, ``in_data[383:256]`` over the second,
+``in_data[255:128]`` with ``in_addr``, ``in_valid`` and ``in_ready`` over
+the third, and ``in_data[511:384]`` over the fourth. The chip's wiring to
+them should keep that grouping.
+
+Views for the chip
+------------------
+
+``make views`` writes, from the routed block, an abstract LEF, a Liberty
+timing model for the slow and one for the fast corner, each written in a
+session with that corner alone, and the block's SDC. The models are
+written without the SDC's driving cells, so the chip's own drivers count
+once. They are views of a block that is not yet signed off: the timing
+in them carries the misses that the README lists.
+
 Power grid
 ----------
 

@@ -1,11 +1,14 @@
 Runs
 ====
 
-Every run is the flow of its commit at 4 threads, timed at the slow corner
-(SS, 0.63 V, 100 C) with 5% derates on cells and nets, 10% on the macros
-and 27 ps of setup uncertainty. Placement runs use ideal clocks and
-placement-estimated wires. Hold is the fast corner's, before any hold
-repair. Area is the placer's design area, macros included (20,413 um2).
+Every run is the flow of its commit at 4 threads (8 for detailed
+routing), timed at the slow corner (SS, 0.63 V, 100 C) with 5% derates on
+cells and nets, 10% on the macros and 27 ps of setup uncertainty.
+Placement runs use ideal clocks and placement-estimated wires, and their
+hold is the fast corner's before any hold repair. Later runs give the
+figures of the last stage reached, after its repair; run 10's come from
+the sign-off command on the extracted layout. Area is the placer's design
+area, macros included (20,413 um2).
 
 ===  ========  ===================  =========  ==========  =========  ========  =====  =========
 run  commit    stage reached        WNS (ps)   TNS (ns)    hold (ps)  overflow  DRC    area um2
@@ -22,6 +25,7 @@ T2   b24a24e   global route         -155.7     -1.644      +4.65      0         
 E1   b17fced   global route         -344.6     -8.673      +8.1       0         n/a    n/a
 9    b17fced   global route         stopped    stopped     stopped    0         n/a    n/a
 T3   f67f2c4   whole sign-off       -124.0     see T3      -78.2      0         1      n/a
+10   7d4398d   whole sign-off       -50.8      -0.411      -11.8      0         0      31,939
 ===  ========  ===================  =========  ==========  =========  ========  =====  =========
 
 Run 1 used the parent of 51b3e7a with the same flow. Records: run 1 (first placement), run 2 (credit and status paths), run 4
@@ -30,3 +34,11 @@ tree, repair and global route, on run 5's placement). Run 3 confirmed
 the fixes of run 2 and run 5 those of run 4. Run 7 is the first with
 synthesis keeping the RTL's register names (register arrays mapped before
 generic synthesis, state machines kept as written).
+
+Records 08 to 10 and T3: run 8 and trial E1 (one clock gate for a wide
+register, and the intake pins crowded over one channel), run 9 (global
+route stopped by GRT-0229), trial T3 (the whole sign-off run on the
+trial layout, and the IR drop probe) and run 10 (the first full pass to
+GDS and the whole sign-off run, from a clean checkout).
+runs/signoff.csv holds
+the figures that the sign-off command recorded from run 10.
