@@ -28,7 +28,11 @@ and 179.4 mW on the bench's workload at the typical corner.
 
 Sign-off command, first whole run: 23 checks passed; routing and record
 failed only on pending rows under which nothing failed; clocks failed;
-ir, slack and electrical stayed open on their pending rows.
+ir, slack and electrical stayed open on their pending rows. The second
+whole run, with those rows removed and a clocks row added (commit
+272e938, ``--record``), ended SIGNOFF OPEN with 24 checks passed, ir,
+slack, clocks and electrical open, and the same figures; its record check
+wrote the 14 figures to runs/signoff.csv and compared none.
 
 ==========  ==========================================================
 check       finding

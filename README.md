@@ -11,9 +11,9 @@ with a core clock of 888 ps (1.125 GHz).
 
 The design is **not signed off**. It has been taken to GDS once, from a
 clean checkout, and the whole sign-off run has been made on it in both
-modes (run 10, commit 7d4398d): 23 of the command's checks pass, and
-setup and hold slack, slew, clock skew and slew, and static IR drop miss
-(see Status and signoff/pending).
+modes (run 10, commit 7d4398d). The command's verdict is SIGNOFF OPEN:
+24 checks pass, and setup and hold slack, slew, clock skew and slew, and
+static IR drop miss, each on a row of signoff/pending (see Status).
 
 ![run 10's layout: cell density in 2 um tiles, macros grey; store macros along the north edge with the intake above their channels, read-back macros south-west, staging on the east edge](runs/layout_final.png)
 
@@ -71,8 +71,9 @@ Closed:
 - on run 10's final layout, the sign-off command's lock, design, bench,
   coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
   placement, macros, grid, routing, power, drc, lvs, corners, parasitics,
-  sdc, constrained, exceptions, goals and record checks; antenna, frozen,
-  rebuilt, levels and faults have nothing to judge
+  sdc, constrained, exceptions and goals checks; antenna, frozen,
+  rebuilt, levels and faults have nothing to judge, and the recorded run
+  wrote its figures to runs/signoff.csv
 - the project's scan shift simulation through all 26 chains, four-state
   reset simulation, and floorplan, utilization and SLVT check on the
   final database
