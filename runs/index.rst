@@ -39,6 +39,7 @@ Records 08 to 10 and T3: run 8 and trial E1 (one clock gate for a wide
 register, and the intake pins crowded over one channel), run 9 (global
 route stopped by GRT-0229), trial T3 (the whole sign-off run on the
 trial layout, and the IR drop probe) and run 10 (the first full pass to
-GDS and the whole sign-off run, from a clean checkout).
+GDS and the whole sign-off run, from a clean checkout), and E2 (a trial
+timing repair on run 10's routed database, stopped in detailed routing).
 runs/signoff.csv holds
 the figures that the sign-off command recorded from run 10.
