@@ -88,7 +88,9 @@ Open (figures of run 10; signoff/pending has each row):
   spreads 124 ps over the registers once extracted
 - static IR drop 7.43% on VDD and 4.76% on VSS against 3%; the grid needs
   more M8 straps or wider M7 straps (record T3)
-- no ECO stage on the routed database yet, and the two functional ECOs
+- no ECO stage on the routed database yet (a trial repaired setup to
+  -15.0 ps before routing and stopped in detailed routing, record E2), and
+  the two functional ECOs
 
 The specification's locked planned size reads 96,000 cells, twice the
 48,000 of the requirements, which the size check cannot flag; it is listed
@@ -104,7 +106,7 @@ four-state reset check, and the scan shift simulation.
 
 | command | what it does |
 |---|---|
-| `make ci` | the checks above, about 15 minutes |
+| `make ci` | the checks above, 15 to 25 minutes |
 | `make place` | synthesis, floorplan, power grid, placement and scan into build/wbp |
 | `make model` | the Murphi models (needs the Debian package rumur) |
 | `make model-test` | the reference model's self-test |
