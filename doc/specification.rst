@@ -422,6 +422,16 @@ A core of 264 by 220 um (58,080 um2) holds that area at 1.2 to 1. The
 first estimate below uses these sizes, with x from the west edge and y
 from the south edge.
 
+The planned size is the one measured at RTL freeze: 57,730 cells and
+8,258 um2 after synthesis with ``LANES`` = 2 (commit 9aa38fd). It lies 20%
+above the first estimate of 48,000 cells, because the two encoder lanes
+take about 17,400 cells each, most of them the XOR trees of the parity
+update. The outline was sized from the measured area, at 46% starting
+utilization: 280.368 by 233.820 um (65,556 um2) for the die and 276.048
+by 229.500 um for the core. The cell limit of the sign-off
+configuration, 96,000, is a ceiling and not a plan, since synthesis
+settings alone move the count by half.
+
 Macros are placed in mirrored pairs whose pin edges face each other across
 a 13 um channel. A single pin edge has a 10 um channel. These widths leave
 room for the pin escapes and for the hold buffers that the SRAM inputs
@@ -528,12 +538,53 @@ load                                  power
 logic (estimate)                      about 40 mW
 ====================================  ===========================
 
-The macro figures are fixed by the specification, since the macros have
-typical-only models, and the logic figure is an estimate. The limit of 3%
-per rail at 0.7 V is 21 mV on VDD and 21 mV on VSS. The store row carries
-48 mW of macros on 192 by 84 um, near 3 W/mm2, and is the place to watch.
-A first estimate of the drop is about 2.1% on average and 2.8% over the
-store row.
+The sign-off power analysis adds the macro figures above to the 3.2 mW
+that each macro's Liberty model gives at the workload's activity, so the
+macros take 141 mW and the logic 38 mW, 179 mW in all at the typical
+corner (run 10). The first estimate of about 130 mW had left the Liberty
+figures out. The limit of 3% per rail at 0.7 V is 21 mV on VDD and 21 mV
+on VSS.
+
+At 179 mW the block draws 256 mA, 3.9 uA/um2 over the die, and each of
+the 20 VDD bumps that stand over it feeds about 13 mA. The grid is
+derived layer by layer from the current that each strap collects. The
+sign-off analysis takes 0.4 ohm a square on M7 to M9, so a 2 um strap
+has 0.2 ohm/um and a 0.544 um strap 0.74 ohm/um. For a strap that
+collects a band of width *w* and is fed at both ends of a span *L*, the
+drop at mid-span is *J* *w* *L*\ :sup:`2` *R'* / 8, and for a span fed
+at one end only, four times that.
+
+=====================  ================================  ==============  ===========
+layer                  straps of one rail                span            drop
+=====================  ================================  ==============  ===========
+M2 and M1 rails        0.018 um, each row                5.4 um to M5    0.2 mV
+M5                     0.12 um every 5.4 um              5.4 um to M6    0.3 mV
+M6                     0.288 um every 5.4 um             10.8 um to M7   0.4 mV
+M7                     0.544 um every 10.8 um            10 um to M8     0.4 mV
+M8 and M9              2 um every 10 um                  50 um between   3 mV
+                                                         bumps
+M8, west edge          2 um every 10 um                  50 um, one end  10 mV
+=====================  ================================  ==============  ===========
+
+The west edge is the worst place for the logic, because the first VDD
+bump column stands 50 um in from it and the cells there are fed along the
+M8 straps alone. M8 and M9 carry no signals, so both take a strap of each
+rail every 10 um. That is the finest pitch that keeps a VDD strap under
+every VDD bump column and row, and a VSS strap under every VSS one. With
+a strap of each rail every 50 um, as first built, the M7 straps carried
+the current up to 25 um (10 mV) and the drop reached 7.4% on VDD (run
+10).
+
+Each SRAM draws its current, 13 mA for a ``fakeram_256x128``, through the
+M4 pins that cross it, one of each rail every 0.768 um. The die-queue macro is 6 um wide, so the block's
+M5 straps, one of each rail every 5.4 um, met it once, and its 6.7 mA
+(4.7 mW) took about 30 mV in that one M5 strap and the M6 straps beyond
+it. The macro
+therefore gets M5 and M6 straps of its own every 1.08 um, joined to M7,
+and the larger macros M5 straps every 2.16 um. VSS had read two thirds of
+the drop of VDD in run 10 because its bumps form a 6 by 5 array over the
+die and those of VDD a 5 by 4 one, with the first VDD row and column 50 um
+in from the south and west edges.
 
 Verification
 ------------

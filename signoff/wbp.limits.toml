@@ -93,3 +93,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_page_cycles"
 max = 1072
+
+# outline fixed at RTL freeze: 280.368 x 233.820 um, 1.2 to 1, from 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 65556
