@@ -2,12 +2,13 @@ Batik-WBP design review
 =======================
 
 The plan was reviewed against the requirements before design work, in two
-rounds. Rows DR come from the first round and rows SR from the second. The
-rows named after a Murphi variant are the counterexamples of Batik-WBP
-protocol models, section Findings. Every fault was fixed in the
-specification. The covered-by column names the bench run (``tb/wbp_tb.sv``
-with ``+test=`` and the name), Murphi model or flow check that must show the
-fix, and the status column gives the result on the design as it stands.
+rounds. Rows DR come from the first round and rows SR from the second.
+Rows BR come from bench runs on the RTL. The rows named after a Murphi
+variant are the counterexamples of Batik-WBP protocol models, section
+Findings. Every fault was fixed in the specification. The covered-by
+column names the bench run (``tb/wbp_tb.sv`` with ``+test=`` and the name),
+Murphi model or flow check that must show the fix, and the status column
+gives the result on the design as it stands.
 
 .. list-table::
    :header-rows: 1
@@ -173,6 +174,38 @@ fix, and the status column gives the result on the design as it stands.
      - bench run core_reset, with an idle close at the programmed limit
        after the reload
      - core_reset passes
+   * - BR-1
+     - In a stream of pages evicted whole a page ends every 1,088 cycles.
+       The directory walk of a whole page takes 1,024 cycles, and the next
+       walk starts only after the merge has read the page's last lines
+       from the store, which lane 1 does about 60 cycles after the last
+       directory read.
+     - major
+     - The write-back ends after the last directory read once no line is
+       in flight, and the next walk starts then. Each lane takes up the
+       next page after its own last line of the page before. Slots that go
+       FREE wait for the last store read, and while they wait the newest
+       slot of the ACTIVE page raises ``in_ready``.
+     - bench run workload, with a stream of 14 pages evicted whole after
+       the sustained workload
+     - workload passes at 1,072 cycles a page in both streams
+   * - BR-2
+     - A stream of pages evicted whole misses the page period at long read
+       latencies. The store holds two whole pages, so a page can be
+       requested only about one page period before its merge, and codeword
+       0 then returns after the page is due to merge. Measured with a
+       variant of the workload run that is not kept in the bench, whole
+       pages in line order with an idle limit of 2: 1,072 cycles a page at
+       a latency of 60 and 300 cycles, 1,307 at 1,000 and 2,804 at 4,000;
+       in random order about 1,120 at 300 cycles. With an idle limit of 64
+       whole pages took 1,290 to 1,430 cycles a page at short latency.
+     - major
+     - None without a larger store, which is a redesign of the store and
+       its floorplan. The interface states the limit, and the workload
+       run's stream of whole pages uses a read latency of 60 cycles.
+     - no bench run fails on it; the measurements above are not repeated
+       by make
+     - open
    * - ``pages_read_before_send``
      - A page is read back while codewords of its earlier write-back
        still wait, and flash goes back to older data.
@@ -220,7 +253,9 @@ fix, and the status column gives the result on the design as it stands.
      - ``in_ready`` counts the ACTIVE slot's room in the cycle of the
        last directory read, and the accepted line has no slot.
      - major
-     - ``in_ready`` ignores the slots of the write-back in progress.
+     - ``in_ready`` ignores the slots of the write-back in progress,
+       except while the write-back before it waits for its last store read
+       (BR-1).
      - bench run late, with every slot in use and a line of the ACTIVE
        page held across its last directory read
      - late passes
@@ -247,14 +282,14 @@ catch 28 of 30 mutants drawn over all modules and 20 of 20 in control logic.
 
    * - surviving mutant
      - reason
-   * - ``wbp_slot_tracker.sv`` line 343, bit 1 of the decrement of
+   * - ``wbp_slot_tracker.sv`` line 345, bit 1 of the decrement of
        ``seal_wait`` stuck at 0
      - The end of a write-back then waits 4 cycles after the last directory
        read instead of 8. The sweep of the late run places lines in every
        cycle around that read, and a trial of the same sweep over pages
        evicted whole did as well, yet neither shows a difference at the
        ports. The mutant stays open.
-   * - ``wbp_merge.sv`` line 170, bit 1 of the offset in entry 5 of lane 0's
+   * - ``wbp_merge.sv`` line 179, bit 1 of the offset in entry 5 of lane 0's
        line queue stuck at 0
      - Each lane requests exactly 16 lines a codeword from a pointer reset
        with the core, so entry 5 always holds line 5 of a codeword, whose

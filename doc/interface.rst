@@ -236,6 +236,10 @@ the following holds:
   belongs to a page whose newest slot is OPEN and has room for another
   line.
 
+A slot that takes part in the ACTIVE page's write-back counts as the
+page's newest slot only while the write-back before it waits for the
+merge's last store read.
+
 A slot holds up to 64 lines, and each accepted line, a rewrite of an
 offset included, takes one of them. A line first offered less than two
 cycles before an intake cycle is taken in it only if a FREE slot exists.
@@ -288,7 +292,14 @@ codeword of the next page can be taken into it from then on.
 
 The read latency, from the cycle a request is accepted to the cycle the
 first beat of that page is offered on ``rb_``, is covered up to 4,000
-cycles. Up to that latency the block sustains one page every 1,072 cycles.
+cycles. Up to that latency the block sustains one page every 1,072 cycles
+for a workload whose pages hold part of their lines. A stream of pages
+evicted whole keeps that rate only while codeword 0 of each page returns
+before the page is due to merge. The store holds two whole pages, so such
+a page can be requested only about one page period ahead of its merge. In
+the testbench's measurements of whole pages in line order with an idle
+limit of 2, a read latency of 60 or 300 cycles gave 1,072 cycles a page,
+1,000 cycles gave 1,307 and 4,000 cycles 2,804.
 
 Codeword output
 ---------------
@@ -382,7 +393,8 @@ A write-back ends after the last directory read of its merge, once no line
 of its page is on its way to the directory, and before beat 64 of its
 codeword 15 is first offered on ``cw_``. When it ends, every slot that
 took part in it and still holds a valid field returns to OPEN with its age
-kept, and every other slot that took part becomes FREE. A line accepted
+kept. Every other slot that took part becomes FREE once the merge has also
+read the page's last line from the store. A line accepted
 after the last directory read takes a new slot that is not part of the
 write-back.
 
@@ -513,16 +525,40 @@ ECO variants
 ------------
 
 Everything above describes the base. The variants ``eco1`` and ``eco2``
-change two rules and keep every other.
+change the rules below and keep every other.
 
-In ``eco1`` and ``eco2`` a line accepted after the merge has read its
-directory word, while that line has not yet entered an encoder, is
-forwarded into the merge and carried by the write-back. Its field is left
-cleared, and it does not flag the page for rewrite.
+Late-line forwarding
+~~~~~~~~~~~~~~~~~~~~
 
-In ``eco2`` the first beat of a codeword is offered only when its die
-holds at least 67 credits, so a codeword never pauses for credits once
-started.
+In ``eco1`` and ``eco2`` a line that takes a slot of the write-back after
+the merge has read its directory word is forwarded into the merge, as long
+as the merge's copy of that line has not yet entered an encoder. The
+write-back carries it, its field is left cleared, and it does not flag the
+page for rewrite. A line that takes a new slot after the last directory
+read is never forwarded and waits for the next write-back, as in the base.
+
+The cut of *W* at offset *o* is then a cycle *c* with the same meaning as
+before. A copy accepted at *t* ≤ *c* − 3 is carried, and a copy accepted
+at *t* ≥ *c* − 2 is left for a later write-back. *c* is the cycle in which
+line *o* enters its encoder, or the cycle *m* of the last directory read if
+that comes first (*m* + 2 when the page has an OPEN slot with room). It
+still lies between *r* and *U*, but the cuts no longer increase with the
+offset across codewords. Lane 0 encodes the even codewords and lane 1 the
+odd ones. Along the lines of one lane, in which line 15 of codeword *k* is
+followed by line 0 of codeword *k* + 2, the cuts never decrease, and the
+cuts of the two lanes are not ordered against each other. A forwarded line
+is not late, so the rule for the rewrite flag holds unchanged for the lines
+that are.
+
+Credits before a codeword
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``eco2`` the first beat of a codeword is offered only when the counter
+of its die is at least 67, the beats of the whole codeword. Only that
+codeword spends the die's credits until it ends, so it never pauses for
+credits once started. A die whose counter stays below 67 holds its next
+codeword, and every codeword behind it, until returns bring the counter to
+67. Counting, saturation and the overflow bit are those of the base.
 
 Meeting requests
 ----------------

@@ -76,6 +76,18 @@ testbench prints ``FIGURE page_cycles N``, the mean interval between page
 ends over at least eight pages after warm-up, and the target is 1,072
 cycles or less.
 
+Pages evicted whole are measured in the same run as a second stream of 14
+pages, each of 256 lines in line order. The store holds two whole pages,
+so a page can be requested only once the store has room for its first
+line, about one page period before its merge. The stream therefore sets
+``IDLE_LIMIT`` to 2, which closes each page at its first line and lets the
+rest of the page join the queued write-back, and the read path returns
+codewords in order after 60 cycles. ``FIGURE page_cycles`` gives the
+larger of the two means, and both must meet the target. At a longer read
+latency, or with codewords in random order, codeword 0 of a page can
+arrive after the page is due to merge, and a stream of whole pages then
+falls below one page every 1,072 cycles.
+
 Units
 -----
 
@@ -243,8 +255,12 @@ with room opens a FREE slot, which becomes the page's newest.
 
 Eight pages can be open at once. In its intake cycle ``in_ready`` is high
 when a slot is FREE, or when the line held on the port belongs to a page
-whose newest slot is OPEN and has room. A page closes, with all its slots,
-in three cases:
+whose newest slot is OPEN and has room. The newest slot of the ACTIVE
+page counts only while the write-back before it waits for its last store
+read. At any other time the merge could make its last directory read
+before the line is placed, but not then, because the lanes must first take
+every line of the page before. A page closes, with all its slots, in three
+cases:
 
 * it has been idle for the configured limit (``IDLE_LIMIT``),
 * a flush is commanded,
@@ -254,7 +270,8 @@ in three cases:
 A closed page is QUEUED once its die has a free descriptor entry and no
 other write-back of the page is queued or active. The scheduler takes die
 queue heads round-robin and requests the page's read-back, and the page is
-ACTIVE from the start of its merge to its end. One page merges at a time.
+ACTIVE from the start of its merge to the end of its write-back. One page
+is ACTIVE at a time.
 
 A write-back covers every slot that the page owns at each of its directory
 reads. Membership is looked up by the slot's page tag at every read rather
@@ -267,10 +284,19 @@ The merge reads the directory word of each line in line order, takes the
 newest valid field of the page's slots and clears them all in the same
 access. At its last directory read the page's slots stop taking lines, and
 a later line of the page opens a new slot, which waits for the next
-write-back. The merge ends after its last store read and once no line of
-the page is on its way to the directory. A slot of the write-back that
-still holds valid fields then returns to OPEN with its age kept, and every
-other slot of the write-back becomes FREE.
+write-back. The write-back ends after the last directory read, once no
+line of the page is on its way to the directory. A slot of the write-back
+that still holds valid fields then returns to OPEN with its age kept.
+Every other slot of the write-back becomes FREE when the merge has also
+read the page's last line from the store, because a FREE slot is refilled
+from entry 0.
+
+The next write-back starts at the end of the previous one, while the line
+fetchers may still hold the last lines of the page before. Each lane takes
+up the next page only after its own last line of the page before, so the
+codewords reach the encoders in order. A whole page takes 1,024 cycles of
+directory walk, four cycles a line for the read and its clear, so the next
+walk cannot wait for the line fetchers to drain.
 
 Late lines
 ~~~~~~~~~~
@@ -613,8 +639,9 @@ runs these cases:
    * - plusargs
      - purpose
    * - ``+test=workload``
-     - sustained workload at a read latency of 4,000 cycles, prints
-       ``FIGURE page_cycles N``
+     - sustained workload at a read latency of 4,000 cycles, then a stream
+       of pages evicted whole, prints ``FIGURE page_cycles N`` for the
+       slower of the two
    * - ``+test=random +seed=1``
      - random traffic with stalls on every stream
    * - ``+test=random +seed=2``

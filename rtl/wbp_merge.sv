@@ -66,8 +66,6 @@ module wbp_merge #(
   logic [3:0]                   page_die;
   logic [2:0]                   page_seq;
   logic                         dir_taken;
-  logic [8:0]                   fetched;
-  logic [1:0]                   fetched_now;
 
   // per lane
   logic [LANES-1:0][4:0]        request_pointer;
@@ -85,6 +83,10 @@ module wbp_merge #(
   logic [LANES-1:0][4:0]        codeword_next;
   logic [LANES-1:0]             codeword_found;
   logic [LANES-1:0][3:0]        codeword_slot;
+  logic [LANES-1:0]             page_waiting;
+  logic [LANES-1:0]             lane_load;
+  logic [LANES-1:0][2:0]        lane_seq;
+  logic [LANES-1:0][3:0]        lane_die;
   logic [LANES-1:0]             busy;
   logic [LANES-1:0][7:0]        fetch_offset;
   logic [LANES-1:0][3:0]        fetch_die;
@@ -95,6 +97,7 @@ module wbp_merge #(
   logic [LANES-1:0]             grant_line;
   logic [LANES-1:0]             granted;
   logic [LANES-1:0][7:0]        head_offset;
+  logic [LANES-1:0]             head_last;
 
   logic [LANES-1:0]             returned;
   logic [LANES-1:0]             landing_valid;
@@ -110,6 +113,12 @@ module wbp_merge #(
   logic                         store_order_read;
   logic                         store_write_pointer;
   logic                         store_read_pointer;
+
+  // page end
+  logic                         store_last;
+  logic                         line_last;
+  logic [LANES-1:0]             lane_ended;
+  logic [LANES-1:0]             ending;
 
   // directory walk
   assign dir_taken = dir_req & dir_ack;
@@ -179,22 +188,32 @@ module wbp_merge #(
     end
 
     assign head_offset[l] = entry_offset[l][fetch_pointer[l][3:0]];
+    assign head_last[l] = head_offset[l] == 8'(16 * (16 - LANES + l) + 15);
   end
 
   // codeword slots in the read-back buffer
+  // A lane takes up the next page only after its own last line of the page
+  // before, so the next walk can start while the lanes still fetch.
   for (genvar l = 0; l < LANES; l++) begin : g_codeword
-    assign look_seq[l] = page_seq;
+    assign look_seq[l] = lane_seq[l];
     assign look_cw[l] = codeword_next[l][3:0];
+    assign lane_load[l] = codeword_next[l][4] & page_waiting[l];
 
     always_ff @(posedge clk) begin
       if (rst) begin
         codeword_next[l] <= 5'd16;
         codeword_found[l] <= 1'b0;
+        page_waiting[l] <= 1'b0;
       end else begin
-        if (wb_start) begin
+        if (lane_load[l]) begin
           codeword_next[l] <= 5'(l);
         end else if (granted[l] & (head_offset[l][3:0] == 4'd15)) begin
           codeword_next[l] <= codeword_next[l] + 5'(LANES);
+        end
+        if (wb_start) begin
+          page_waiting[l] <= 1'b1;
+        end else if (lane_load[l]) begin
+          page_waiting[l] <= 1'b0;
         end
         if (granted[l] & (head_offset[l][3:0] == 4'd15)) begin
           codeword_found[l] <= 1'b0;
@@ -205,6 +224,10 @@ module wbp_merge #(
     end
 
     always_ff @(posedge clk) begin
+      if (lane_load[l]) begin
+        lane_seq[l] <= page_seq;
+        lane_die[l] <= page_die;
+      end
       if (~codeword_found[l]) begin
         codeword_slot[l] <= look_slot[l];
       end
@@ -253,16 +276,18 @@ module wbp_merge #(
         store_rd_slot <= entry_slot[l][fetch_pointer[l][3:0]];
         store_rd_index <= entry_index[l][fetch_pointer[l][3:0]];
         store_lane <= LANES'(1) << l;
+        store_last <= head_last[l];
       end
       if (grant_line[l]) begin
         line_slot <= codeword_slot[l];
         line_line <= head_offset[l][3:0];
         line_lane <= LANES'(1) << l;
+        line_last <= head_last[l];
       end
       if (granted[l]) begin
         release_slot[l] <= codeword_slot[l];
         fetch_offset[l] <= head_offset[l];
-        fetch_die[l] <= page_die;
+        fetch_die[l] <= lane_die[l];
       end
     end
   end
@@ -287,21 +312,16 @@ module wbp_merge #(
     end
   end
 
-  // page end
-  assign fetched_now = 2'(store_order_write) + 2'(line_req);
+  // page end, after the last read of every lane
+  assign ending = ({LANES{store_order_write & store_last}} & store_lane) | ({LANES{line_req & line_last}} & line_lane);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      fetched <= '0;
+      lane_ended <= '0;
       merge_done <= 1'b0;
     end else begin
-      if (fetched + 9'(fetched_now) == 9'd256) begin
-        fetched <= '0;
-        merge_done <= 1'b1;
-      end else begin
-        fetched <= fetched + 9'(fetched_now);
-        merge_done <= 1'b0;
-      end
+      merge_done <= &(lane_ended | ending);
+      lane_ended <= &(lane_ended | ending) ? '0 : lane_ended | ending;
     end
   end
 

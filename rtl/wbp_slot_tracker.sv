@@ -62,9 +62,10 @@ module wbp_slot_tracker (
   logic        active_valid;
   logic [31:0] active_page;
   logic        sealed;
-  logic        done_seen;
   logic [3:0]  seal_wait;
   logic [2:0]  flight;
+  logic        drain_wait;
+  logic [7:0]  draining;
 
   logic        reserve_valid;
   logic [2:0]  reserve_slot;
@@ -120,8 +121,11 @@ module wbp_slot_tracker (
 
   assign member = of_active;
 
-  // held line check for the next ready cycle; a slot of the write-back never
-  // raises in_ready, because the merge may seal it before the line is placed
+  // held line check for the next ready cycle. A slot of the write-back
+  // raises in_ready only while the write-back before it drains, because the
+  // merge may otherwise seal it before the line is placed. The merge cannot
+  // make its last directory read until the lanes have taken every line of
+  // the page before.
   logic [7:0] held_match;
   logic [7:0] held_target;
   logic       held_fits;
@@ -135,7 +139,7 @@ module wbp_slot_tracker (
       held_match[s] = nonfree[s] & (tag[s] == held_page);
       oldest_open[s] = is_open[s] & ~|(is_open & older_col[s]);
     end
-    held_target = held_match & accepting & ~of_active;
+    held_target = held_match & accepting & (~of_active | {8{drain_wait}});
     held_fits = held_valid & |held_target;
     free_exists = |is_free;
     need_room = phase == 2'd2 & core_ready & held_valid & ~held_fits & ~free_exists & &is_open;
@@ -313,7 +317,7 @@ module wbp_slot_tracker (
     for (int s = 0; s < 8; s++) begin
       start_match[s] = nonfree[s] & (tag[s] == wb_page);
     end
-    end_now = active_valid & sealed & done_seen & seal_wait == '0 & flight == '0;
+    end_now = active_valid & sealed & seal_wait == '0 & flight == '0;
     returned = of_active & has_count;
   end
 
@@ -321,7 +325,6 @@ module wbp_slot_tracker (
     if (rst) begin
       active_valid <= 1'b0;
       sealed <= 1'b0;
-      done_seen <= 1'b0;
       seal_wait <= '0;
       wb_end <= 1'b0;
     end else begin
@@ -329,7 +332,6 @@ module wbp_slot_tracker (
       if (end_now) begin
         active_valid <= 1'b0;
         sealed <= 1'b0;
-        done_seen <= 1'b0;
       end else begin
         if (wb_start) begin
           active_valid <= 1'b1;
@@ -342,10 +344,24 @@ module wbp_slot_tracker (
         end else if (seal_wait != '0) begin
           seal_wait <= seal_wait - 4'd1;
         end
-        if (merge_done & active_valid) begin
-          done_seen <= 1'b1;
-        end
       end
+    end
+  end
+
+  // The write-back ends before the merge has read its last lines from the
+  // store, since lane 1 still holds most of codeword 15 at the last directory
+  // read. Its slots that would go FREE stay ACTIVE until merge_done, because
+  // a FREE slot is refilled from entry 0.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_wait <= 1'b0;
+      draining <= '0;
+    end else if (end_now) begin
+      drain_wait <= 1'b1;
+      draining <= of_active & ~has_count;
+    end else if (merge_done) begin
+      drain_wait <= 1'b0;
+      draining <= '0;
     end
   end
 
@@ -366,7 +382,7 @@ module wbp_slot_tracker (
       for (int s = 0; s < 8; s++) begin
         if (end_now & of_active[s] & has_count[s]) begin
           state[s] <= OPEN;
-        end else if (end_now & of_active[s]) begin
+        end else if (draining[s] & merge_done) begin
           state[s] <= FREE;
         end else if (open_new[s]) begin
           state[s] <= OPEN;

@@ -1239,6 +1239,37 @@ module wbp_tb;
     credit_mode = CREDITS_AMPLE;
   endtask
 
+  // mean interval between page ends over pages 4 to 14 of a stream
+  function automatic longint mean_interval(int first);
+    longint span;
+    span = page_ends[first + 13] - page_ends[first + 3];
+    return span / 10 + (span % 10 >= 5);
+  endfunction
+
+  // The store holds two whole pages, so a page can be requested only about
+  // one page period before its merge. Every page therefore closes two cycles
+  // after its first line, so that its request leaves at once and the rest of
+  // the page joins the queued write-back, and the read path returns its
+  // codewords in order after a short latency.
+  task automatic whole_page_stream(output longint interval);
+    logic [31:0] page;
+    int first;
+    longint ended;
+    int page_total = 14;
+    read_latency = 60;
+    read_in_order = 1;
+    apb_write(IDLE_LIMIT, 2);
+    first = page_ends.size();
+    ended = writebacks_ended;
+    for (int p = 0; p < page_total; p++) begin
+      page = new_page((p * 7) % 16);
+      send_lines(page, 0, 256);
+    end
+    wait_writebacks(ended + page_total, "workload whole pages", 30000);
+    interval = mean_interval(first);
+    read_in_order = 0;
+  endtask
+
   // runs
 
   task automatic run_workload();
@@ -1249,8 +1280,9 @@ module wbp_tb;
     int repeats;
     int swap;
     longint interval;
+    longint whole_interval;
     int page_total = 14;
-    watchdog = 40000;
+    watchdog = 60000;
     quiet_partners(4000);
     rb_stall = 5;
     rb_gap_most = 3;
@@ -1283,14 +1315,20 @@ module wbp_tb;
     end
 
     wait_writebacks(14, "workload", 30000);
-    interval = (page_ends[13] - page_ends[3]) / 10;
-    if ((page_ends[13] - page_ends[3]) % 10 >= 5)
-      interval++;
-    $display("FIGURE page_cycles %0d", interval);
+    interval = mean_interval(0);
     if (interval > 1072)
       fail($sformatf("workload: mean interval between page ends %0d cycles over pages 4 to 14, above 1072", interval));
     drain("workload");
     final_checks("workload");
+
+    // sequential eviction of whole pages
+    whole_page_stream(whole_interval);
+    note($sformatf("workload: %0d cycles a page with up to 64 lines, %0d with pages evicted whole", interval, whole_interval));
+    if (whole_interval > 1072)
+      fail($sformatf("workload: mean interval between page ends %0d cycles over pages 4 to 14 of the pages evicted whole, above 1072", whole_interval));
+    $display("FIGURE page_cycles %0d", whole_interval > interval ? whole_interval : interval);
+    drain("workload whole pages");
+    final_checks("workload whole pages");
   endtask
 
   task automatic run_random();
