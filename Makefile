@@ -12,7 +12,7 @@ OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_COMMON := flow/config.tcl flow/load.tcl
 
-.PHONY: all synth floorplan pdn place cts grt route finish views lanes1 ci picture check-floorplan check-floorplan-fails clean-flow FORCE
+.PHONY: all synth floorplan pdn place cts grt route eco finish views lanes1 ci picture check-floorplan check-floorplan-fails clean-flow FORCE
 .PHONY: clock-slew clock-slew-fails clock-tree-report signoff
 
 all: place
@@ -21,6 +21,7 @@ all: place
 -include model/murphi/model.mk
 -include scripts/fourstate.mk
 -include scripts/scan_shift.mk
+-include eco/eco.mk
 
 # a stage is redone when the content of its inputs changes. Each signature holds a hash of the
 # stage's scripts and of the signature before it, and is rewritten only when that hash moves.
@@ -86,7 +87,7 @@ place: $(OUT)/6_place.odb
 
 # clock tree
 $(STAMPS)/cts.sig: $(STAMPS)/place.sig FORCE
-	$(call signature,,$< flow/cts.tcl flow/hold.tcl $(FLOW_COMMON) constraints/wbp_func.sdc constraints/wbp_scan.sdc)
+	$(call signature,,$< flow/cts.tcl flow/clock_balance.tcl flow/hold.tcl $(FLOW_COMMON) constraints/wbp_func.sdc constraints/wbp_scan.sdc)
 
 $(OUT)/7_cts.odb: $(STAMPS)/cts.sig | $(OUT)/6_place.odb
 	OUT_DIR=$(OUT) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/7_cts.log
@@ -95,7 +96,7 @@ cts: $(OUT)/7_cts.odb
 
 # global route and its repair
 $(STAMPS)/grt.sig: $(STAMPS)/cts.sig FORCE
-	$(call signature,,$< flow/global_route.tcl flow/hold.tcl $(FLOW_COMMON) constraints/wbp_func.sdc constraints/wbp_scan.sdc)
+	$(call signature,,$< flow/global_route.tcl flow/clock_balance.tcl flow/hold.tcl $(FLOW_COMMON) constraints/wbp_func.sdc constraints/wbp_scan.sdc)
 
 $(OUT)/8_2_global_route_repaired.odb: $(STAMPS)/grt.sig | $(OUT)/7_cts.odb
 	OUT_DIR=$(OUT) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/8_global_route.log
@@ -111,11 +112,26 @@ $(OUT)/8_route.odb: $(STAMPS)/route.sig | $(OUT)/8_2_global_route_repaired.odb
 
 route: $(OUT)/8_route.odb
 
+# repair on the routed database against its extracted parasitics, and reroute of the touched nets
+$(STAMPS)/eco.sig: $(STAMPS)/route.sig FORCE
+	$(call signature,,$< flow/eco.tcl flow/extract.tcl flow/hold.tcl $(FLOW_COMMON) constraints/wbp_func.sdc constraints/wbp_scan.sdc)
+
+# two rounds, each against the parasitics of the wires that the round before it left
+$(OUT)/8_3_eco.odb: $(STAMPS)/eco.sig | $(OUT)/8_route.odb
+	DATABASE=$(OUT)/8_route.odb SPEF=$(OUT)/8_route.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/8_extract_1.log
+	ECO_START=$(OUT)/8_route.odb ECO_SPEF=$(OUT)/8_route.spef ECO_RESULT=$(OUT)/8_3_eco_1 \
+	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/8_eco_1.log
+	DATABASE=$(OUT)/8_3_eco_1.odb SPEF=$(OUT)/8_3_eco_1.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/8_extract_2.log
+	ECO_START=$(OUT)/8_3_eco_1.odb ECO_SPEF=$(OUT)/8_3_eco_1.spef ECO_RESULT=$(OUT)/8_3_eco \
+	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/8_eco_2.log
+
+eco: $(OUT)/8_3_eco.odb
+
 # fill, netlist and GDS
-$(STAMPS)/finish.sig: $(STAMPS)/route.sig FORCE
+$(STAMPS)/finish.sig: $(STAMPS)/eco.sig FORCE
 	$(call signature,,$< flow/finish.tcl flow/gds.py $(FLOW_COMMON) constraints/wbp_func.sdc)
 
-$(OUT)/final.odb: $(STAMPS)/finish.sig | $(OUT)/8_route.odb
+$(OUT)/final.odb: $(STAMPS)/finish.sig | $(OUT)/8_3_eco.odb
 	OUT_DIR=$(OUT) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/9_finish.log
 	$${PYTHON_EXE:-$(PYTHON)} flow/gds.py $(OUT)/final.def $(OUT)/final.gds --picture $(OUT)/final.png 2>&1 | tee $(LOGS)/9_gds.log
 
@@ -150,8 +166,8 @@ FLOORPLAN_DATABASE ?= $(OUT)/6_place.odb
 check-floorplan: $(FLOORPLAN_DATABASE)
 	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py --start $(OUT)/2_floorplan.odb $(FLOORPLAN_DATABASE)
 
-# the check must reject a placed design with a store macro moved into the keep-out, and one with
-# a third of its cells in SLVT.
+# the check must reject a placed design with a store macro moved into the keep-out, one with a
+# signal wire across it, and one with a third of its cells in SLVT.
 check-floorplan-fails: $(OUT)/6_place.odb
 	mkdir -p $(OUT)/bad
 	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py --break macro-in-keepout $(OUT)/6_place.odb $(OUT)/bad/macro_in_keepout.odb
@@ -159,6 +175,11 @@ check-floorplan-fails: $(OUT)/6_place.odb
 	  echo "check-floorplan passed a macro in the keep-out"; exit 1; fi
 	grep -q "FAIL keepout" $(LOGS)/check_floorplan_bad.log
 	@echo "check-floorplan rejects a macro in the keep-out"
+	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py --break wire-in-keepout $(OUT)/6_place.odb $(OUT)/bad/wire_in_keepout.odb
+	if openroad -no_init -no_splash -exit -python scripts/check_floorplan.py --start $(OUT)/2_floorplan.odb $(OUT)/bad/wire_in_keepout.odb > $(LOGS)/check_floorplan_wire.log 2>&1; then \
+	  echo "check-floorplan passed a wire in the keep-out"; exit 1; fi
+	grep -q "FAIL keepout wires" $(LOGS)/check_floorplan_wire.log
+	@echo "check-floorplan rejects a wire in the keep-out"
 	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py --break slvt $(OUT)/6_place.odb $(OUT)/bad/slvt.odb
 	if openroad -no_init -no_splash -exit -python scripts/check_floorplan.py --start $(OUT)/2_floorplan.odb $(OUT)/bad/slvt.odb > $(LOGS)/check_floorplan_slvt.log 2>&1; then \
 	  echo "check-floorplan passed a third of the cells in SLVT"; exit 1; fi

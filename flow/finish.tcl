@@ -2,7 +2,7 @@ source flow/config.tcl
 source flow/load.tcl
 set out_dir $::env(OUT_DIR)
 
-read_db $out_dir/8_route.odb
+read_db $out_dir/8_3_eco.odb
 set ::clock_tree_built 1
 read_sdc constraints/wbp_func.sdc
 

@@ -156,7 +156,7 @@ proc ports_like {patterns} {
 set north [ports_like {in_*}]
 set west [ports_like {rq_* rb_*}]
 set east [ports_like {cw_* cr_*}]
-set south [ports_like {paddr* psel penable pwrite pwdata* prdata* pready pslverr scan_* clk rst_n pclk presetn}]
+set south [ports_like {paddr* psel penable pwrite pwdata* prdata* pready pslverr scan_* rst_n pclk presetn}]
 set staging_gap_bottom [expr {$core_bottom + $edge_y + $macro_height}]
 set staging_gap_top [expr {$core_top - $edge_y - $macro_height}]
 
@@ -190,6 +190,12 @@ for {set channel 0} {$channel < 4} {incr channel} {
 set_io_pin_constraint -pin_names $west -region left:[expr {$core_bottom + $edge_y}]-[expr {$core_bottom + $edge_y + $macro_height}]
 set_io_pin_constraint -pin_names $east -region right:$staging_gap_bottom-$staging_gap_top
 set_io_pin_constraint -pin_names $south -region bottom:*
+
+# the core clock enters at the middle of the south edge, so that its trunk to the tree's root is
+# about half the die's height. From the west end of the edge the trunk took six repeaters and
+# 204 ps at the slow corner, a third of the insertion delay.
+set clock_x [expr {$die_width / 2.0}]
+set_io_pin_constraint -pin_names clk -region bottom:[expr {$clock_x - 4.0}]-[expr {$clock_x + 4.0}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
 
 write_db $out_dir/2_floorplan.odb

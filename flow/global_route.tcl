@@ -30,8 +30,25 @@ report_tns
 # gates were split, and with it released inside the incremental route the router stopped at the
 # following setup repair (GRT-0229, an edge usage of 65535 on one gcell)
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0
+
+# leaf balance on global-route parasitics
+# the tree was balanced on wires estimated at placement, and once extracted in a full run its
+# registers spread over 124 ps at the slow corner. Its leaves are balanced again here, against
+# the wires that global routing gave them, with the same target rule. It takes one round, since
+# estimate_parasitics inside the incremental route leaves the repair below with EST-0104.
+set block [ord::get_db_block]
+source flow/clock_balance.tcl
+set delay_prefix clock_delay_route
+set balance_rounds 1
+set balance_with_resizer 1
+set means [leaf_arrivals]
+set sorted [lsort -real [dict values $means]]
+balance_leaves [lindex $sorted [expr {int(0.9 * ([llength $sorted] - 1))}]]
+
+# the router has cost 24 ps of setup after this repair, so it aims 10 ps past zero, and slew
+# and capacitance 10% inside their limits
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10
 
 # hold repair in functional and shift mode
 repair_hold_both_modes $hold_margin

@@ -443,6 +443,27 @@ def break_macro(source, target):
     print(f"moved {store.getName()} into the keep-out, written to {target}")
 
 
+def break_wire(source, target):
+    # one signal net gets an M2 wire straight across the keep-out
+    db = load(source)
+    block = db.getChip().getBlock()
+    dbu = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    centre_x = int(die.xMin() + die.dx() * 2 / 3)
+    centre_y = int(die.yMin() + die.dy() / 2)
+    reach = int(KEEPOUT_SIZE * dbu)
+    net = next(n for n in block.getNets() if n.getSigType() == "SIGNAL" and n.getWire() is None)
+    wire = odb.dbWire_create(net)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    encoder.newPath(db.getTech().findLayer("M2"), "ROUTED")
+    encoder.addPoint(centre_x - reach, centre_y)
+    encoder.addPoint(centre_x + reach, centre_y)
+    encoder.end()
+    odb.write_db(db, target)
+    print(f"routed {net.getName()} across the keep-out on M2, written to {target}")
+
+
 def break_threshold(source, target):
     # every third standard cell takes its SLVT twin, which puts about a third of the cells over
     # the limit
@@ -467,11 +488,14 @@ def main():
     parser.add_argument("target", nargs="?")
     parser.add_argument("--start", help="floorplan database for the starting utilization")
     parser.add_argument("--config", default="flow/config.tcl")
-    parser.add_argument("--break", dest="breakage", choices=["macro-in-keepout", "slvt"])
+    parser.add_argument("--break", dest="breakage", choices=["macro-in-keepout", "wire-in-keepout", "slvt"])
     args = parser.parse_args()
 
     if args.breakage == "macro-in-keepout":
         break_macro(args.database, args.target)
+        return 0
+    if args.breakage == "wire-in-keepout":
+        break_wire(args.database, args.target)
         return 0
     if args.breakage == "slvt":
         break_threshold(args.database, args.target)

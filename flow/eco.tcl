@@ -1,0 +1,101 @@
+source flow/config.tcl
+source flow/load.tcl
+source flow/hold.tcl
+read_db $::env(ECO_START)
+set_dont_use $dont_use
+set ::clock_tree_built 1
+read_sdc constraints/wbp_func.sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# parasitics of the routed wires, extracted in a session of their own
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
+
+# every cell as routed, to find the new, resized and moved ones after repair
+set routed {}
+foreach inst [$block getInsts] {
+  dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+}
+set routed_nets {}
+foreach net [$block getNets] {
+  dict set routed_nets [$net getName] [net_pins $net]
+}
+
+# repair against the extracted parasitics, at both corners
+# the clock tree is left as built. repair_design may move a driver of a long net, which the router
+# then reroutes with the rest of the touched nets.
+global_route -start_incremental
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup -setup_margin 0
+repair_hold_both_modes $hold_margin
+
+# only new and resized cells are legalised, the rest are locked in place
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $routed $name]} {
+    lappend changed $inst
+    continue
+  }
+  lassign [dict get $routed $name] master location status
+  if {[[$inst getMaster] getName] ne $master} {
+    lappend changed $inst
+    continue
+  }
+  if {$status in {PLACED LOCKED}} {
+    $inst setLocation {*}$location
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement -max_displacement {200 40}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed $name] && [lindex [dict get $routed $name] 2] eq "PLACED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# nets whose pins were added, removed, resized or moved lose their wires and are routed again
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial]} continue
+  if {![dict exists $routed_nets $name] || [dict get $routed_nets $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+set rewired 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rewired
+  }
+}
+puts "eco: [llength $changed] new or resized cells, [dict size $touched] nets touched, $rewired wires removed"
+global_route -end_incremental
+
+# detailed route of the touched nets
+set_thread_count [expr {2 * $threads}]
+detailed_route -output_drc $::env(ECO_RESULT)_drc.rpt -droute_end_iter $droute_iterations -verbose 1
+set_thread_count $threads
+check_antennas -report_file $::env(ECO_RESULT)_antenna.rpt
+write_db $::env(ECO_RESULT).odb
