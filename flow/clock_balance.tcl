@@ -11,7 +11,6 @@ set delay_count 0
 set delay_prefix clock_delay
 set balance_parasitics placement
 set balance_rounds 3
-set balance_with_resizer 0
 
 proc clock_input {inst} {
   foreach name {A CLK} {
@@ -39,24 +38,14 @@ proc drives_registers_alone {inst} {
   return 0
 }
 
-# puts a chain of delay buffers between an input pin and its clock net, beside the pin. Inside an
-# incremental global route the buffers go in through the resizer, which keeps the route's
-# parasitics in step; buffers made directly in the database left them inconsistent (EST-0104).
+# puts a chain of delay buffers between an input pin and its clock net, beside the pin
 proc delay_clock_pin {iterm stages} {
-  global block delay_master delay_count delay_prefix balance_with_resizer
+  global block delay_master delay_count delay_prefix
   lassign [[$iterm getInst] getLocation] x y
-  set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  set dbu [$block getDbUnitsPerMicron]
   for {set stage 0} {$stage < $stages} {incr stage} {
     set net [$iterm getNet]
     set name ${delay_prefix}_$delay_count
     incr delay_count
-    if {$balance_with_resizer} {
-      insert_buffer -buffer_cell [$delay_master getName] -load_pins [get_pins $pin_name] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name $name -net_name ${name}_net
-      continue
-    }
     set buffer [odb::dbInst_create $block $delay_master $name]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
