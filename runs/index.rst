@@ -26,6 +26,8 @@ E1   b17fced   global route         -344.6     -8.673      +8.1       0         
 9    b17fced   global route         stopped    stopped     stopped    0         n/a    n/a
 T3   f67f2c4   whole sign-off       -124.0     see T3      -78.2      0         1      n/a
 10   7d4398d   whole sign-off       -50.8      -0.411      -11.8      0         0      31,939
+G1   f4cf99f   grid probes          n/a        n/a         n/a        n/a       n/a    n/a
+E3   f4cf99f   routed repair        -58.8      -0.443      +7.7       0         0      n/a
 ===  ========  ===================  =========  ==========  =========  ========  =====  =========
 
 Run 1 used the parent of 51b3e7a with the same flow. Records: run 1 (first placement), run 2 (credit and status paths), run 4
@@ -41,5 +43,8 @@ route stopped by GRT-0229), trial T3 (the whole sign-off run on the
 trial layout, and the IR drop probe) and run 10 (the first full pass to
 GDS and the whole sign-off run, from a clean checkout), and E2 (a trial
 timing repair on run 10's routed database, stopped in detailed routing).
-runs/signoff.csv holds
-the figures that the sign-off command recorded from run 10.
+Records G1 and E3: trial G1 (power grids rebuilt on run 10's layout and
+judged with the sign-off command's own IR script) and trial E3 (the repair
+stage on run 10's routed database, one round, timed with the flow's
+extraction). runs/signoff.csv holds the figures that the sign-off command
+recorded from run 10.
