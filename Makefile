@@ -12,7 +12,7 @@ OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_COMMON := flow/config.tcl flow/load.tcl
 
-.PHONY: all synth floorplan pdn place cts grt route eco finish views lanes1 ci picture check-floorplan check-floorplan-fails clean-flow FORCE
+.PHONY: all synth floorplan pdn place cts grt route eco finish views reports lanes1 ci picture check-floorplan check-floorplan-fails clean-flow FORCE
 .PHONY: clock-slew clock-slew-fails clock-tree-report signoff
 
 all: place
@@ -148,6 +148,20 @@ $(OUT)/wbp_slow.lib $(OUT)/wbp_fast.lib $(OUT)/wbp.lef &: $(STAMPS)/views.sig | 
 
 views: $(OUT)/wbp_slow.lib $(OUT)/wbp_fast.lib $(OUT)/wbp.lef
 
+# timing reports of the final layout, one session for each mode and corner
+$(STAMPS)/reports.sig: $(STAMPS)/finish.sig FORCE
+	$(call signature,,$< flow/reports.tcl flow/config.tcl constraints/wbp_func.sdc constraints/wbp_scan.sdc)
+
+TIMING_REPORTS := $(foreach mode,func scan,$(foreach corner,slow fast,$(OUT)/reports/timing_$(mode)_$(corner).rpt))
+
+$(TIMING_REPORTS) &: $(STAMPS)/reports.sig | $(OUT)/final.odb
+	for mode in func scan; do for corner in slow fast; do \
+	  OUT_DIR=$(OUT) MODE=$$mode CORNER=$$corner $(OPENROAD) flow/reports.tcl > $(LOGS)/11_reports_$${mode}_$$corner.log 2>&1 || exit 1; \
+	done; done
+	grep -H "worst slack" $(TIMING_REPORTS)
+
+reports: $(TIMING_REPORTS)
+
 # clock tree on the final layout, with its extracted parasitics
 clock-slew: $(OUT)/final.odb
 	$(PYTHON) scripts/clock_slew.py $(OUT)/final.odb --spef $(OUT)/final.spef
@@ -194,7 +208,7 @@ check-floorplan-fails: $(OUT)/6_place.odb
 RECORD ?=
 SIGNOFF_THREADS ?= 8
 signoff:
-	$(MAKE) --no-print-directory finish views
+	$(MAKE) --no-print-directory finish views reports
 	status=0; \
 	signoff run signoff/wbp.toml -j $(SIGNOFF_THREADS) --out build/signoff/wbp $(if $(RECORD),--record) || status=1; \
 	for check in clock-slew clock-tree-report scan-shift fourstate check-floorplan; do \
