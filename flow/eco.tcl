@@ -35,6 +35,46 @@ foreach net [$block getNets] {
 # the clock tree is left as built. repair_design may move a driver of a long net, which the router
 # then reroutes with the rest of the touched nets.
 global_route -start_incremental
+
+# scan enable
+# the functional constraints hold scan_en constant, so repair_design passes over its nets, and
+# in run 10 the routed leaves of its tree reached up to 355 ps of slew at the flip-flops' SE pins
+# against 320. Each buffer of the tree whose loads see more than 300 ps steps up a size in
+# place, which keeps its nets' routes.
+set enable_sizes {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set enable_slew 300
+unset_case_analysis [get_ports scan_en]
+for {set round 0} {$round < 3} {incr round} {
+  set resized 0
+  set frontier [list [[$block findBTerm scan_en] getNet]]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        lappend next $output
+        set worst 0
+        foreach load [$output getITerms] {
+          if {![$load isInputSignal]} continue
+          set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+          set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        set index [lsearch -exact $enable_sizes [[$inst getMaster] getName]]
+        if {$worst > $enable_slew && $index >= 0 && $index < [llength $enable_sizes] - 1} {
+          replace_cell [get_cells [$inst getName]] [lindex $enable_sizes [expr {$index + 1}]]
+          incr resized
+        }
+      }
+    }
+    set frontier $next
+  }
+  puts "eco: scan enable round $round, $resized buffers stepped up"
+  if {$resized == 0} break
+}
+read_sdc constraints/wbp_func.sdc
+
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 0
 repair_hold_both_modes $hold_margin
