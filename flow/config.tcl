@@ -39,6 +39,9 @@ set port_buffer {BUFx2_ASAP7_75t_L A Y}
 # floorplan
 set utilization 0.46
 set aspect 1.2
+# the outline was sized at RTL freeze (commit 9aa38fd) from 46% utilization at 1.2 to 1, and is
+# fixed from then on
+set core_size {276.048 229.500}
 set die_margin 2.16
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L

@@ -14,7 +14,7 @@ read_sdc constraints/wbp_func.sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# core from the starting utilization
+# starting utilization in the fixed core
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -26,24 +26,17 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-
-# the outline is fixed at 1.2 to 1, so the core height solves (1.2 h - 2 m) (h - 2 m) = area.
 set m $die_margin
-set b [expr {2.0 * $m * ($aspect + 1.0)}]
-set die_height [expr {($b + sqrt($b * $b - 4.0 * $aspect * (4.0 * $m * $m - $core_target))) / (2.0 * $aspect)}]
-set row_pair 0.54
-set site_width 0.054
-set core_height [expr {ceil(($die_height - 2 * $m) / $row_pair) * $row_pair}]
-set core_width [expr {ceil(($aspect * $die_height - 2 * $m) / $site_width) * $site_width}]
+lassign $core_size core_width core_height
 set die_width [expr {$core_width + 2 * $m}]
 set die_height [expr {$core_height + 2 * $m}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $m $m [expr {$m + $core_width}] [expr {$m + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, %.2f%% utilization" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # macros
 proc macros_of {master pattern} {
