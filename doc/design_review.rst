@@ -220,12 +220,30 @@ gives the result on the design as it stands.
        its newest slot takes no lines, and the accepted line has no slot.
      - major
      - ``in_ready`` looks only at the page's newest slot.
-     - bench run slots, where a late line keeps an older slot OPEN, the
-       newer slot fills and six other pages hold the remaining slots
-     - slots passes, but the model's sequence is not reached. The newer
-       slot fills after the write-back has ended, while the model opens
-       it between the last directory read and the end, which the case
-       does not aim at.
+     - bench run slots, in two cases. In the first a late line keeps an
+       older slot OPEN and the newer slot opens and fills after the end.
+       In the second, which follows the model, slot A keeps a late line
+       and five other pages take five slots. Lines of the page at offset
+       FF then arrive in every intake cycle across the last directory
+       read, so the first one placed after it, while A is ACTIVE, opens
+       slot B in the last FREE slot. A ninth page takes the slot that the
+       write-back frees, B is filled, and the page's next line is held.
+     - slots passes. The second case checks at the ports that the lines
+       at FF are partly carried and partly late with no intake cycle
+       missed, that ``STATUS`` then shows all eight slots in use (seven
+       if no line had opened B) and that the held line is taken only
+       after the page's next read request. An RTL copy whose ``in_ready``
+       takes any OPEN slot with room fails it: the held line is taken at
+       once into A, the next write-back carries B's older copy of FF and
+       breaks the cut rule, and the line never reaches flash.
+       The model closes B by idle, which the RTL cannot do in that
+       window. ``expired`` needs ``busy`` low, and ``busy`` of B stays
+       high while A belongs to the write-back. The oldest-page close
+       needs every slot OPEN, while A is ACTIVE. A FLUSH would have to
+       take effect between cycles L + 3 and L + 9, with L the cycle in
+       which ``last_read`` is high, and the APB handshake cannot be aimed
+       at seven cycles. B is therefore filled instead, which the
+       ``in_ready`` rule treats exactly like a closed newest slot.
    * - ``pages_end_before_update``
      - A write-back ends and frees a slot while a line for it is still on
        its way to the directory.
@@ -284,13 +302,27 @@ catch 28 of 30 mutants drawn over all modules and 20 of 20 in control logic.
      - reason
    * - ``wbp_slot_tracker.sv`` line 345, bit 1 of the decrement of
        ``seal_wait`` stuck at 0
-     - The end of a write-back then waits 4 cycles after the last directory
-       read instead of 8. The sweep of the late run places lines in every
-       cycle around that read, and a trial of the same sweep over pages
-       evicted whole did as well, yet neither shows a difference at the
-       ports. The mutant stays open.
-   * - ``wbp_merge.sv`` line 179, bit 1 of the offset in entry 5 of lane 0's
-       line queue stuck at 0
+     - ``seal_wait`` then counts 8, 5, 4, 1, 0, so ``end_now`` can fire at
+       L + 5 instead of L + 9, with L the cycle in which ``last_read`` is
+       high. The last clear reaches the valid counters at L + 3
+       (``clear_slots`` at L + 2). A line bound for a slot of the
+       write-back keeps ``flight`` non-zero until its ``count_inc`` has
+       been counted, so ``has_count`` needs no extra wait for lines.
+       Both ends therefore return and free the same slots, and both meet
+       the interface (after the last directory read, no line in flight,
+       before beat 64 of codeword 15). The only difference is the cycle
+       of the end. With the mutant, the first line of the page placed
+       after the last directory read joins the returned slot instead of
+       opening a new one when it is placed at L + 6 to L + 9, a held line
+       can be taken one intake cycle earlier, and the next write-back
+       starts four cycles earlier. No check at the ports can tell these
+       apart without fixing the cycle of the end, which the interface
+       leaves open. The whole-page stream of the workload run still takes
+       1,072 cycles a page with the mutant. The mutant stays open.
+   * - ``wbp_merge.sv`` line 179 (the assignment is on line 181), bit 1 of
+       the offset in entry 5 of lane 0's line queue stuck at 0
      - Each lane requests exactly 16 lines a codeword from a pointer reset
        with the core, so entry 5 always holds line 5 of a codeword, whose
-       bit 1 is 0. No traffic reaches the fault.
+       bit 1 is 0. A walk restarts at offset 0 only on ``wb_start``, which
+       follows the read of offset 255, so no walk is cut short. No traffic
+       reaches the fault.

@@ -1702,6 +1702,115 @@ module wbp_tb;
     end
   endtask
 
+  // The model's sequence for in_ready on an older slot. Slot A joins the
+  // page's write-back after the request and keeps a late line, and five other
+  // pages take five more slots, which leaves one FREE. Lines of the page at
+  // offset FF then arrive in every intake cycle across the last directory
+  // read. The first one placed after that read, while A is ACTIVE, opens slot
+  // B, so B is the newest slot when the write-back returns A to OPEN. A ninth
+  // page takes the slot that the write-back frees, and once B is full the
+  // next line of the page must wait although A has room.
+  task automatic newer_slot_round();
+    logic [31:0] page;
+    logic [31:0] value;
+    writeback w;
+    int unsigned first;
+    int unsigned serial;
+    int unsigned held;
+    int carried;
+    int late;
+    int gaps;
+    int sent;
+    int logged;
+    bit requested_again;
+    longint offered;
+    page = new_page(14);
+    send_line(page, 8'h10);
+    wait_lines_taken("slots newer slot");
+    apb_write(CTRL, FLUSH);
+    wait_request_of(page, w, "slots newer slot");
+
+    while (w.codewords < 1)
+      @(posedge clk);
+    send_line(page, 8'h01);
+    for (int p = 0; p < 5; p++)
+      send_line(new_page(p + 1), 9);
+    wait_lines_taken("slots newer slot");
+
+    // one line every intake cycle from codeword 10 to codeword 12, which
+    // brackets the last directory read in this setup, as the counts below
+    // confirm
+    while (w.codewords < 11)
+      @(posedge clk);
+    first = next_serial;
+    while (w.codewords < 13) begin
+      if (lines_to_send.size() < 2)
+        send_line(page, 8'hFF);
+      @(posedge clk);
+    end
+    wait_lines_taken("slots newer slot");
+    serial = next_serial;
+    send_line(new_page(15), 3);
+    wait_lines_taken("slots newer slot");
+    wait_sent(w, "slots newer slot");
+
+    carried = 0;
+    late = 0;
+    gaps = 0;
+    for (int unsigned s = first; s < serial; s++) begin
+      if (w.taken_at[8'hFF] >= accepted_of[s])
+        carried++;
+      else
+        late++;
+      if (s > first && accepted_of[s] != accepted_of[s - 1] + 4)
+        gaps++;
+    end
+    if (carried == 0 || late == 0 || gaps > 0)
+      fail($sformatf("slots newer slot: %0d lines at offset FF, %0d carried and %0d late, %0d gaps, do not cover the last directory read of page %h in every intake cycle",
+                     serial - first, carried, late, gaps, page));
+    wait_cycles(20);
+    apb_read(STATUS, value);
+    if (value[15:8] != 8'hFF)
+      fail($sformatf("slots newer slot: STATUS slots %b after the ninth page, so no line of page %h opened a slot between its last directory read and the end",
+                     value[15:8], page));
+
+    // fill B, and the first line that waits is the one after it
+    logged = request_log.size();
+    held = 0;
+    sent = 0;
+    while (held == 0 && sent < 80) begin
+      send_line(page, 8'hFF);
+      sent++;
+      offered = cycle;
+      while (lines_to_send.size() > 0 || in_valid) begin
+        @(posedge clk);
+        if (cycle > offered + 100 && held == 0)
+          held = next_serial - 1;
+      end
+    end
+    if (held == 0) begin
+      fail($sformatf("slots newer slot: %0d more lines of page %h taken without a wait, its newest slot never filled", sent, page));
+    end else begin
+      requested_again = 0;
+      for (int i = logged; i < request_log.size(); i++)
+        if (request_log[i].page == page && request_log[i].issued < accepted_of[held])
+          requested_again = 1;
+      if (!requested_again)
+        fail($sformatf("slots newer slot: line %h taken at cycle %0d with its page's newest slot full and no slot FREE, before the page was requested again",
+                       {page, 8'hFF}, accepted_of[held]));
+      note($sformatf("slots newer slot: %0d lines carried and %0d late across the last read, %0d more lines until the page's slot was full",
+                     carried, late, sent - 1));
+    end
+    drain("slots newer slot");
+  endtask
+
+  task automatic newer_slot();
+    drain("slots newer slot");
+    apb_write(IDLE_LIMIT, 0);
+    for (int round = 0; round < 2; round++)
+      newer_slot_round();
+  endtask
+
   task automatic run_slots();
     logic [31:0] pages [9];
     logic [31:0] full;
@@ -1709,7 +1818,7 @@ module wbp_tb;
     logic [31:0] value;
     int logged;
     longint accepted;
-    watchdog = 60000;
+    watchdog = 100000;
     quiet_partners(30);
     power_up();
     apb_write(IDLE_LIMIT, 0);
@@ -1817,6 +1926,7 @@ module wbp_tb;
     if (request_log.size() == logged || request_log[logged].issued < accepted + 78)
       fail("slots: the page did not close on its idle limit after its last line");
     older_slot();
+    newer_slot();
     drain("slots");
     final_checks("slots");
   endtask
