@@ -99,7 +99,8 @@ The ``in_`` pins stand in four groups along the north edge, each within
 channel from the west, ``in_data[383:256]`` over the second,
 ``in_data[255:128]`` with ``in_addr``, ``in_valid`` and ``in_ready`` over
 the third, and ``in_data[511:384]`` over the fourth. The chip's wiring to
-them should keep that grouping.
+them should keep that grouping. ``clk`` stands within 4 um of the middle
+of the south edge, where the block's clock trunk starts.
 
 Views for the chip
 ------------------
@@ -114,8 +115,11 @@ in them carries the misses that the README lists.
 Power grid
 ----------
 
-The block's supply pins are its M9 straps. M8 and M9 over the block carry
-the chip grid, and the block routes signals on M1 to M7 only. The block's
+The block's supply pins are its M9 straps, 2 um wide, one of each rail
+every 10 um, with VSS straps at x = 5, 15, 25 um and so on from the
+die's west edge and VDD straps between them. M8 carries straps of the same
+size and pitch from the south edge. M8 and M9 over the block carry the
+chip grid, and the block routes signals on M1 to M7 only. The block's
 static IR drop was budgeted with these bump assumptions:
 
 * the bumps of each rail on a 50 um grid,
