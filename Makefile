@@ -22,6 +22,7 @@ all: place
 -include scripts/fourstate.mk
 -include scripts/scan_shift.mk
 -include eco/eco.mk
+-include eco/eco_flow.mk
 
 # a stage is redone when the content of its inputs changes. Each signature holds a hash of the
 # stage's scripts and of the signature before it, and is rewritten only when that hash moves.

@@ -1,0 +1,544 @@
+source flow/config.tcl
+source flow/load.tcl
+set result $::env(ECO_RESULT)
+set prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco"}]
+set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
+
+# timing of the patched database against its own extraction, in a session of its own
+if {[info exists ::env(ECO_SPEF)]} {
+  read_db ${result}.odb
+  set ::clock_tree_built 1
+  read_sdc constraints/wbp_func.sdc
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SPEF)
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  foreach corner {slow fast} {
+    report_checks -path_delay min_max -scenes $corner -format end
+  }
+  report_checks -path_delay max -fields {fanout capacitance slew} -digits 1
+  report_check_types -max_slew -max_capacitance -violators
+  exit
+}
+
+read_db $::env(ECO_BASE_DB)
+set_dont_use $dont_use
+set ::clock_tree_built 1
+read_sdc constraints/wbp_func.sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+set db [ord::get_db]
+set start [clock seconds]
+
+# patch from the two netlists, unless one is given
+if {[info exists ::env(ECO_PATCH)]} {
+  source $::env(ECO_PATCH)
+} else {
+  exec $python scripts/eco_netlist.py $::env(ECO_BASE_NETLIST) $::env(ECO_NETLIST) \
+    --liberty {*}$slow_libs {*}$macro_libs --prefix $prefix --out ${result}_patch.tcl >@ stdout 2>@ stderr
+  source ${result}_patch.tcl
+}
+puts "eco: netlist patch in [expr {[clock seconds] - $start}] s"
+
+set base_names {}
+foreach inst [$block getInsts] {
+  dict set base_names [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+global_route -start_incremental
+
+# every net that gains or loses a pin is rerouted
+set touched {}
+proc touch {net} {
+  global touched
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    dict set touched [$net getName] 1
+  }
+}
+
+proc connect {iterm net} {
+  touch [$iterm getNet]
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+  touch $net
+}
+
+proc resolve {reference} {
+  global block
+  set kind [lindex $reference 0]
+  if {$kind eq "new"} {
+    return [$block findNet [lindex $reference 1]]
+  }
+  foreach candidate [lrange $reference 1 end] {
+    if {[lindex $candidate 0] eq "port"} {
+      set bterm [$block findBTerm [lindex $candidate 1]]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        return [$bterm getNet]
+      }
+      continue
+    }
+    lassign $candidate - name pin net_name
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        return [$iterm getNet]
+      }
+    }
+    set net [$block findNet $net_name]
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          return $net
+        }
+      }
+    }
+  }
+  error "eco: no net in the database for $reference"
+}
+
+# new nets and gates
+foreach name $eco_nets {
+  if {[$block findNet $name] ne "NULL"} {
+    error "eco: net $name is already in the database; set ECO_PREFIX"
+  }
+  odb::dbNet_create $block $name
+}
+set added {}
+foreach cell $eco_cells {
+  lassign $cell name master
+  if {[$block findInst $name] ne "NULL"} {
+    error "eco: cell $name is already in the database; set ECO_PREFIX"
+  }
+  lappend added [odb::dbInst_create $block [$db findMaster $master] $name]
+}
+foreach entry $eco_pins {
+  lassign $entry name pin reference
+  connect [[$block findInst $name] findITerm $pin] [resolve $reference]
+}
+
+# rewired pins, ports and nets of the base
+# repair may have swapped the like pins of a base gate, so the pin to rewire is the one that
+# still carries the synthesised net, traced back through repair buffers
+proc source_net {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
+set orphans {}
+set swapped 0
+foreach sink $eco_sinks {
+  switch [lindex $sink 0] {
+    pin {
+      lassign $sink - name pin reference expected
+      set inst [$block findInst $name]
+      set iterm [$inst findITerm $pin]
+      set want [source_net [resolve $expected]]
+      if {[source_net [$iterm getNet]] ne $want} {
+        set iterm ""
+        foreach other [$inst getITerms] {
+          if {[$other isInputSignal] && [$other getNet] ne "NULL" && [source_net [$other getNet]] eq $want} {
+            set iterm $other
+          }
+        }
+        if {$iterm eq ""} {
+          error "eco: no pin of $name carries the base net of its pin $pin"
+        }
+        incr swapped
+      }
+      lappend orphans [[$iterm getNet] getName]
+      connect $iterm [resolve $reference]
+    }
+    port {
+      lassign $sink - name reference
+      set bterm [$block findBTerm $name]
+      set old [$bterm getNet]
+      lappend orphans [$old getName]
+      touch $old
+      set net [resolve $reference]
+      $bterm disconnect
+      $bterm connect $net
+      touch $net
+    }
+    net {
+      lassign $sink - base_reference reference
+      set old [resolve $base_reference]
+      set net [resolve $reference]
+      foreach iterm [$old getITerms] {
+        if {[$iterm isInputSignal]} {
+          connect $iterm $net
+        }
+      }
+      foreach bterm [$old getBTerms] {
+        $bterm disconnect
+        $bterm connect $net
+      }
+      lappend orphans [$old getName]
+      touch $old
+    }
+  }
+}
+
+# first guess of each new cell's place: the mean of the placed cells on its nets, with the
+# cells it drives counted three times, so that a copied cone gathers at the flops it feeds
+# rather than halfway to its shared inputs. The mean is taken again so that cells reached only
+# through other new cells follow them.
+proc guess_places {cells} {
+  set known {}
+  for {set pass 0} {$pass < 8} {incr pass} {
+    foreach inst $cells {
+      set x 0
+      set y 0
+      set count 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 32} continue
+        set weight [expr {[$iterm isOutputSignal] ? 3 : 1}]
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour eq $inst} continue
+          set status [$neighbour getPlacementStatus]
+          if {$status in {PLACED LOCKED FIRM} || [dict exists $known [$neighbour getName]]} {
+            lassign [$neighbour getLocation] nx ny
+            incr x [expr {$weight * $nx}]
+            incr y [expr {$weight * $ny}]
+            incr count $weight
+          }
+        }
+      }
+      if {$count} {
+        $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+        $inst setPlacementStatus PLACED
+        dict set known [$inst getName] 1
+      }
+    }
+  }
+  foreach inst $cells {
+    if {![dict exists $known [$inst getName]]} {
+      error "eco: [$inst getName] has no placed neighbour"
+    }
+  }
+}
+guess_places $added
+
+# chains of the base
+set chain_file [expr {[info exists ::env(ECO_SCAN_CHAINS)] ? $::env(ECO_SCAN_CHAINS) : "[file dirname $::env(ECO_BASE_DB)]/scan_chains.txt"}]
+set chains {}
+set chain_heads {}
+set stream [open $chain_file]
+while {[gets $stream line] >= 0} {
+  if {[regexp {^chain (\d+) (\w+)} $line -> index domain]} {
+    dict set chain_heads $index $domain
+    dict set chains $index {}
+  } elseif {[string trim $line] ne ""} {
+    dict lappend chains $index [string trim $line]
+  }
+}
+close $stream
+
+proc chain_of {name} {
+  global chains
+  dict for {index flops} $chains {
+    set position [lsearch -exact $flops $name]
+    if {$position >= 0} {
+      return [list $index $position]
+    }
+  }
+  return {}
+}
+
+# new flops
+# each takes the leaf clock net of the nearest base flop behind the same clock gate, the scan
+# enable leaf of that flop, and the place before it in its chain
+foreach flop $eco_flops {
+  lassign $flop name master output_reference input_reference neighbours
+  set twin [dict get $scan_twins [regsub {_ASAP7_75t_L$} $master ""]]_ASAP7_75t_L
+  set inst [odb::dbInst_create $block [$db findMaster $twin] $name]
+  connect [$inst findITerm QN] [resolve $output_reference]
+  connect [$inst findITerm D] [resolve $input_reference]
+  guess_places [list $inst]
+  lassign [$inst getLocation] x y
+  set nearest ""
+  set best 0
+  foreach candidate $neighbours {
+    set other [$block findInst $candidate]
+    if {$other eq "NULL"} continue
+    lassign [$other getLocation] ox oy
+    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $other
+      set best $distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "eco: no base flop shares the clock of $name"
+  }
+  connect [$inst findITerm CLK] [[$nearest findITerm CLK] getNet]
+  connect [$inst findITerm SE] [[$nearest findITerm SE] getNet]
+  connect [$inst findITerm SI] [[$nearest findITerm SI] getNet]
+  connect [$nearest findITerm SI] [[$inst findITerm QN] getNet]
+  lassign [chain_of [$nearest getName]] index position
+  dict set chains $index [linsert [dict get $chains $index] $position $name]
+  lappend added $inst
+  puts "eco: $name ($twin) on [[[$inst findITerm CLK] getNet] getName], chain $index before [$nearest getName]"
+}
+
+# removed flops leave their chains
+foreach name $eco_removed {
+  set inst [$block findInst $name]
+  set scan_input [[$inst findITerm SI] getNet]
+  set output [[$inst findITerm QN] getNet]
+  foreach iterm [$output getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      connect $iterm $scan_input
+    }
+  }
+  foreach bterm [$output getBTerms] {
+    $bterm disconnect
+    $bterm connect $scan_input
+    touch $scan_input
+  }
+  lassign [chain_of $name] index position
+  dict set chains $index [lreplace [dict get $chains $index] $position $position]
+  lappend orphans [$output getName]
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+  odb::dbInst_destroy $inst
+}
+
+# written where the scan shift simulation looks for it, beside the database
+set stream [open [file dirname $result]/scan_chains.txt w]
+dict for {index flops} $chains {
+  if {[llength $flops] > 500} {
+    error "eco: chain $index holds [llength $flops] flops, over 500"
+  }
+  puts $stream "chain $index [dict get $chain_heads $index] [llength $flops] inversions [llength $flops]"
+  foreach name $flops {
+    puts $stream "  $name"
+  }
+}
+close $stream
+
+# sweep of the gates left without loads
+proc has_loads {net} {
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set swept 0
+set work $orphans
+while {[llength $work]} {
+  set net [$block findNet [lindex $work end]]
+  set work [lrange $work 0 end-1]
+  if {$net eq "NULL" || [$net isSpecial] || [has_loads $net]} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    dict unset touched [$net getName]
+    odb::dbNet_destroy $net
+    continue
+  }
+  set master [$driver getMaster]
+  if {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL)} [$master getName]]} continue
+  set live 0
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [has_loads [$iterm getNet]]} {
+      set live 1
+    }
+  }
+  if {$live} continue
+  set inputs {}
+  set outputs {}
+  foreach iterm [$driver getITerms] {
+    set pin_net [$iterm getNet]
+    if {$pin_net eq "NULL" || [$pin_net isSpecial]} continue
+    if {[$iterm isOutputSignal]} {
+      lappend outputs $pin_net
+    } else {
+      lappend inputs $pin_net
+    }
+  }
+  odb::dbInst_destroy $driver
+  incr swept
+  foreach output $outputs {
+    if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+      dict unset touched [$output getName]
+      odb::dbNet_destroy $output
+    }
+  }
+  foreach input $inputs {
+    touch $input
+    lappend work [$input getName]
+  }
+}
+puts "eco: [llength $added] cells added, $swept swept, $swapped rewired pins found swapped"
+
+# new loads of a base net move to the net of its repair buffer tree whose driver is nearest,
+# because the root of a buffered net (a reset, a select) has no drive to spare
+proc buffer_tree {net} {
+  set nets [list $net]
+  for {set k 0} {$k < [llength $nets]} {incr k} {
+    foreach iterm [[lindex $nets $k] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && [lsearch -exact $nets $output] < 0} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc retap {cells} {
+  global prefix
+  set moved 0
+  foreach inst $cells {
+    lassign [$inst getLocation] x y
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial]} continue
+      if {[string match "${prefix}_*" [$net getName]] || [[$iterm getMTerm] getName] in {CLK SE SI}} continue
+      set best $net
+      set distance ""
+      foreach candidate [buffer_tree [source_net $net]] {
+        foreach pin [$candidate getITerms] {
+          if {![$pin isOutputSignal]} continue
+          lassign [[$pin getInst] getLocation] dx dy
+          set d [expr {abs($dx - $x) + abs($dy - $y)}]
+          if {$distance eq "" || $d < $distance} {
+            set best $candidate
+            set distance $d
+          }
+        }
+      }
+      if {$best ne $net} {
+        connect $iterm $best
+        incr moved
+      }
+    }
+  }
+  return $moved
+}
+
+# placement of the new cells alone
+proc place_new {} {
+  global block
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $::new_names [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement {200 40}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+set new_names {}
+foreach inst $added {
+  dict set new_names [$inst getName] 1
+  $inst setPlacementStatus PLACED
+}
+place_new
+puts "eco: [retap $added] new loads moved within buffer trees"
+check_placement -verbose
+
+write_db ${result}_placed.odb
+
+# repair of the patch alone
+# the nets of the new cells are buffered and their drivers sized for slew, capacitance and
+# fanout, net by net. The whole-design commands would rework the base's own misses, and they
+# stop (ODB-0370, ODB-0373) when base cells or nets are held with dont_touch.
+# rsz::repair_setup_pin crashed in Rebuffer::rebufferPin on its second endpoint unless the
+# parasitics were estimated again before each call, and then it sized one cell an endpoint, so
+# setup and hold of the patched paths are not repaired here. Figures are on placement
+# parasitics, because the base wires stay as routed.
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -fields {fanout capacitance slew} -digits 1
+
+set loaded {}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [[$iterm getMTerm] getName] ni {CLK SE SI}} {
+      dict set loaded [$net getName] 1
+    }
+  }
+}
+set max_length [rsz::check_max_wire_length 0 false]
+foreach name [dict keys $loaded] {
+  set net [sta::find_net $name]
+  if {$net ne "NULL" && $net ne ""} {
+    rsz::repair_net_cmd $net $max_length 0 0
+  }
+}
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+# new buffers and resized base drivers are legalised with the new cells
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $new_names $name]} continue
+  if {![dict exists $base_names $name] || [dict get $base_names $name] ne [[$inst getMaster] getName]} {
+    dict set new_names $name 1
+    lappend added $inst
+  }
+}
+place_new
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+}
+
+# reroute of the nets whose pins changed
+set rewired 0
+dict for {name -} $touched {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rewired
+  }
+}
+puts "eco: [dict size $touched] nets touched, $rewired wires removed, [expr {[clock seconds] - $start}] s"
+global_route -end_incremental
+
+set_thread_count [expr {2 * $threads}]
+detailed_route -output_drc ${result}_drc.rpt -droute_end_iter $droute_iterations -verbose 1
+set_thread_count $threads
+check_antennas -report_file ${result}_antenna.rpt
+write_db ${result}.odb
+puts "eco: written ${result}.odb after [expr {[clock seconds] - $start}] s"
