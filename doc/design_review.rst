@@ -103,15 +103,16 @@ gives the result on the design as it stands.
      - Each SRAM clock pin gets its own clock buffer, placed before
        repair.
      - clock-slew script in ``make signoff``
-     - fails in run 10: every SRAM clock pin is within 60 ps, but one
-       register leaf of the intake reaches 78.8 ps at the slow corner
+     - fails in run 11: every SRAM and register clock pin is within
+       60 ps, but the input of one clock-tree repeater reaches 99.7 ps at
+       the slow corner
    * - DR-10
      - The macro channels do not fit the coordinates.
      - minor
      - Channels of 13 um between a mirrored pair and 10 um before a
        single pin edge, coordinates recomputed.
      - floorplan check script
-     - passes on run 10's final database
+     - passes on run 11's final database
    * - DR-11
      - Scan stitched in placement order can end a chain on the first
        stage of a synchroniser.
@@ -119,7 +120,7 @@ gives the result on the design as it stands.
      - No chain ends on a synchroniser's first stage.
      - chain stitching in the scan step and the scan shift simulation in
        ``make signoff``
-     - passes in run 10: all 26 chains shift on the final netlist, and
+     - passes in run 11: all 26 chains shift on the final netlist, and
        the sign-off command's crossings check passes
    * - SR-1
      - A second write-back with a stale slot mask merges another page's
@@ -288,7 +289,7 @@ gives the result on the design as it stands.
 
 The status gives the last bench run of all twelve runs together on the
 design as it stands, with every run passing, and for the flow checks the
-result of ``make signoff`` in run 10 (commit 7d4398d). The Murphi models
+result of ``make signoff`` in run 11 (commit 8d335d0). The Murphi models
 are run by ``make model``, outside the bench.
 
 The same runs reach 99.8% of the RTL's lines and 99.6% of its branches. They

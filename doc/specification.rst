@@ -599,7 +599,8 @@ rail every 10 um. That is the finest pitch that keeps a VDD strap under
 every VDD bump column and row, and a VSS strap under every VSS one. With
 a strap of each rail every 50 um, as first built, the M7 straps carried
 the current up to 25 um (10 mV) and the drop reached 7.4% on VDD (run
-10).
+10). With this grid, the sign-off analysis reads 1.92% (13.4 mV) at
+184.0 mW (run 11).
 
 Each SRAM draws its current, 13 mA for a ``fakeram_256x128``, through the
 M4 pins that cross it, one of each rail every 0.768 um. The die-queue macro is 6 um wide, so the block's

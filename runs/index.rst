@@ -28,6 +28,7 @@ T3   f67f2c4   whole sign-off       -124.0     see T3      -78.2      0         
 10   7d4398d   whole sign-off       -50.8      -0.411      -11.8      0         0      31,939
 G1   f4cf99f   grid probes          n/a        n/a         n/a        n/a       n/a    n/a
 E3   f4cf99f   routed repair        -58.8      -0.443      +7.7       0         0      n/a
+11   8d335d0   whole sign-off       -0.3       -0.0003     +9.8       0         0      32,046
 ===  ========  ===================  =========  ==========  =========  ========  =====  =========
 
 Run 1 used the parent of 51b3e7a with the same flow. Records: run 1 (first placement), run 2 (credit and status paths), run 4
@@ -47,4 +48,8 @@ Records G1 and E3: trial G1 (power grids rebuilt on run 10's layout and
 judged with the sign-off command's own IR script) and trial E3 (the repair
 stage on run 10's routed database, one round, timed with the flow's
 extraction). runs/signoff.csv holds the figures that the sign-off command
-recorded from run 10.
+recorded from run 11 (before that, from run 10). Record 11: the closure
+pass on the changed merge, with the grid of G1, the repair stage of E3 in
+two rounds, the clock pin at mid-south and the tree balanced again at
+global route; runs/11_timing_excerpts.txt holds the heads of its timing
+reports.
