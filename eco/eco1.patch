@@ -1,6 +1,6 @@
 diff -ruN a/rtl/wbp.sv b/rtl/wbp.sv
---- a/rtl/wbp.sv	2026-12-26 02:39:18.363096745 +0000
-+++ b/rtl/wbp.sv	2026-12-26 03:52:10.179234419 +0000
+--- a/rtl/wbp.sv
++++ b/rtl/wbp.sv
 @@ -138,6 +138,8 @@
    // slot tracker
    logic [2:0]  place_slot;
@@ -39,8 +39,8 @@ diff -ruN a/rtl/wbp.sv b/rtl/wbp.sv
      .look_cw         (look_cw),
      .look_hit        (look_hit),
 diff -ruN a/rtl/wbp_directory.sv b/rtl/wbp_directory.sv
---- a/rtl/wbp_directory.sv	2026-12-26 02:39:18.363711497 +0000
-+++ b/rtl/wbp_directory.sv	2026-12-26 03:52:10.179640972 +0000
+--- a/rtl/wbp_directory.sv
++++ b/rtl/wbp_directory.sv
 @@ -9,6 +9,7 @@
    input  logic [7:0]  line_offset,
    input  logic [2:0]  place_slot,
@@ -59,8 +59,8 @@ diff -ruN a/rtl/wbp_directory.sv b/rtl/wbp_directory.sv
    end
  
 diff -ruN a/rtl/wbp_merge.sv b/rtl/wbp_merge.sv
---- a/rtl/wbp_merge.sv	2026-12-26 03:09:23.973290134 +0000
-+++ b/rtl/wbp_merge.sv	2026-12-26 03:52:10.179905377 +0000
+--- a/rtl/wbp_merge.sv
++++ b/rtl/wbp_merge.sv
 @@ -26,6 +26,12 @@
  
    output logic                   merge_done,
@@ -296,8 +296,8 @@ diff -ruN a/rtl/wbp_merge.sv b/rtl/wbp_merge.sv
          end else if (returned[l]) begin
            busy[l] <= 1'b0;
 diff -ruN a/rtl/wbp_slot_tracker.sv b/rtl/wbp_slot_tracker.sv
---- a/rtl/wbp_slot_tracker.sv	2026-12-26 03:41:59.506491267 +0000
-+++ b/rtl/wbp_slot_tracker.sv	2026-12-26 03:52:10.180342828 +0000
+--- a/rtl/wbp_slot_tracker.sv
++++ b/rtl/wbp_slot_tracker.sv
 @@ -12,6 +12,7 @@
    input  logic [31:0] line_page,
    output logic [2:0]  place_slot,
@@ -322,8 +322,8 @@ diff -ruN a/rtl/wbp_slot_tracker.sv b/rtl/wbp_slot_tracker.sv
    end
  
 diff -ruN a/tb/wbp_tb.sv b/tb/wbp_tb.sv
---- a/tb/wbp_tb.sv	2026-12-26 03:20:35.338583463 +0000
-+++ b/tb/wbp_tb.sv	2026-12-26 03:52:10.180745683 +0000
+--- a/tb/wbp_tb.sv
++++ b/tb/wbp_tb.sv
 @@ -365,6 +365,8 @@
        rq_ready <= $urandom_range(99) >= rq_stall;
  
@@ -568,8 +568,8 @@ diff -ruN a/tb/wbp_tb.sv b/tb/wbp_tb.sv
  
      // clearing the sticky bits leaves the counter
 diff -ruN a/tb/wbp_tb_pkg.sv b/tb/wbp_tb_pkg.sv
---- a/tb/wbp_tb_pkg.sv	2026-12-26 02:39:18.367762443 +0000
-+++ b/tb/wbp_tb_pkg.sv	2026-12-26 03:52:10.181404508 +0000
+--- a/tb/wbp_tb_pkg.sv
++++ b/tb/wbp_tb_pkg.sv
 @@ -128,6 +128,8 @@
      longint taken_at [256];
      longint left_at [256];

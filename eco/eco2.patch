@@ -1,6 +1,6 @@
 diff -ruN a/rtl/wbp_output.sv b/rtl/wbp_output.sv
---- a/rtl/wbp_output.sv	2026-12-26 02:39:18.363711497 +0000
-+++ b/rtl/wbp_output.sv	2026-12-26 03:52:10.191343676 +0000
+--- a/rtl/wbp_output.sv
++++ b/rtl/wbp_output.sv
 @@ -33,7 +33,7 @@
    localparam int ENTRY_BITS = 134;
  
@@ -11,8 +11,8 @@ diff -ruN a/rtl/wbp_output.sv b/rtl/wbp_output.sv
    logic [DEPTH-1:0][ENTRY_BITS-1:0] fifo_entry;
    logic [POINTER_BITS-1:0]          write_pointer;
 diff -ruN a/tb/wbp_tb.sv b/tb/wbp_tb.sv
---- a/tb/wbp_tb.sv	2026-12-26 03:52:10.180745683 +0000
-+++ b/tb/wbp_tb.sv	2026-12-26 03:52:10.191869261 +0000
+--- a/tb/wbp_tb.sv
++++ b/tb/wbp_tb.sv
 @@ -13,6 +13,9 @@
    localparam logic [11:0] REWRITES = 12'h018;
    localparam logic [31:0] ID_VALUE = 32'h5742_0100;
@@ -44,7 +44,7 @@ diff -ruN a/tb/wbp_tb.sv b/tb/wbp_tb.sv
      if (cw_valid && cw_ready) begin
        spend[cw_die] = 1;
        beats_of_die[cw_die]++;
-@@ -1997,8 +2005,8 @@
+@@ -2107,8 +2115,8 @@
      longint start;
      start = cycle;
      while (writebacks_ended < writebacks) begin
@@ -55,7 +55,7 @@ diff -ruN a/tb/wbp_tb.sv b/tb/wbp_tb.sv
        @(posedge clk);
        if (cycle - start > 6000) begin
          fail($sformatf("credits: write-back on die %0d not ended after %0d cycles: %s", die, cycle - start, ports_now()));
-@@ -2014,6 +2022,46 @@
+@@ -2124,6 +2132,46 @@
      credit_orders.push_back(order);
    endtask
  
@@ -102,7 +102,7 @@ diff -ruN a/tb/wbp_tb.sv b/tb/wbp_tb.sv
    task automatic run_credits();
      logic [31:0] page;
      logic [31:0] value;
-@@ -2025,19 +2073,27 @@
+@@ -2135,19 +2183,27 @@
      power_up();
      apb_write(IDLE_LIMIT, 24);
  
@@ -137,7 +137,7 @@ diff -ruN a/tb/wbp_tb.sv b/tb/wbp_tb.sv
      // overflow saturates and sets the sticky bit
      give_credits(12, 200);
      give_credits(12, 100);
-@@ -2055,7 +2111,8 @@
+@@ -2165,7 +2221,8 @@
        fail("credits: STATUS overflow bit still set after CLEAR_ERRORS");
      page = new_page(12);
      send_line(page, 9);
@@ -147,7 +147,7 @@ diff -ruN a/tb/wbp_tb.sv b/tb/wbp_tb.sv
      top_up(12, 2);
  
      // a return offered in each cycle around the end of a core reset
-@@ -2064,13 +2121,13 @@
+@@ -2174,13 +2231,13 @@
        core_reset(45);
        offset = k < 6 ? k : ready_after + k - 8;
        wait_cycles(offset);
@@ -163,7 +163,7 @@ diff -ruN a/tb/wbp_tb.sv b/tb/wbp_tb.sv
      end
  
      // and around the end of an apb reset, which leaves the core alone
-@@ -2082,7 +2139,7 @@
+@@ -2192,7 +2249,7 @@
          apb_reset(40);
          begin
            wait_cycles(45 - 1 + k);
@@ -172,7 +172,7 @@ diff -ruN a/tb/wbp_tb.sv b/tb/wbp_tb.sv
          end
        join
        repeat (4)
-@@ -2090,7 +2147,7 @@
+@@ -2200,7 +2257,7 @@
        send_line(page, 1);
        wait_cycles(20);
        apb_write(CTRL, FLUSH);
