@@ -3,7 +3,9 @@
 # branches under one gate spread by up to 80 ps. Each leaf driver, a buffer or clock gate that
 # drives register clock pins alone, is held against a target near the latest leaves, and an early
 # one gets delay buffers in front of its clock input, about one per stage delay it is early.
-# Drivers that also feed other buffers are left alone, or their branches would move twice.
+# A driver that also feeds other buffers keeps its input as it is, or its branches would move
+# twice: its own register pins move to a new net behind delay buffers of their own instead. In run
+# 11 such a driver left four intake port registers up to 93 ps before the mean arrival.
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set stage_delay 16.0
 set balance_tolerance 8.0
@@ -58,6 +60,115 @@ proc delay_clock_pin {iterm stages} {
   }
 }
 
+# a buffer of the given master at the centre of the loads, fed from the net, which takes the
+# loads over on a net of its own
+proc buffer_loads {master name net loads sig_type} {
+  global block
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation {*}[centre_of $loads]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType $sig_type
+  [$buffer findITerm Y] connect $output
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  return $buffer
+}
+
+# moves the register clock pins of a driver that also feeds buffers to a net of their own, behind
+# a chain of delay buffers at the registers' centre
+proc delay_register_loads {inst stages} {
+  global block delay_master delay_count delay_prefix
+  set output NULL
+  foreach name {Y GCLK} {
+    set output [$inst findITerm $name]
+    if {$output ne "NULL"} break
+  }
+  if {$output eq "NULL"} return
+  set net [$output getNet]
+  set registers {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set master [[$load getInst] getMaster]
+    if {[$master isBlock] || [regexp {^(BUF|ICG|INV)} [$master getName]]} continue
+    lappend registers $load
+  }
+  if {![llength $registers]} return
+  set name ${delay_prefix}_$delay_count
+  incr delay_count
+  set buffer [buffer_loads $delay_master $name $net $registers CLOCK]
+  if {$stages > 1} {
+    delay_clock_pin [$buffer findITerm A] [expr {$stages - 1}]
+  }
+}
+
+# groups of pins, halved along the longer side of their box until each group is small enough
+proc split_by_location {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex [[$sink getInst] getLocation] 0}]
+  set ys [lmap sink $sinks {lindex [[$sink getInst] getLocation] 1}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set high [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$wide >= $high ? 0 : 1}]
+  set keyed [lmap sink $sinks {list [lindex [[$sink getInst] getLocation] $axis] $sink}]
+  set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_by_location [lrange $sorted $half end] $limit]]
+}
+
+proc centre_of {sinks} {
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] px py
+    incr x $px
+    incr y $py
+  }
+  return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
+}
+
+# clock drivers
+# a buffer or clock gate whose output or loads see more than the limit steps up one size, for a
+# few rounds, with the parasitics estimated again between rounds (none: a single round against
+# parasitics read from a file). The wire repeaters that repair_clock_nets inserts step up too.
+set clock_driver_sizes {
+  BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+  ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
+}
+proc size_clock_drivers {limit rounds parasitics} {
+  global clock_driver_sizes
+  set total 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set resized 0
+    foreach output [get_pins -of_objects [get_cells *] -filter "direction == output"] {
+      if {![llength [get_property $output clocks]]} continue
+      set cell [get_cells -of_objects $output]
+      set master [get_property $cell ref_name]
+      set index [lsearch -exact $clock_driver_sizes $master]
+      if {$index < 0 || [string range $master 0 2] ne [string range [lindex $clock_driver_sizes [expr {$index + 1}]] 0 2]} continue
+      set worst [get_property $output slew_max]
+      foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+        set worst [expr {max($worst, [get_property $load slew_max])}]
+      }
+      if {$worst > $limit} {
+        replace_cell $cell [lindex $clock_driver_sizes [expr {$index + 1}]]
+        incr resized
+      }
+    }
+    puts "clock drivers: round $round resized $resized drivers over [format %.0f $limit] ps"
+    incr total $resized
+    if {$resized == 0 || $parasitics eq "none"} break
+    estimate_parasitics -$parasitics
+  }
+  return $total
+}
+
 # mean clock arrival of the register clock pins below each leaf driver
 proc leaf_arrivals {} {
   set sums {}
@@ -84,9 +195,13 @@ proc balance_leaves {target} {
     set stages_added 0
     dict for {inst mean} $means {
       set early [expr {$target - $mean}]
-      if {$early < $balance_tolerance || ![drives_registers_alone $inst]} continue
+      if {$early < $balance_tolerance} continue
       set stages [expr {max(1, min(6, int(round($early / $stage_delay))))}]
-      delay_clock_pin [clock_input $inst] $stages
+      if {[drives_registers_alone $inst]} {
+        delay_clock_pin [clock_input $inst] $stages
+      } else {
+        delay_register_loads $inst $stages
+      }
       incr delayed
       incr stages_added $stages
     }

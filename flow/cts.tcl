@@ -34,33 +34,7 @@ foreach inst [$block getInsts] {
 # gets its own copy of the gate at its centre, on the same clock, enable and test enable.
 set gate_sink_limit 96
 set icg_split_count 0
-
-proc split_by_location {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
-  }
-  set xs [lmap sink $sinks {lindex [[$sink getInst] getLocation] 0}]
-  set ys [lmap sink $sinks {lindex [[$sink getInst] getLocation] 1}]
-  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set high [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set axis [expr {$wide >= $high ? 0 : 1}]
-  set keyed [lmap sink $sinks {list [lindex [[$sink getInst] getLocation] $axis] $sink}]
-  set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_by_location [lrange $sorted $half end] $limit]]
-}
-
-proc centre_of {sinks} {
-  set x 0
-  set y 0
-  foreach sink $sinks {
-    lassign [[$sink getInst] getLocation] px py
-    incr x $px
-    incr y $py
-  }
-  return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
-}
+source flow/clock_balance.tcl
 
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} continue
@@ -125,35 +99,9 @@ estimate_parasitics -placement
 # size, for a few rounds. The builder judges each segment alone and misses the fanout at the ends
 # of its trunks. The target leaves 20 ps of the limit for the routed wires, since with 10 ps one
 # leaf of the intake's line register reached 79 ps once extracted. The wire repeaters that
-# repair_clock_nets inserts (BUFx4f) step up too.
+# repair_clock_nets inserts (BUFx4f) step up too (size_clock_drivers, in clock_balance.tcl).
 set tree_slew 40
-set sizes {
-  BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
-  ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
-}
-for {set round 0} {$round < 4} {incr round} {
-  set resized 0
-  foreach output [get_pins -of_objects [get_cells *] -filter "direction == output"] {
-    if {![llength [get_property $output clocks]]} continue
-    set cell [get_cells -of_objects $output]
-    set master [get_property $cell ref_name]
-    set index [lsearch -exact $sizes $master]
-    if {$index < 0 || [string range $master 0 2] ne [string range [lindex $sizes [expr {$index + 1}]] 0 2]} continue
-    set worst [get_property $output slew_max]
-    foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
-      set worst [expr {max($worst, [get_property $load slew_max])}]
-    }
-    if {$worst > $tree_slew} {
-      replace_cell $cell [lindex $sizes [expr {$index + 1}]]
-      incr resized
-    }
-  }
-  puts "cts: round $round resized $resized clock drivers"
-  if {$resized == 0} break
-  estimate_parasitics -placement
-}
-
-source flow/clock_balance.tcl
+size_clock_drivers $tree_slew 4 placement
 
 set means [leaf_arrivals]
 set sorted [lsort -real [dict values $means]]

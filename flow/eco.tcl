@@ -75,8 +75,17 @@ for {set round 0} {$round < 3} {incr round} {
 }
 read_sdc constraints/wbp_func.sdc
 
+# clock drivers against the extracted wires
+# a tree driver whose loads see more than 50 ps once extracted steps up a size in place (limit 60
+# ps in the project's clock-slew check); its nets are routed again with the other touched nets.
+set block [ord::get_db_block]
+source flow/clock_balance.tcl
+size_clock_drivers 50 1 none
+
+# the router and the sign-off extraction read up to a picosecond apart (run 11: +0.35 ps by the
+# flow's extraction, -0.3 ps at sign-off), so setup repair aims 5 ps past zero
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 5
 repair_hold_both_modes $hold_margin
 
 # only new and resized cells are legalised, the rest are locked in place

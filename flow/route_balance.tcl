@@ -25,10 +25,66 @@ global_route -congestion_iterations 30 -allow_congestion
 estimate_parasitics -global_routing
 set block [ord::get_db_block]
 source flow/clock_balance.tcl
+
+# clock drivers on the routed wires
+# in run 11 two wire repeaters of the tree (a BUFx6f and a BUFx12 driving 40 to 60 um of wire)
+# left 99.7 and 61.0 ps at their loads once extracted, against 60, while the placement estimate
+# had them under the tree's 40 ps target. They are sized again here against this route's
+# parasitics, before the leaves are balanced on the new delays.
+size_clock_drivers 40 3 global_routing
 set delay_prefix clock_delay_route
 set balance_rounds 1
 set means [leaf_arrivals]
 set sorted [lsort -real [dict values $means]]
 balance_leaves [lindex $sorted [expr {int(0.9 * ([llength $sorted] - 1))}]]
+
+# scan-enable fanout by location
+# in run 11 one net of the scan-enable tree, driven by a BUFx24, reached 51 loads spread over
+# 69 by 85 um (42 of them test enables of split clock gates), and six of those pins saw up to
+# 333 ps of slew once routed, against 320. Placement estimates had passed it. Each net of the tree
+# whose loads other than its buffers number more than the group limit and spread wider than the
+# span is split by location like the wide clock gates: every group gets a buffer of its own at its
+# centre, fed from the net, and the tree's own buffers stay where they are. The next session routes
+# them from the start.
+set enable_group_limit 12
+set enable_span_um 60
+set enable_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set dbu [$block getDbUnitsPerMicron]
+set enable_buffers 0
+set frontier [list [[$block findBTerm scan_en] getNet]]
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend next [[$inst findITerm Y] getNet]
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] <= $enable_group_limit} continue
+    set xs [lmap load $loads {lindex [[$load getInst] getLocation] 0}]
+    set ys [lmap load $loads {lindex [[$load getInst] getLocation] 1}]
+    set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    if {$span <= $enable_span_um} continue
+    set groups [split_by_location $loads $enable_group_limit]
+    set index 0
+    foreach group $groups {
+      set name [$net getName]_enable_split_$index
+      incr index
+      buffer_loads $enable_master $name $net $group SIGNAL
+      incr enable_buffers
+    }
+    puts [format "route_balance: scan-enable net %s, %d loads over %.0f um, split into %d groups" \
+      [$net getName] [llength $loads] $span [llength $groups]]
+  }
+  set frontier $next
+}
+puts "route_balance: $enable_buffers scan-enable buffers added"
+global_connect
 detailed_placement
 write_db $out_dir/8_0_tree_balanced.odb
