@@ -13,7 +13,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 FLOW_COMMON := flow/config.tcl flow/load.tcl
 
 .PHONY: all synth floorplan pdn place cts grt route eco finish views reports lanes1 ci picture check-floorplan check-floorplan-fails clean-flow FORCE
-.PHONY: clock-slew clock-slew-fails clock-tree-report signoff
+.PHONY: clock-slew clock-slew-fails clock-tree-report signoff handoff
 
 all: place
 
@@ -149,6 +149,27 @@ $(OUT)/wbp_slow.lib $(OUT)/wbp_fast.lib $(OUT)/wbp.lef &: $(STAMPS)/views.sig | 
 
 views: $(OUT)/wbp_slow.lib $(OUT)/wbp_fast.lib $(OUT)/wbp.lef
 
+# hand-off of one revision: GDS, netlist, abstract, Liberty and SPEF for each corner, the SDC of
+# each mode, the timing reports and the IR report of its sign-off run. The kit's extraction rules
+# hold one RC corner, so both corners' SPEF come from the same extraction.
+define handoff_copy
+	rm -rf $(3)
+	mkdir -p $(3)
+	cp $(1)/final.gds $(3)/wbp.gds
+	cp $(1)/final.v $(3)/wbp.v
+	cp $(1)/wbp.lef $(1)/wbp_slow.lib $(1)/wbp_fast.lib $(3)/
+	for corner in slow fast; do cp $(1)/final.spef $(3)/wbp_$$corner.spef; done
+	cp constraints/wbp_func.sdc constraints/wbp_scan.sdc $(3)/
+	cp $(1)/reports/timing_*.rpt $(3)/
+	$(PYTHON) scripts/handoff_ir.py $(2) > $(3)/ir_report.txt
+	ls $(3)
+endef
+
+HANDOFF_ROOT ?= build/handoff
+SIGNOFF_OUT ?= build/signoff/wbp
+handoff: views reports
+	$(call handoff_copy,$(OUT),$(SIGNOFF_OUT),$(HANDOFF_ROOT)/base)
+
 # timing reports of the final layout, one session for each mode and corner
 $(STAMPS)/reports.sig: $(STAMPS)/finish.sig FORCE
 	$(call signature,,$< flow/reports.tcl flow/config.tcl constraints/wbp_func.sdc constraints/wbp_scan.sdc)
@@ -212,7 +233,7 @@ signoff:
 	$(MAKE) --no-print-directory finish views reports
 	status=0; \
 	signoff run signoff/wbp.toml -j $(SIGNOFF_THREADS) --out build/signoff/wbp $(if $(RECORD),--record) || status=1; \
-	for check in clock-slew clock-tree-report scan-shift fourstate check-floorplan; do \
+	for check in clock-slew clock-tree-report scan-shift fourstate check-floorplan handoff; do \
 	  $(MAKE) --no-print-directory $$check SCAN_DATABASE=$(OUT)/final.odb FLOORPLAN_DATABASE=$(OUT)/final.odb || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
