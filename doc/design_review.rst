@@ -286,11 +286,32 @@ gives the result on the design as it stands.
      - bench run whole_page, with a whole page evicted after the last
        directory read and the next write-back expected meanwhile
      - whole_page passes
+   * - ``pages_free_before_store_read``
+     - A write-back ends and its slots go FREE while a lane still has to
+       read their lines from the store, so a new page overwrites them.
+     - major
+     - Slots of an ended write-back wait until the merge's last store
+       read, and only then go FREE (BR-1).
+     - bench runs workload, random and late. An RTL copy that frees the
+       slots at the end fails all three on lines of codewords 14 and 15.
+     - workload, random and late pass
+   * - ``directory_last_read_while_draining``
+     - The next write-back makes its last directory read while the slots
+       of the one before still wait for their last store read, and the
+       accepted line finds no slot.
+     - minor
+     - Each lane queues 16 lines and takes up the next page only after
+       its own last line of the page before, so the next last directory
+       read always comes after the wait.
+     - none. No port sequence reaches it, because of the lane queues
+       given as the fix.
+     - no test; the model's variant fails with its message
 
 The status gives the last bench run of all twelve runs together on the
 design as it stands, with every run passing, and for the flow checks the
 result of ``make signoff`` in run 11 (commit 8d335d0). The Murphi models
-are run by ``make model``, outside the bench.
+are run by ``make model``, outside the bench, and were run again after
+commit 3da1748 with both models passing and all nine variants failing.
 
 The same runs reach 99.8% of the RTL's lines and 99.6% of its branches. They
 catch 28 of 30 mutants drawn over all modules and 20 of 20 in control logic.

@@ -29,13 +29,21 @@ It contains:
   to two lines on their way to the directory, applied in acceptance order
 * page close by idle limit or flush at any time, and the close of the page
   opened longest ago when the held line needs a slot and none is FREE
-* die queues of two entries, read requests with two pages requested ahead
-  (the ACTIVE page included), read-back codewords in any order within a page
-  and pages in request order, and a read-back buffer of one page
+* die queues of two entries, read requests with two pages requested ahead,
+  counting the ACTIVE page but not a page whose write-back has ended,
+  read-back codewords in any order within a page and pages in request order,
+  and a read-back buffer of one page
 * the merge, which at each directory read takes the newest valid field of
-  every slot that carries the page's tag and clears them all
-* the end of a write-back, late lines, slots returning to OPEN, and an output
-  queue of two codewords whose acceptance programs the flash image
+  every slot that carries the page's tag, clears them all and queues the
+  line for its lane
+* two lanes, one for the even and one for the odd codewords, each holding
+  one line from its directory read until the lane reads it from the store
+  or the read-back buffer, so that the next page's walk can start while the
+  lanes still hold lines of the page before
+* the end of a write-back after its last directory read, late lines, slots
+  returning to OPEN, slots waiting for the page's last store read before
+  they go FREE, and codeword acceptance in codeword order, which programs
+  the flash image
 * the read-after-write rule: a read request for a page waits until every
   codeword of its earlier write-back has been accepted
 
@@ -47,12 +55,17 @@ It leaves out the line data, BCH encoding, credits (with the base release rule
 they only delay an accepted codeword), resets, the APB side and the cycle
 timing, which the directory model covers. A die queue of two entries never
 fills with two pages on two dies, because a page has at most one write-back
-queued.
+queued. A lane reads its line in the step in which the codeword is accepted.
+The RTL reads it earlier, but a held slot never rewrites an entry, so the
+model only releases the slot and the read-back buffer slot later than the
+RTL does.
 
 The model checks:
 
 * a directory update lands only in a slot owned by its page
 * no slot is freed with a valid field or with a line update for it in flight
+* no slot is freed while a lane has still to read one of its lines from the
+  store
 * the valid count of each slot equals its valid fields
 * a page has no QUEUED or ACTIVE slot without a write-back
 * flash is never written with an older version than it holds
@@ -66,15 +79,19 @@ weighted valid fields and updates in flight, slot states, write-back states,
 pipeline contents) in lexicographic order, and each rule asserts this. The
 state graph therefore has no cycle, so the stuck-state check also excludes a
 livelock. Cover points show that a merge reads over two slots of its page,
-that late lines return a slot to OPEN, that two pages are requested ahead and
-that a page is queued again while its codewords are still unsent.
+that late lines return a slot to OPEN, that two pages are requested ahead,
+that a page is queued again while its codewords are still unsent, that a
+slot waits for the last store read, and that a write-back starts and its
+ACTIVE slot takes a line with no slot FREE while the lanes still read the
+page before.
 
 Directory pipeline model
 ------------------------
 
 ``model/murphi/wbp_directory.m`` advances one clock cycle per rule. Its
 inputs in each cycle are a new line on the intake (page and word), whether
-the merge uses its slot, and whether a write-back starts. It contains:
+the merge uses its slot, whether a write-back starts, and whether the merge
+makes the last store read of the write-back before. It contains:
 
 * the fixed schedule: merge slot, intake read, merge slot, intake write
 * in_ready registered in the cycle before it is high, and high only in the
@@ -87,13 +104,18 @@ the merge uses its slot, and whether a write-back starts. It contains:
 * the clearing sweep after power-up and after a core reset during traffic
   (the directory keeps its contents through a reset), with every port low
   until the sweep has ended
-* the end of a write-back, with its slots returning to OPEN or going FREE
+* the end of a write-back ten cycles after its last directory read, with
+  its slots returning to OPEN or waiting for the last store read of the page
+  before they go FREE
+* the next write-back, which can start while the page before waits for its
+  last store read and makes its last directory read only after it
 
 It uses two slots, two directory words, two store entries a slot, two pages,
 five lines and one core reset. The directory starts undefined at power-up, so
 any read of a word before the sweep has written it stops the run. Page close,
 queueing and read requests are replaced by a write-back start at any cycle
-for a page with an OPEN slot.
+for a page with an OPEN slot and no slot waiting for a last store read. The
+last store read is allowed in any cycle after the end of the write-back.
 
 The model checks:
 
@@ -104,13 +126,16 @@ The model checks:
 * a line accepted six or more cycles before a merge read of its word is in
   the merge's response, with its own store index
 * no slot is freed with a valid field or a line update for it in flight
-* a write-back ends within five cycles of its last directory response
+* a write-back ends in cycle *m* + 10, where *m* is the cycle of its last
+  directory read
 * from every state all lines can still be written back and every slot freed
   (a liveness property)
 
 Cover points show the merge checking a line older than six cycles, both
-forwarding paths in use, a late line returning its slot to OPEN and a core
-reset during a write-back.
+forwarding paths in use, a late line returning its slot to OPEN, a core
+reset during a write-back and, while the page before waits for its last
+store read, a write-back start and an ACTIVE slot that raises in_ready with
+no slot FREE.
 
 Decisions
 ---------
@@ -137,9 +162,10 @@ them.
    field of that word yet.
 5. in_ready without a FREE slot needs the newest slot of the held line's page
    to be OPEN with room. An older slot with room (one returned to OPEN by a
-   write-back) does not count, and an ACTIVE slot does not count either,
-   because its merge may make the last directory read before the line is
-   placed.
+   write-back) does not count. An ACTIVE slot counts only while the
+   write-back before it waits for its last store read. At any other time its
+   merge may make the last directory read before the line is placed, but not
+   then, because the lanes must first take every line of the page before.
 6. The slot tracker places a line in the cycle after acceptance, from the
    state at the start of that cycle. A line placed into an ACTIVE slot in the
    cycle of the merge's last directory read is therefore a late line of that
@@ -148,21 +174,30 @@ them.
    of a write-back waits only for lines in flight to the page's ACTIVE slots.
    Lines of the page placed after the last directory read go to new OPEN
    slots and do not hold the end back.
-8. A write-back ends when its last directory response has been handled and no
-   line is in flight to its ACTIVE slots. Each ACTIVE slot with valid fields
-   then returns to OPEN with its rank kept, and every other ACTIVE slot goes
-   FREE.
+8. A write-back ends ten cycles after its last directory read, when no line
+   is in flight to its ACTIVE slots. The slot tracker seals it on the
+   registered last read and waits eight cycles, so that the last clear and
+   any line placed on an earlier reservation reach the valid counts. Each
+   ACTIVE slot with valid fields then returns to OPEN with its rank kept.
+   Every other ACTIVE slot goes FREE only at the merge's last store read of
+   the page, because a FREE slot is refilled from entry 0. That read comes
+   well after the end, since lane 1 passes at most one line every eight
+   cycles to its encoder and still holds most of codeword 15 at the last
+   directory read. It comes before the next write-back's last directory
+   read, since each lane takes up the next page only after its own last line
+   of the page before.
 9. A read request takes the flash image of its page at the moment it is
    issued. It is issued only when every codeword of the earlier write-back of
-   that page has been accepted on cw_.
+   that page has been accepted on ``cw_``.
 
 Findings
 --------
 
 Every counterexample below is a variant that ``make model`` expects to fail,
-and each is also a testbench case. Cycles in the directory cases are counted
-from the end of the reset, with the sweep in cycles 0 and 1 of the model's
-two words. Lines are named L1, L2 and L3 in acceptance order.
+and each that the RTL can reach is also a testbench case. Cycles in the
+directory cases are counted from the end of the reset, with the sweep in
+cycles 0 and 1 of the model's two words. Lines are named L1, L2 and so on in
+acceptance order.
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +208,7 @@ two words. Lines are named L1, L2 and L3 in acceptance order.
      - failure and testbench case
    * - ``pages_read_before_send``
      - L1 (page P, offset 0) is merged into write-back 1, whose codewords
-       wait in the output. L2 (P, offset 0) opens a new slot, P closes and is
+       wait to be sent. L2 (P, offset 0) opens a new slot, P closes and is
        queued, and its read is requested at once. Codeword 0 of write-back 1
        is accepted. Write-back 2 reads offset 0 while L2 is still on its way
        to the directory, so it takes the read-back copy, which is the image
@@ -194,9 +229,21 @@ two words. Lines are named L1, L2 and L3 in acceptance order.
    * - ``pages_end_before_update``
      - L1 (P, 0) is accepted, P closes and is queued, requested and merged
        while L1 is still on its way to the directory. The write-back ends and
-       frees L1's slot.
+       releases L1's slot.
      - a slot is freed with an update in flight. Testbench ``late``: a line
        of the ACTIVE page in each of the last eight cycles of a merge.
+   * - ``pages_free_before_store_read``
+     - L1 (P, 0) is accepted and reaches the directory, and P closes, is
+       queued, requested and merged. The merge finds L1 at offset 0 and
+       queues it for lane 0, and the write-back ends before the lane has
+       read L1 from the store. L1's slot goes FREE at the end, so the next
+       line of any page can take it from entry 0 and overwrite L1.
+     - a slot is freed before the merge has read its lines from the store.
+       Testbench ``workload``, ``random`` (seeds 1 and 2) and ``late``. An
+       RTL trial that frees such slots at the end of the write-back fails
+       all four runs, each on lines of codeword 14 or 15 that match neither
+       the read-back copy nor an accepted copy. The trial is not repeated by
+       ``make``.
    * - ``directory_no_intake_forward``
      - L1 (P, word 0) is accepted in cycle 3 and written in cycle 7. The
        write-back of P starts in cycle 5. L2 (P, word 0) is accepted in
@@ -225,20 +272,40 @@ two words. Lines are named L1, L2 and L3 in acceptance order.
      - the accepted line has no slot. Testbench ``late``: with every slot in
        use, a line of the ACTIVE page held while the merge makes its last
        directory read.
+   * - ``directory_last_read_while_draining``
+     - L1 (P, word 1) is accepted in cycle 3 and placed in slot A. The
+       write-back of P starts in cycle 5, and the merge reads word 0 in
+       cycle 6 and word 1 in cycle 8. L2 (P, word 0), accepted in cycle 7,
+       is placed in A in cycle 8 as a late line. L3 (Q) is accepted in
+       cycle 11 and takes slot B, the last FREE slot. The write-back of P
+       ends in cycle 18 and returns A to OPEN, and the last store read of P
+       is still due. L4 (Q) is held, and the write-back of Q starts in
+       cycle 19. In cycle 22 in_ready is decided from slot B (ACTIVE, one
+       entry free), and the merge makes the last directory read of Q in the
+       same cycle. L4 is accepted in cycle 23 and placed in cycle 24, when B
+       no longer takes lines.
+     - the accepted line has no slot. No testbench case, because the RTL
+       cannot reach it. Each lane queues at most 16 lines, one codeword, and
+       takes up the next page only after its own last line of the page
+       before, so the merge reads offset 255 of a page long after the last
+       store read of the page before.
    * - ``directory_end_waits_for_page``
      - After the last directory read of P, lines of P keep arriving at one
-       every four cycles and go to a new OPEN slot. Each keeps a line of P in
-       flight, so the write-back never ends while the stream lasts.
-     - the next write-back is held back. Testbench ``whole_page``:
-       sequential eviction of the ACTIVE page after its last directory read,
-       with the next page's wb_start expected within five cycles of the last
-       directory response.
+       every four cycles and go to a new OPEN slot. A line of P is in flight
+       in cycle *m* + 10, so the write-back does not end then, and it never
+       ends while the stream lasts.
+     - the next write-back is held back. Testbench ``whole_page``: the
+       ACTIVE page evicted whole after its last directory read, with
+       codeword 0 of the next page expected while at least 64 of those 256
+       lines are still to come.
 
 Results
 -------
 
-Figures are from a host with 15 hardware threads. The Rumur verifier uses
-every hardware thread, so run times grow on smaller hosts.
+Figures are from runs with four verifier threads (``--threads 4`` added to
+``RUMUR_FLAGS``) on a host shared with other jobs. Without that option the
+verifier uses every hardware thread of the host. Each variant fails in under
+ten seconds.
 
 .. list-table::
    :header-rows: 1
@@ -249,21 +316,22 @@ every hardware thread, so run times grow on smaller hosts.
      - run time
      - result
    * - wbp_pages
-     - 3 slots, 2 pages, 2 dies, 2 codewords, 4 lines
-     - 3,748,810
-     - 19 to 27 s
+     - 3 slots, 2 pages, 2 dies, 2 codewords, 2 lanes, 4 lines
+     - 5,748,164
+     - 80 to 82 s
      - pass
    * - wbp_directory
      - 2 slots, 2 words, 2 pages, 5 lines, 1 core reset
-     - 195,565
-     - 7 s
+     - 340,551
+     - 13 to 17 s
      - pass
    * - wbp_pages
      - as above with 5 lines
-     - 29,350,952
-     - 163 to 209 s
+     - 43,820,378
+     - 693 s
      - pass
 
 The page model is kept at four lines in ``make model`` because five lines
-come close to the five-minute limit. Rumur's own liveness check is used only
-in the directory model, since on the page model it ran far past the limit.
+take more than twice the five-minute limit on four threads. Rumur's own
+liveness check is used only in the directory model, since on the page model
+it ran far past the limit.

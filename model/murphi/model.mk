@@ -12,9 +12,11 @@ MURPHI_VARIANTS := \
   pages_read_before_send \
   pages_ready_on_older_slot \
   pages_end_before_update \
+  pages_free_before_store_read \
   directory_no_intake_forward \
   directory_no_clear_forward \
   directory_ready_on_active \
+  directory_last_read_while_draining \
   directory_end_waits_for_page
 
 .PHONY: model
@@ -49,9 +51,11 @@ endef
 $(eval $(call murphi_variant,pages_read_before_send,wbp_pages,READ_AFTER_WRITE,true,false))
 $(eval $(call murphi_variant,pages_ready_on_older_slot,wbp_pages,READY_ANY_OPEN,false,true))
 $(eval $(call murphi_variant,pages_end_before_update,wbp_pages,END_AFTER_FLIGHT,true,false))
+$(eval $(call murphi_variant,pages_free_before_store_read,wbp_pages,FREE_AFTER_STORE_READ,true,false))
 $(eval $(call murphi_variant,directory_no_intake_forward,wbp_directory,FORWARD_INTAKE_TO_MERGE,true,false))
 $(eval $(call murphi_variant,directory_no_clear_forward,wbp_directory,FORWARD_CLEAR_TO_INTAKE,true,false))
 $(eval $(call murphi_variant,directory_ready_on_active,wbp_directory,READY_ON_ACTIVE,false,true))
+$(eval $(call murphi_variant,directory_last_read_while_draining,wbp_directory,LAST_READ_AFTER_DRAIN,true,false))
 $(eval $(call murphi_variant,directory_end_waits_for_page,wbp_directory,END_WAITS_FOR_PAGE,false,true))
 
 # expected failures, as extended regular expressions
@@ -59,10 +63,12 @@ $(eval $(call murphi_variant,directory_end_waits_for_page,wbp_directory,END_WAIT
 pages_read_before_send.message := flash line overwritten by an older version
 pages_ready_on_older_slot.message := accepted line finds neither a slot with room nor a FREE slot
 pages_end_before_update.message := slot freed while a line update for it is in flight
+pages_free_before_store_read.message := slot freed before the merge has read its lines from the store
 directory_no_intake_forward.message := directory holds every accepted field and nothing cleared
-directory_no_clear_forward.message := (valid count equals the valid fields|directory holds every accepted field)
+directory_no_clear_forward.message := (valid count equals the valid fields|directory holds every accepted field|slot freed with a valid field)
 directory_ready_on_active.message := accepted line finds neither a slot with room nor a FREE slot
-directory_end_waits_for_page.message := write-back does not end after its last directory read
+directory_last_read_while_draining.message := accepted line finds neither a slot with room nor a FREE slot
+directory_end_waits_for_page.message := write-back does not end ten cycles after its last directory read
 
 $(MURPHI_BUILD)/%.fail: $(MURPHI_BUILD)/%.verifier
 	rm -f $@

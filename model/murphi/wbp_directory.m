@@ -20,14 +20,21 @@ const
   FORWARD_CLEAR_TO_INTAKE: true;
 
   -- set to true to raise in_ready for a line whose page's newest slot is
-  -- ACTIVE with room, not only OPEN
+  -- ACTIVE with room at any time, not only while the write-back before it
+  -- waits for its last store read
   READY_ON_ACTIVE: false;
+
+  -- set to false to let the merge make its last directory read while the
+  -- write-back before it still waits for its last store read
+  LAST_READ_AFTER_DRAIN: true;
 
   -- set to true to end a write-back only when no line of its page at all
   -- is in flight, not only no line bound for its ACTIVE slots
   END_WAITS_FOR_PAGE: false;
 
-  END_LIMIT: 5;
+  -- the slot tracker seals a write-back on the registered last read and
+  -- then waits eight cycles, so the end falls ten cycles after that read
+  END_DELAY: 10;
 
 type
   page_t: 0..PAGES-1;
@@ -40,7 +47,7 @@ type
   phase_t: 0..3;
   age_t: 0..6;
 
-  slot_state: enum { FREE, OPEN, ACTIVE };
+  slot_state: enum { FREE, OPEN, ACTIVE, DRAINING };
 
   field_t: record
     valid: boolean;
@@ -106,7 +113,8 @@ var
   last_read: boolean;
   merge_read_busy: boolean;
   merge_read: merge_read_rec;
-  end_wait: 0..END_LIMIT;
+  seal_wait: 0..END_DELAY;
+  drain_wait: boolean;
 
   ghost: array [slot_t] of array [word_t] of ghost_rec;
 
@@ -196,16 +204,22 @@ begin
   last_read := false;
   merge_read_busy := false;
   undefine merge_read;
-  undefine end_wait;
+  undefine seal_wait;
+  drain_wait := false;
 end;
 
-procedure free_slot(s: slot_t);
-var r: rank_t;
+procedure check_free(s: slot_t);
 begin
   assert slot[s].count = 0 "slot freed with a valid field";
   assert valid_fields(s) = 0 "slot freed with a valid field";
   assert !(line_busy & line.stage >= 2 & line.slot = s)
     "slot freed while a line update for it is in flight";
+end;
+
+procedure free_slot(s: slot_t);
+var r: rank_t;
+begin
+  check_free(s);
 
   r := slot[s].rank;
   for t: slot_t do
@@ -218,6 +232,11 @@ begin
   undefine slot[s].rank;
   undefine slot[s].fill;
   undefine slot[s].count;
+  for f: word_t do
+    ghost[s][f].live := false;
+    undefine ghost[s][f].index;
+    undefine ghost[s][f].age;
+  end;
 end;
 
 startstate
@@ -233,25 +252,32 @@ function newest_open(p: page_t): boolean;
 begin
   return exists s: slot_t do
     is_newest(s, p) & slot[s].fill < ENTRIES &
-    (slot[s].state = OPEN | READY_ON_ACTIVE & slot[s].state = ACTIVE & !last_read)
+    (slot[s].state = OPEN |
+     slot[s].state = ACTIVE & !last_read & (drain_wait | READY_ON_ACTIVE))
   end;
 end;
 
+-- a page is requested again only after its earlier codewords have left,
+-- which is after the last store read of that write-back
 function may_start(p: page_t): boolean;
 begin
-  return exists s: slot_t do owned(s, p) & slot[s].state = OPEN end;
+  return (exists s: slot_t do owned(s, p) & slot[s].state = OPEN end) &
+         !(exists s: slot_t do owned(s, p) & slot[s].state = DRAINING end);
 end;
 
 -- one clock cycle
 
-ruleset offer: 0..PAGES; offer_word: word_t; go: boolean; start: 0..PAGES do
+ruleset offer: 0..PAGES; offer_word: word_t; go: boolean; start: 0..PAGES;
+        drained: boolean do
   rule "clock"
     (offer = PAGES | !held & budget > 0) &
     (offer < PAGES | offer_word = 0) &
     (start = PAGES | !merging & !sweeping & may_start(start)) &
     (!go | merging & !last_read & !sweeping &
            (phase = MERGE_SLOT_0 | phase = MERGE_SLOT_2) &
-           (!merge_read_busy | merge_read.stage = 2))
+           (!merge_read_busy | merge_read.stage = 2) &
+           (!LAST_READ_AFTER_DRAIN | merge_next < WORDS - 1 | !drain_wait)) &
+    (!drained | drain_wait)
   ==>
   var ready_next: boolean;
   var end_now: boolean;
@@ -267,7 +293,12 @@ ruleset offer: 0..PAGES; offer_word: word_t; go: boolean; start: 0..PAGES do
     ready_next := phase = MERGE_SLOT_2 & !sweeping &
                   ((exists s: slot_t do slot[s].state = FREE end) |
                    held & newest_open(held_page));
-    end_now := merging & last_read & !merge_read_busy & !bound_for_active(merge_page);
+    end_now := merging & last_read & seal_wait = 0 & !bound_for_active(merge_page);
+
+    cover "ACTIVE slot raises in_ready while the page before drains"
+      ready_next & drain_wait &
+      !(exists s: slot_t do slot[s].state = FREE end) &
+      !(exists s: slot_t do is_newest(s, held_page) & slot[s].state = OPEN end);
 
     -- new line on the port
     if offer < PAGES then
@@ -382,9 +413,6 @@ ruleset offer: 0..PAGES; offer_word: word_t; go: boolean; start: 0..PAGES do
 
         merge_read_busy := false;
         undefine merge_read;
-        if last_read then
-          end_wait := 0;
-        end;
       end;
 
       if !cleared & go then
@@ -403,6 +431,7 @@ ruleset offer: 0..PAGES; offer_word: word_t; go: boolean; start: 0..PAGES do
         end;
         if merge_next = WORDS - 1 then
           last_read := true;
+          seal_wait := END_DELAY;
           undefine merge_next;
         else
           merge_next := merge_next + 1;
@@ -457,7 +486,19 @@ ruleset offer: 0..PAGES; offer_word: word_t; go: boolean; start: 0..PAGES do
     end;
     ready := ready_next;
 
+    -- last store read of the write-back before
+    if drained then
+      for s: slot_t do
+        if slot[s].state = DRAINING then
+          free_slot(s);
+        end;
+      end;
+      drain_wait := false;
+    end;
+
     -- end of the write-back
+    -- slots without a valid field stay held until the merge's last store
+    -- read of the page, because a FREE slot is refilled from entry 0
     if end_now then
       for s: slot_t do
         if owned(s, merge_page) & slot[s].state = ACTIVE then
@@ -465,28 +506,28 @@ ruleset offer: 0..PAGES; offer_word: word_t; go: boolean; start: 0..PAGES do
             cover "late line returns its slot to OPEN" true;
             slot[s].state := OPEN;
           else
-            free_slot(s);
-            for f: word_t do
-              ghost[s][f].live := false;
-              undefine ghost[s][f].index;
-              undefine ghost[s][f].age;
-            end;
+            check_free(s);
+            slot[s].state := DRAINING;
           end;
         end;
       end;
+      drain_wait := true;
       merging := false;
       undefine merge_page;
       last_read := false;
-      undefine end_wait;
-    elsif merging & last_read & !merge_read_busy & !isundefined(end_wait) then
-      assert end_wait < END_LIMIT "write-back does not end after its last directory read";
-      end_wait := end_wait + 1;
+      undefine seal_wait;
+    elsif merging & last_read then
+      if seal_wait = 0 then
+        error "write-back does not end ten cycles after its last directory read";
+      end;
+      seal_wait := seal_wait - 1;
     end;
 
     -- write-back start
     if start < PAGES then
+      cover "write-back starts while the page before drains" drain_wait;
       for s: slot_t do
-        if owned(s, start) then
+        if owned(s, start) & slot[s].state = OPEN then
           slot[s].state := ACTIVE;
         end;
       end;

@@ -7,8 +7,8 @@ const
   QUEUE_DEPTH: 2;
   READ_AHEAD: 2;
   READBACK_SLOTS: 2;
-  OUTPUT_DEPTH: 2;
   IN_FLIGHT: 2;
+  LANES: 2;
   LINES: 4;
 
   -- set to false to issue a read request while an earlier write-back of the
@@ -23,6 +23,10 @@ const
   -- its way to the directory
   END_AFTER_FLIGHT: true;
 
+  -- set to false to free a slot at the end of its write-back, before the
+  -- merge has read the page's last line from the store
+  FREE_AFTER_STORE_READ: true;
+
 type
   page_t: 0..PAGES-1;
   die_t: 0..DIES-1;
@@ -32,10 +36,12 @@ type
   fill_t: 0..ENTRIES;
   offset_t: 0..CODEWORDS-1;
   ptr_t: 0..CODEWORDS;
+  lane_t: 0..LANES-1;
+  position_t: 0..READ_AHEAD;
   version_t: 0..LINES;
   budget_t: 0..LINES;
 
-  slot_state: enum { FREE, OPEN, CLOSED, QUEUED, ACTIVE };
+  slot_state: enum { FREE, OPEN, CLOSED, QUEUED, ACTIVE, DRAINING };
   writeback_state: enum { WB_NONE, WB_QUEUED, WB_REQUESTED, WB_ACTIVE };
 
   field_t: record
@@ -71,10 +77,18 @@ type
     arrived: array [offset_t] of boolean;
   end;
 
-  codeword_rec: record
+  fetch_rec: record
     page: page_t;
     offset: offset_t;
-    version: version_t;
+    request: position_t;
+    hit: boolean;
+    slot: slot_t;
+    index: entry_t;
+  end;
+
+  lane_rec: record
+    queued: boolean;
+    fetch: fetch_rec;
   end;
 
   progress_t: record
@@ -82,7 +96,7 @@ type
     fields: 0..7*IN_FLIGHT + 6*SLOTS*CODEWORDS;
     slots: 0..5*SLOTS;
     pages: 0..2*PAGES;
-    pipeline: 0..OUTPUT_DEPTH + (READ_AHEAD+2)*CODEWORDS;
+    pipeline: 0..(READ_AHEAD+3)*CODEWORDS + LANES;
   end;
 
 var
@@ -100,17 +114,18 @@ var
 
   die_queue: array [die_t] of die_queue_rec;
 
-  request_count: 0..READ_AHEAD;
-  request: array [0..READ_AHEAD-1] of request_rec;
+  request_count: 0..READ_AHEAD+1;
+  request: array [position_t] of request_rec;
   readback_used: 0..READBACK_SLOTS;
 
   merging: boolean;
   merge_page: page_t;
   merge_next: ptr_t;
   merge_done: boolean;
+  draining: boolean;
 
-  output_count: 0..OUTPUT_DEPTH;
-  output: array [0..OUTPUT_DEPTH-1] of codeword_rec;
+  lane: array [lane_t] of lane_rec;
+  output_lane: lane_t;
 
   flash: array [page_t] of array [offset_t] of version_t;
   newest: array [page_t] of array [offset_t] of version_t;
@@ -118,6 +133,18 @@ var
 function die_of(p: page_t): die_t;
 begin
   return p % DIES;
+end;
+
+function lane_of(f: offset_t): lane_t;
+begin
+  return f % LANES;
+end;
+
+-- request of the ACTIVE page, behind the one of a write-back whose lanes
+-- still read
+function first_open(): position_t;
+begin
+  return draining ? 1 : 0;
 end;
 
 function used_slots(): 0..SLOTS;
@@ -163,7 +190,12 @@ end;
 
 function in_ready(p: page_t): boolean;
 begin
-  if has_free() | target_exists(p) then
+  if has_free() then
+    return true;
+  end;
+  if exists s: slot_t do
+       is_newest(s, p) & accepting(s) & (slot[s].state = OPEN | draining)
+     end then
     return true;
   end;
   if READY_ANY_OPEN then
@@ -196,14 +228,23 @@ begin
   return exists i: 0..IN_FLIGHT-1 do i < flight_count & flight[i].slot = s end;
 end;
 
-procedure free_slot(s: slot_t);
-var r: rank_t;
+procedure check_free(s: slot_t);
 begin
   assert slot[s].count = 0 "slot freed with a valid directory field";
   assert !slot_in_flight(s) "slot freed while a line update for it is in flight";
   for f: offset_t do
     assert !slot[s].field[f].valid "slot freed with a valid directory field";
   end;
+end;
+
+procedure free_slot(s: slot_t);
+var r: rank_t;
+begin
+  check_free(s);
+  assert !exists l: lane_t do
+            lane[l].queued & lane[l].fetch.hit & lane[l].fetch.slot = s
+          end
+    "slot freed before the merge has read its lines from the store";
 
   r := slot[s].rank;
   for t: slot_t do
@@ -247,8 +288,9 @@ end;
 
 function quiet(): boolean;
 begin
-  return !held & flight_count = 0 & output_count = 0 & request_count = 0 &
-         !merging &
+  return !held & flight_count = 0 & request_count = 0 &
+         !merging & !draining &
+         (forall l: lane_t do !lane[l].queued end) &
          (forall d: die_t do die_queue[d].count = 0 end) &
          (forall s: slot_t do slot[s].state = FREE | slot[s].state = OPEN end);
 end;
@@ -296,11 +338,13 @@ begin
     return 4;
   case QUEUED:
     return 3;
-  else
+  case ACTIVE:
     if merge_done | f < merge_next then
       return 6;
     end;
     return 1;
+  else
+    return 6;
   end;
 end;
 
@@ -326,6 +370,8 @@ begin
       m.slots := m.slots + 3;
     case ACTIVE:
       m.slots := m.slots + 2;
+    case DRAINING:
+      m.slots := m.slots + 1;
     end;
   end;
 
@@ -338,8 +384,13 @@ begin
     end;
   end;
 
-  m.pipeline := output_count;
-  for i: 0..READ_AHEAD-1 do
+  m.pipeline := 0;
+  for l: lane_t do
+    if lane[l].queued then
+      m.pipeline := m.pipeline + 1;
+    end;
+  end;
+  for i: position_t do
     if i < request_count then
       for f: offset_t do
         if !request[i].arrived[f] then
@@ -413,9 +464,13 @@ begin
   undefine merge_page;
   undefine merge_next;
   merge_done := false;
+  draining := false;
 
-  output_count := 0;
-  undefine output;
+  for l: lane_t do
+    lane[l].queued := false;
+    undefine lane[l].fetch;
+  end;
+  output_lane := 0;
 end;
 
 -- line intake
@@ -447,6 +502,9 @@ ruleset s: slot_t do
   var index: entry_t;
   begin
     before := progress();
+
+    cover "ACTIVE slot takes a line while the lanes read the page before"
+      slot[s].state = ACTIVE & draining & !has_free();
 
     p := held_page;
     if slot[s].state = FREE then
@@ -578,7 +636,7 @@ end;
 
 ruleset d: die_t do
   rule "read request"
-    die_queue[d].count > 0 & request_count < READ_AHEAD &
+    die_queue[d].count > 0 & request_count - first_open() < READ_AHEAD &
     (!READ_AFTER_WRITE | unsent[die_queue[d].page[0]] = 0)
   ==>
   var before: progress_t;
@@ -613,11 +671,11 @@ ruleset d: die_t do
   end;
 end;
 
-ruleset i: 0..READ_AHEAD-1; f: offset_t do
+ruleset i: position_t; f: offset_t do
   rule "read-back codeword"
     i < request_count & readback_used < READBACK_SLOTS &
     !request[i].arrived[f] &
-    forall j: 0..READ_AHEAD-1 do
+    forall j: position_t do
       j >= i | forall g: offset_t do request[j].arrived[g] end
     end
   ==>
@@ -634,18 +692,44 @@ end;
 
 -- merge
 
+function page_fetching(i: position_t): boolean;
+begin
+  return exists l: lane_t do lane[l].queued & lane[l].fetch.request = i end;
+end;
+
+procedure drop_first_request();
+begin
+  for i: 0..READ_AHEAD-1 do
+    if i + 1 < request_count then
+      request[i] := request[i+1];
+    else
+      undefine request[i];
+    end;
+  end;
+  undefine request[READ_AHEAD];
+  request_count := request_count - 1;
+
+  for l: lane_t do
+    if lane[l].queued then
+      lane[l].fetch.request := lane[l].fetch.request - 1;
+    end;
+  end;
+end;
+
 rule "write-back start"
-  !merging & request_count > 0
+  !merging & request_count > first_open()
 ==>
 var before: progress_t;
 var p: page_t;
 begin
   before := progress();
 
-  p := request[0].page;
+  p := request[first_open()].page;
   if writeback[p] != WB_REQUESTED then
     error "write-back start for a page that was not requested";
   end;
+  cover "write-back starts while the lanes still read the page before" draining;
+
   writeback[p] := WB_ACTIVE;
   unsent[p] := unsent[p] + 1;
   merging := true;
@@ -653,7 +737,7 @@ begin
   merge_next := 0;
   merge_done := false;
   for s: slot_t do
-    if owned(s, p) then
+    if owned(s, p) & slot[s].state != DRAINING then
       slot[s].state := ACTIVE;
     end;
   end;
@@ -661,19 +745,21 @@ begin
   check_progress(before);
 end;
 
+-- each lane queues the lines of its own codewords and takes up the next
+-- page only after its last line of the page before
 rule "merge directory read"
-  merging & !merge_done & request[0].arrived[merge_next] &
-  output_count < OUTPUT_DEPTH
+  merging & !merge_done & !lane[lane_of(merge_next)].queued
 ==>
 var before: progress_t;
 var f: offset_t;
+var l: lane_t;
 var found: boolean;
 var best: slot_t;
-var version: version_t;
 begin
   before := progress();
 
   f := merge_next;
+  l := lane_of(f);
   found := false;
   undefine best;
   for s: slot_t do
@@ -690,10 +776,17 @@ begin
       s != t & owned(s, merge_page) & owned(t, merge_page)
     end end;
 
+  lane[l].queued := true;
+  lane[l].fetch.page := merge_page;
+  lane[l].fetch.offset := f;
+  lane[l].fetch.request := first_open();
+  lane[l].fetch.hit := found;
   if found then
-    version := slot[best].store[slot[best].field[f].index];
+    lane[l].fetch.slot := best;
+    lane[l].fetch.index := slot[best].field[f].index;
   else
-    version := request[0].image[f];
+    undefine lane[l].fetch.slot;
+    undefine lane[l].fetch.index;
   end;
 
   for s: slot_t do
@@ -703,12 +796,6 @@ begin
       slot[s].count := slot[s].count - 1;
     end;
   end;
-
-  output[output_count].page := merge_page;
-  output[output_count].offset := f;
-  output[output_count].version := version;
-  output_count := output_count + 1;
-  readback_used := readback_used - 1;
 
   if merge_next = CODEWORDS - 1 then
     merge_done := true;
@@ -720,20 +807,28 @@ begin
   check_progress(before);
 end;
 
+-- the write-back ends after its last directory read, while its lanes may still
+-- have to read lines from the store and the read-back buffer
 rule "write-back end"
   merging & merge_done & (!END_AFTER_FLIGHT | !page_in_flight(merge_page))
 ==>
 var before: progress_t;
 var p: page_t;
+var fetching: boolean;
 begin
   before := progress();
 
+  assert !draining "write-back ends while the lanes still read the page before";
   p := merge_page;
+  fetching := page_fetching(0);
   for s: slot_t do
     if owned(s, p) & slot[s].state = ACTIVE then
       if slot[s].count > 0 then
         cover "late line returns its slot to OPEN" true;
         slot[s].state := OPEN;
+      elsif FREE_AFTER_STORE_READ & fetching then
+        check_free(s);
+        slot[s].state := DRAINING;
       else
         free_slot(s);
       end;
@@ -745,50 +840,65 @@ begin
   undefine merge_page;
   merge_done := false;
 
-  for i: 0..READ_AHEAD-2 do
-    if i + 1 < request_count then
-      request[i] := request[i+1];
-    else
-      undefine request[i];
-    end;
+  if fetching then
+    draining := true;
+  else
+    drop_first_request();
   end;
-  undefine request[READ_AHEAD-1];
-  request_count := request_count - 1;
 
   check_progress(before);
 end;
 
 -- codeword output
 
+-- a lane reads its line from the store or the read-back buffer in the step
+-- that sends its codeword, in codeword order. the RTL reads earlier, but a
+-- held slot never rewrites an entry, so only the release of the slot and of
+-- the buffer slot comes later here.
 rule "codeword accepted"
-  output_count > 0
+  lane[output_lane].queued &
+  request[lane[output_lane].fetch.request].arrived[lane[output_lane].fetch.offset]
 ==>
 var before: progress_t;
-var c: codeword_rec;
+var u: fetch_rec;
+var version: version_t;
 begin
   before := progress();
 
-  c := output[0];
-  for i: 0..OUTPUT_DEPTH-2 do
-    if i + 1 < output_count then
-      output[i] := output[i+1];
-    else
-      undefine output[i];
-    end;
+  u := lane[output_lane].fetch;
+  lane[output_lane].queued := false;
+  undefine lane[output_lane].fetch;
+  output_lane := (output_lane + 1) % LANES;
+  if u.hit then
+    version := slot[u.slot].store[u.index];
+  else
+    version := request[u.request].image[u.offset];
   end;
-  undefine output[OUTPUT_DEPTH-1];
-  output_count := output_count - 1;
+  readback_used := readback_used - 1;
 
-  if c.version < flash[c.page][c.offset] then
+  -- last store read of an ended write-back
+  if draining & !page_fetching(0) then
+    cover "slot waits for the last store read"
+      exists s: slot_t do slot[s].state = DRAINING end;
+    for s: slot_t do
+      if slot[s].state = DRAINING then
+        free_slot(s);
+      end;
+    end;
+    draining := false;
+    drop_first_request();
+  end;
+
+  if version < flash[u.page][u.offset] then
     error "flash line overwritten by an older version";
   end;
-  flash[c.page][c.offset] := c.version;
+  flash[u.page][u.offset] := version;
 
-  if c.offset = CODEWORDS - 1 then
-    if unsent[c.page] = 0 then
+  if u.offset = CODEWORDS - 1 then
+    if unsent[u.page] = 0 then
       error "page_sent for a page without a write-back";
     end;
-    unsent[c.page] := unsent[c.page] - 1;
+    unsent[u.page] := unsent[u.page] - 1;
   end;
 
   check_progress(before);
