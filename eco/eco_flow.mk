@@ -1,13 +1,19 @@
 # functional ECO on the routed database
-# eco-flow synthesises the variant's tree, patches the routed base with the registers whose
-# next state changed, extracts the result in a session of its own, times it and reports the
-# cells added, removed, moved and resized. eco2only is the one-line credit change alone.
+# eco-flow synthesises the variant's tree, patches its start database from the two netlists,
+# extracts the result in a session of its own, times it and reports the cells added, removed,
+# moved and resized. eco1 starts from the routed base, eco2 from eco1's routed database, and
+# eco2only (the one-line credit change alone) from the base. ECO_BASE names the folder of the
+# routed base, so that the same targets run on another build of it.
 ECO_PATCHES_eco2only := eco/eco2.patch
-ECO_BASE_DB ?= $(OUT)/8_3_eco.odb
-ECO_BASE_NETLIST ?= $(OUT)/1_synth.v
+ECO_BASE ?= $(OUT)
+ECO_BASE_DB ?= $(ECO_BASE)/8_3_eco.odb
 ECO_OUT = $(ECO_BUILD)/$(VARIANT)
+ECO_START_eco1 = $(ECO_BASE_DB)
+ECO_START_eco2 = $(ECO_BUILD)/eco1/9_eco.odb
+ECO_START_eco2only = $(ECO_BASE_DB)
+ECO_START = $(ECO_START_$(VARIANT))
 
-.PHONY: eco-synth eco-flow eco-report eco-report-fails
+.PHONY: eco-synth eco-flow eco-report eco-report-fails eco-finish eco-checks eco-signoff-variant eco-signoff
 
 eco-synth: eco-rtl
 	mkdir -p $(ECO_OUT)/synth
@@ -16,17 +22,18 @@ eco-synth: eco-rtl
 	  yosys -q -l $(abspath $(ECO_OUT))/synth/1_synth.log -c flow/synth.tcl
 	grep -E "cells$$|Chip area" $(ECO_OUT)/synth/synth_stat.txt
 
-# timing of the patched database at both corners, and its cells against the base
+# timing of the patched database at both corners, and its cells against its start
 define eco_report_steps
 	ECO_BASE_DB=$(ECO_OUT)/9_eco.odb ECO_SPEF=$(ECO_OUT)/9_eco.spef ECO_RESULT=$(ECO_OUT)/9_eco \
 	  $(OPENROAD) flow/eco_patch.tcl 2>&1 | tee $(ECO_OUT)/9_eco_timing.log
 	status=0; \
-	openroad -no_init -no_splash -exit -python scripts/eco_report.py $(ECO_BASE_DB) $(ECO_OUT)/9_eco.odb > $(ECO_OUT)/9_eco_cells.txt || status=$$?; \
+	openroad -no_init -no_splash -exit -python scripts/eco_report.py $(ECO_START) $(ECO_OUT)/9_eco.odb \
+	  --frozen $(ECO_OUT)/frozen_except.toml > $(ECO_OUT)/9_eco_cells.txt || status=$$?; \
 	grep -E "^(eco_report|PASS|FAIL)" $(ECO_OUT)/9_eco_cells.txt; exit $$status
 endef
 
-eco-flow: eco-synth
-	ECO_BASE_DB=$(ECO_BASE_DB) ECO_BASE_NETLIST=$(ECO_BASE_NETLIST) ECO_NETLIST=$(ECO_OUT)/synth/1_synth.v \
+eco-flow: eco-synth | $(ECO_START)
+	ECO_BASE_DB=$(ECO_START) ECO_NETLIST=$(ECO_OUT)/synth/1_synth.v ECO_PREFIX=$(VARIANT) \
 	  ECO_RESULT=$(ECO_OUT)/9_eco $(OPENROAD) flow/eco_patch.tcl 2>&1 | tee $(ECO_OUT)/9_eco.log
 	DATABASE=$(ECO_OUT)/9_eco.odb SPEF=$(ECO_OUT)/9_eco.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(ECO_OUT)/9_eco_extract.log
 	$(eco_report_steps)
@@ -35,10 +42,45 @@ eco-report:
 	$(eco_report_steps)
 
 # the report must reject a database with 2% of its cells moved by one site
-eco-report-fails: $(ECO_BASE_DB)
+eco-report-fails: | $(ECO_BASE_DB)
 	mkdir -p $(ECO_BUILD)/bad
 	openroad -no_init -no_splash -exit -python scripts/eco_report.py --break move-cells $(ECO_BASE_DB) $(ECO_BUILD)/bad/moved_cells.odb
 	if openroad -no_init -no_splash -exit -python scripts/eco_report.py $(ECO_BASE_DB) $(ECO_BUILD)/bad/moved_cells.odb > $(ECO_BUILD)/bad/eco_report.log 2>&1; then \
 	  echo "eco-report passed 2% of the cells moved"; exit 1; fi
 	grep -q "^FAIL moved" $(ECO_BUILD)/bad/eco_report.log
 	@echo "eco-report rejects 2% of the cells moved"
+
+# fill, netlist, GDS and parasitics of the patched database, by the base's own finish stage, which
+# reads 8_3_eco.odb. The patched database reaches it through DEF (eco/rebuild_db.tcl says why).
+eco-finish:
+	ECO_DATABASE=$(ECO_OUT)/9_eco.odb ECO_DEF_OUT=$(ECO_OUT)/9_eco.def $(OPENROAD) eco/rebuild_db.tcl 2>&1 | tee $(ECO_OUT)/10_rebuild.log
+	rm -f $(ECO_OUT)/8_3_eco.odb
+	ECO_DEF=$(ECO_OUT)/9_eco.def ECO_REBUILT=$(ECO_OUT)/8_3_eco.odb $(OPENROAD) eco/rebuild_db.tcl 2>&1 | tee -a $(ECO_OUT)/10_rebuild.log
+	OUT_DIR=$(ECO_OUT) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_OUT)/10_finish.log
+	$${PYTHON_EXE:-$(PYTHON)} flow/gds.py $(ECO_OUT)/final.def $(ECO_OUT)/final.gds 2>&1 | tee $(ECO_OUT)/10_gds.log
+
+# scan shift through the chains of the final database, and four-state reset of the variant's RTL
+eco-checks:
+	status=0; \
+	openroad -no_init -no_splash -exit -python scripts/scan_shift.py --database $(ECO_OUT)/final.odb \
+	  --chains $(ECO_OUT)/scan_chains.txt --out $(abspath $(ECO_OUT))/scan || status=1; \
+	mkdir -p $(ECO_TREE)/scripts && cp scripts/fourstate.py $(ECO_TREE)/scripts/; \
+	(cd $(ECO_TREE) && $(PYTHON) scripts/fourstate.py --out ../fourstate) || status=1; \
+	exit $$status
+
+# the whole stage and the sign-off command on one variant, run from its patched tree. Every step
+# runs, and the target fails if any of them failed.
+eco-signoff-variant:
+	status=0; \
+	$(MAKE) --no-print-directory eco-flow || status=1; \
+	$(MAKE) --no-print-directory eco-finish || status=1; \
+	(cd $(ECO_TREE) && signoff run signoff/$(VARIANT).toml -j $(SIGNOFF_THREADS) -D start=$(abspath $(ECO_START)) \
+	  --out $(abspath $(ECO_OUT))/signoff) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
+
+eco-signoff:
+	status=0; \
+	$(MAKE) --no-print-directory eco-signoff-variant VARIANT=eco1 || status=1; \
+	$(MAKE) --no-print-directory eco-signoff-variant VARIANT=eco2 || status=1; \
+	exit $$status

@@ -33,11 +33,14 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set start [clock seconds]
 
-# patch from the two netlists, unless one is given
+# patch from the database's own netlist and the new one, unless a patch is given
+# the database's netlist names every repair buffer and clock-gate clone, so a patch on a patched
+# database finds its nets as they are
 if {[info exists ::env(ECO_PATCH)]} {
   source $::env(ECO_PATCH)
 } else {
-  exec $python scripts/eco_netlist.py $::env(ECO_BASE_NETLIST) $::env(ECO_NETLIST) \
+  write_verilog ${result}_base.v
+  exec $python scripts/eco_netlist.py ${result}_base.v $::env(ECO_NETLIST) \
     --liberty {*}$slow_libs {*}$macro_libs --prefix $prefix --out ${result}_patch.tcl >@ stdout 2>@ stderr
   source ${result}_patch.tcl
 }
@@ -175,11 +178,12 @@ foreach sink $eco_sinks {
       touch $net
     }
     net {
+      # a new gate that takes the old net as an input (an AND or OR formed with it) keeps it
       lassign $sink - base_reference reference
       set old [resolve $base_reference]
       set net [resolve $reference]
       foreach iterm [$old getITerms] {
-        if {[$iterm isInputSignal]} {
+        if {[$iterm isInputSignal] && ![string match "${prefix}_*" [[$iterm getInst] getName]]} {
           connect $iterm $net
         }
       }
@@ -480,8 +484,8 @@ write_db ${result}_placed.odb
 # stop (ODB-0370, ODB-0373) when base cells or nets are held with dont_touch.
 # rsz::repair_setup_pin crashed in Rebuffer::rebufferPin on its second endpoint unless the
 # parasitics were estimated again before each call, and then it sized one cell an endpoint, so
-# setup and hold of the patched paths are not repaired here. Figures are on placement
-# parasitics, because the base wires stay as routed.
+# setup and hold of the patched paths are repaired below by this script's own loops. Figures are
+# on placement parasitics, because the base wires stay as routed.
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
@@ -496,25 +500,127 @@ foreach inst $added {
     }
   }
 }
+# slew and capacitance aim 20% inside their limits. A base net that took many new loads (a
+# register renamed for the patch) met them on placement figures and came out 7% over once routed.
 set max_length [rsz::check_max_wire_length 0 false]
 foreach name [dict keys $loaded] {
   set net [sta::find_net $name]
   if {$net ne "NULL" && $net ne ""} {
-    rsz::repair_net_cmd $net $max_length 0 0
+    rsz::repair_net_cmd $net $max_length 20 20
   }
 }
+# the buffers of the new nets belong to the patch
+proc collect_new {} {
+  global block new_names base_names added
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $new_names $name]} continue
+    if {![dict exists $base_names $name] || [dict get $base_names $name] ne [[$inst getMaster] getName]} {
+      dict set new_names $name 1
+      lappend added $inst
+    }
+  }
+}
+collect_new
+
+# setup and hold of the patched paths
+# each failing path through the patch steps every patch cell on it up one size a round, and a
+# path through the patch that misses hold gets a delay cell at its endpoint. Base cells keep
+# their sizes. Scan mode is checked for hold too, since the new flops sit in the chains.
+set families {}
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    if {![regexp {^(.+)x(\d+)(f?)_ASAP7_75t_L$} $name -> family drive fast]} continue
+    set barred 0
+    foreach pattern $dont_use {
+      if {[string match $pattern $name]} {
+        set barred 1
+      }
+    }
+    if {!$barred} {
+      dict lappend families $family [list [expr {$drive + ($fast eq "" ? 0.0 : 0.5)}] $name]
+    }
+  }
+}
+
+proc bigger {master} {
+  global families
+  if {![regexp {^(.+)x(\d+)(f?)_ASAP7_75t_L$} $master -> family] || ![dict exists $families $family]} {
+    return ""
+  }
+  set sizes [lmap size [lsort -real -index 0 [dict get $families $family]] {lindex $size 1}]
+  set position [lsearch -exact $sizes $master]
+  if {$position < 0 || $position == [llength $sizes] - 1} {
+    return ""
+  }
+  return [lindex $sizes [expr {$position + 1}]]
+}
+
+# base drivers that the buffering above resized count as the patch's for legalisation, but not here
+proc patch_drivers {path_end} {
+  global new_names base_names
+  set found {}
+  foreach pin [[$path_end path] pins] {
+    if {[catch {sta::sta_to_db_inst [$pin instance]} inst] || $inst eq "NULL"} continue
+    set name [$inst getName]
+    if {[$pin is_driver] && [dict exists $new_names $name] && ![dict exists $base_names $name]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+set patch_margin 5
+for {set round 0} {$round < 6} {incr round} {
+  estimate_parasitics -placement
+  set stepped {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $patch_margin] {
+    foreach inst [patch_drivers $path_end] {
+      if {[dict exists $stepped [$inst getName]]} continue
+      set master [bigger [[$inst getMaster] getName]]
+      if {$master ne ""} {
+        replace_cell [get_cells [$inst getName]] $master
+        dict set stepped [$inst getName] 1
+      }
+    }
+  }
+  puts "eco: setup round $round, [dict size $stepped] patch cells stepped up"
+  if {[dict size $stepped] == 0} break
+}
+
+set hold_cell [lindex [get_lib_cells HB4xp67_ASAP7_75t_L] 0]
+unset_dont_use $hold_cell
+set held 0
+foreach mode {func scan} {
+  if {$mode eq "scan"} {
+    read_sdc constraints/wbp_scan.sdc
+    unset_case_analysis [get_ports scan_en]
+  }
+  for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set loads {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max $hold_margin] {
+      if {[llength [patch_drivers $path_end]]} {
+        lappend loads [get_full_name [$path_end pin]]
+      }
+    }
+    foreach load $loads {
+      insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $load] -buffer_name ${prefix}_hold_$held -net_name ${prefix}_hold_net_$held
+      incr held
+    }
+    puts "eco: hold round $round in $mode mode, [llength $loads] delay cells"
+    if {[llength $loads] == 0} break
+  }
+}
+read_sdc constraints/wbp_func.sdc
+set_dont_use $hold_cell
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
-# new buffers and resized base drivers are legalised with the new cells
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $new_names $name]} continue
-  if {![dict exists $base_names $name] || [dict get $base_names $name] ne [[$inst getMaster] getName]} {
-    dict set new_names $name 1
-    lappend added $inst
-  }
-}
+
+# new buffers, delay cells and resized cells are legalised with the new cells
+collect_new
 place_new
 foreach inst $added {
   foreach iterm [$inst getITerms] {

@@ -58,6 +58,7 @@ def main():
     parser.add_argument("start")
     parser.add_argument("patched")
     parser.add_argument("--break", dest="break_mode")
+    parser.add_argument("--frozen", help="TOML file to write the [frozen] except list to")
     options = parser.parse_args()
 
     if options.break_mode:
@@ -90,6 +91,16 @@ def main():
         master, location, _ = after[name]
         print(f"{'resized' if name in resized else 'moved'} {name} {old_master} {place(old_location, dbu)}"
               f" -> {master} {place(location, dbu)}")
+
+    # the names that the sign-off configuration's [frozen] table lets change: start cells removed
+    # or moved, and the new flops, which join the clock tree
+    flops = [name for name in added if after[name][0].startswith(("SDF", "DFF"))]
+    listed = sorted(set(removed) | set(moved) | set(flops))
+    patterns = [name.replace("\\", "") for name in listed]
+    print(f"eco_report: {len(patterns)} names for the [frozen] except list")
+    if options.frozen:
+        with open(options.frozen, "w") as out:
+            out.write("[frozen]\nexcept = [\n" + "".join(f"  '{pattern}',\n" for pattern in patterns) + "]\n")
 
     failures = []
     share = len(changed) / placed if placed else 1.0
