@@ -102,15 +102,49 @@ the third, and ``in_data[511:384]`` over the fourth. The chip's wiring to
 them should keep that grouping. ``clk`` stands within 4 um of the middle
 of the south edge, where the block's clock trunk starts.
 
-Views for the chip
-------------------
+Clock latency at the ports
+--------------------------
 
-``make views`` writes, from the routed block, an abstract LEF, a Liberty
-timing model for the slow and one for the fast corner, each written in a
-session with that corner alone, and the block's SDC. The models are
+The port budgets are met against the block's own clock tree. The mean
+clock arrival at the block's ``clk`` registers, from the ``clk`` pin, is
+448.5 ps at the slow corner, 332.7 ps at the typical and 266.8 ps at the
+fast corner, and ``pclk`` arrives at its registers after 64.8, 47.9 and
+38.1 ps (run 12). The chip's tree should deliver ``clk`` to the block's
+pin early by that latency against the partners' registers, as for any
+block with an internal tree. The intake's port registers do not all lie
+within the 44.4 ps that the budgets allow around the mean: in run 12
+seven of them are clocked up to 100.4 ps after it, which the block's
+status lists as open.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views of the base revision in
+``build/handoff/base``, and the ECO stage those of ``eco2`` in
+``build/handoff/eco2``. Each holds:
+
+=========================  ==============================================
+file                       content
+=========================  ==============================================
+``wbp.gds``                layout with fill
+``wbp.v``                  netlist of the routed block
+``wbp.lef``                abstract, with the occupied layers bloated
+``wbp_slow.lib``           timing model at the slow corner (SS)
+``wbp_fast.lib``           timing model at the fast corner (FF)
+``wbp_slow.spef``          parasitics for the slow corner
+``wbp_fast.spef``          parasitics for the fast corner
+``wbp_func.sdc``           constraints of the functional mode
+``wbp_scan.sdc``           constraints of scan shift
+``timing_*.rpt``           setup and hold for each mode and corner
+``ir_report.txt``          static IR drop of the revision's sign-off run
+=========================  ==============================================
+
+Each timing model is written in a session with its corner alone, so the
+fast model carries the fast clock-to-output delays. The models are
 written without the SDC's driving cells, so the chip's own drivers count
-once. They are views of a block that is not yet signed off: the timing
-in them carries the misses that the README lists.
+once. The kit's extraction rules have one RC corner, so both SPEF files
+come from the same extraction. The SDC files are in ps and fF, as the
+kit's Liberty is.
 
 Power grid
 ----------
@@ -145,3 +179,18 @@ wiring on M1 to M3 belong to the chip, and M4 to M7 over the square carry
 block signals. The position was set by the chip floorplan over the
 block's hottest region and moves with the outline if the outline
 changes at RTL freeze.
+
+Revisions
+---------
+
+Two revisions are planned for hand-off: ``base`` and ``eco2``, which holds
+both ECOs. They share the outline, pins, power grid, keep-out, macros and
+clock tree, so the abstract and the chip's wiring to the block are the
+same for both. They differ in behaviour only as the interface's section
+on the ECO variants states: in ``eco2`` a dirty line accepted after the
+merge has read its directory word, but before that line enters an
+encoder, is forwarded into the merge, and a codeword is released to a die
+only when its credits cover all 67 beats. The timing models differ on paths
+through the patched logic, such as ``cw_ready`` to the output's credit
+state in ``eco2``. Neither revision is signed off yet, so the views carry the misses
+that the block's status lists.

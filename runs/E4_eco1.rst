@@ -1,6 +1,12 @@
 Trial E4: ECO 1 on run 11's routed database
 ============================================
 
+The stage is that of commit c24043c, except that the figures of this
+trial come from the stage before its last three changes (the search in
+three orders, the 20% slew and capacitance margin on new nets, and the
+sizing loop that leaves base cells alone), which have not been through a
+routed run of this revision.
+
 ECO 1 (late-line forwarding) was taken through the functional ECO stage on
 run 11's routed database, before fill, and signed off with its own
 configuration::

@@ -1,6 +1,12 @@
 Trial E5: ECO 2 on the eco1 database
 =====================================
 
+The stage is that of commit c24043c, except that the figures of eco2 on
+eco1 come from the stage before its last three changes (the search in
+three orders, the 20% slew and capacitance margin on new nets, and the
+sizing loop that leaves base cells alone), which have not been through a
+routed run of this revision.
+
 ECO 2 (credits cover 67 beats) changes one constant: a codeword starts
 only when its die holds 67 credits. Revision eco2 is eco1 with that
 change, so the stage patches the routed eco1 database of trial E4 (before

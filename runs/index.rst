@@ -29,6 +29,9 @@ T3   f67f2c4   whole sign-off       -124.0     see T3      -78.2      0         
 G1   f4cf99f   grid probes          n/a        n/a         n/a        n/a       n/a    n/a
 E3   f4cf99f   routed repair        -58.8      -0.443      +7.7       0         0      n/a
 11   8d335d0   whole sign-off       -0.3       -0.0003     +9.8       0         0      32,046
+12   96c61d2   whole sign-off       -26.9      -0.409      +5.0       0         0      32,069
+E4   see E4    ECO 1 on run 11      -138.3     -6.307      +1.5       0         0      n/a
+E5   see E5    ECO 2 on E4          -491.9     -36.58      +1.5       0         0      n/a
 ===  ========  ===================  =========  ==========  =========  ========  =====  =========
 
 Run 1 used the parent of 51b3e7a with the same flow. Records: run 1 (first placement), run 2 (credit and status paths), run 4
@@ -47,9 +50,16 @@ timing repair on run 10's routed database, stopped in detailed routing).
 Records G1 and E3: trial G1 (power grids rebuilt on run 10's layout and
 judged with the sign-off command's own IR script) and trial E3 (the repair
 stage on run 10's routed database, one round, timed with the flow's
-extraction). runs/signoff.csv holds the figures that the sign-off command
-recorded from run 11 (before that, from run 10). Record 11: the closure
+extraction). Record 11: the closure
 pass on the changed merge, with the grid of G1, the repair stage of E3 in
 two rounds, the clock pin at mid-south and the tree balanced again at
 global route; runs/11_timing_excerpts.txt holds the heads of its timing
 reports.
+Record 12: the second closure pass, with the leaf balance extended to
+drivers that also feed buffers, clock drivers sized on global-route and
+extracted wires, wide scan-enable nets split before the last global
+route, a 5 ps setup margin in the repair stage and the fixed outline.
+Records E4 and E5: the functional ECO stage on run 11's routed database,
+ECO 1 on the base and ECO 2 on the eco1 database, each signed off with
+its own configuration. runs/signoff.csv holds the figures that the
+sign-off command recorded from run 12.

@@ -9,17 +9,21 @@ the codewords to 16 flash dies under per-die credits. It is one flat block
 in ASAP7 with 16 SRAM macros, timed at the slow corner (SS, 0.63 V, 100 C)
 with a core clock of 888 ps (1.125 GHz).
 
-The design is **not signed off**. Run 11 (commit 8d335d0) took the changed
-merge from a clean checkout to GDS, through the new repair stage on the
-routed database, and the whole sign-off run was made on it in both modes.
-With the pending list of commit 0dbd15f the verdict is SIGNOFF OPEN, and
-the figures are recorded in runs/signoff.csv. 24 checks pass, static IR
-drop among them. Setup misses by 0.3 ps on one endpoint, six scan-enable
-pins are over the slew limit, four intake port registers are clocked too
-far before the mean arrival, and the die area is 38 um2 over its limit,
-each on a row of signoff/pending (see Status).
+The design is **not signed off**, and release 1.0 has not been made. Run
+12 (commit 96c61d2) took the base from a clean checkout to GDS and
+through the whole sign-off run in both modes. With the pending list of
+commit 0f1d2ff the verdict is SIGNOFF OPEN, 26 checks pass, and the
+figures are recorded in runs/signoff.csv. Setup misses by 26.9 ps at 47
+endpoints (run 11 came within 0.3 ps at one), seven intake port
+registers lie too far from the mean clock arrival, and the project's
+clock-slew script fails on one tree repeater, each on a row of
+signoff/pending. Both ECOs have been through the functional ECO stage
+and their own sign-off configurations on run 11's routed database
+(trials E4 and E5). Both are proved equivalent to their patched RTL, and
+both miss the 150-cell limit and setup, so neither revision is signed
+off (see Revisions).
 
-![run 11's layout: cell density in 2 um tiles, macros grey; store macros along the north edge with the intake above their channels, read-back macros south-west, staging on the east edge](runs/layout_final.png)
+![run 12's layout: cell density in 2 um tiles, macros grey; store macros along the north edge with the intake above their channels, read-back macros south-west, staging on the east edge](runs/layout_final.png)
 
 ## Targets and results
 
@@ -28,27 +32,47 @@ runs/signoff.csv and a record of each run that decided something).
 
 | target | required | measured | source |
 |---|---|---|---|
-| throughput, sustained workload and whole pages | at most 1,072 cycles a page | 1,072 in both streams | bench, run 11 |
-| core clock, placed, slow corner | 888 ps, worst slack no worse than -44 ps at placement | worst +4.3 ps, total 0 | run 11 |
-| core clock, signed off | 888 ps with extracted parasitics, all corners | setup -0.3 ps at the slow corner (one endpoint) | run 11, **miss** |
-| hold | met at every corner | +9.8 ps (fast corner) | run 11 |
-| cells | about 48,000 | 57,997 after synthesis (LANES = 2) | run 11 |
-| outline | fixed at RTL freeze, at most 65,556 um2 | 65,593.5 um2 (280.530 x 233.820 um) | run 11, **miss** (fixed from commit 2fbbe02) |
-| utilization | 46% at the start | 45.99% at the floorplan | run 11 |
-| SLVT cells | at most 25% | 0% (LVT, RVT clock gates) | run 11 |
-| scan chains | at most 500 flops each | 26 chains of 80 to 454 flops, all shifted on the final netlist | run 11 |
-| keep-out, pin sides, macro rows | as the floorplan section states | floorplan check passes on the final database | run 11 |
-| routing, DRC, LVS | clean | no router marker; drc and lvs pass | run 11 |
-| static IR drop | at most 3% a rail | 1.92% (13.4 mV) at 184.0 mW | run 11 |
-| slew | Liberty limits (320 ps) | 6 scan-enable pins over, worst 333 ps (slow corner) | run 11, **miss** |
-| clock-path slew | at most 60 ps | register and macro pins within 60 ps; two tree repeaters at 99.7 and 61.0 ps (project's script) | run 11, **miss** |
-| port registers | within 44.4 ps of the mean arrival | 4 of 1,808 over, worst 93 ps early (slow corner) | run 11, **miss** |
-| mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | run 11 |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | run 11 |
+| throughput, sustained workload and whole pages | at most 1,072 cycles a page | 1,072 in both streams | bench, run 12 |
+| core clock, placed, slow corner | 888 ps, worst slack no worse than -44 ps at placement | worst +12.4 ps, total 0 | run 12 |
+| core clock, signed off | 888 ps with extracted parasitics, all corners | setup -26.9 ps at the slow corner, 47 endpoints (run 11: -0.3 ps, one endpoint) | run 12, **miss** |
+| hold | met at every corner | +5.0 ps (fast corner) | run 12 |
+| cells | about 48,000 | 57,997 after synthesis (LANES = 2) | run 12 |
+| outline | fixed at RTL freeze, at most 65,556 um2 | 65,556 um2 (280.368 x 233.820 um) | run 12 |
+| utilization | 46% at the start | 46.01% at the floorplan | run 12 |
+| SLVT cells | at most 25% | 0% (LVT, RVT clock gates) | run 12 |
+| scan chains | at most 500 flops each | 26 chains of 80 to 454 flops, all shifted on the final netlist | run 12 |
+| keep-out, pin sides, macro rows | as the floorplan section states | floorplan check passes on the final database | run 12 |
+| routing, DRC, LVS | clean | no router marker; drc and lvs pass | run 12 |
+| static IR drop | at most 3% a rail | 2.03% (14.2 mV) at 184.3 mW | run 12 |
+| slew | Liberty limits (320 ps) | no pin over | run 12 |
+| clock-path slew | at most 60 ps | register and macro pins within 60 ps (52.5 ps at sign-off); one tree repeater at 130.1 ps (project's script) | run 12, **miss** |
+| port registers | within 44.4 ps of the mean arrival | 7 of 1,810 over, worst 100.4 ps after the mean (slow corner) | run 12, **miss** |
+| mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | run 12 |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | run 12 |
 
 The cell count is 20% over the plan's estimate. The two BCH lanes take
 about 17,400 cells each, most of them the XOR trees of the parity update,
 and no logic was added or removed to reach a figure.
+
+## Revisions
+
+| target | required | eco1 (trial E4) | eco2 (trial E5) |
+|---|---|---|---|
+| start database | base, then eco1 | run 11, routed | eco1 of E4, routed |
+| bench on the patched RTL | every run passes | 16 of 16 | 16 of 16 |
+| equivalence to the patched RTL | proved | equiv passes | equiv passes |
+| cells added | at most 150 | 1,922, **miss** | 495, **miss** |
+| cells moved or resized | at most 1% | 4 (0.01%) | 0 |
+| macros, grid, clock tree, placement | unchanged | frozen passes with the except list (separate run) | frozen passes |
+| setup, slow corner | met | -138.3 ps, **miss** | -491.9 ps, **miss** |
+| hold | met | +1.5 ps | +1.5 ps |
+| scan shift, four-state | pass | pass | pass |
+| sign-off verdict | SIGNOFF PASS | FAIL (also run 11's misses and no record row) | FAIL (the same) |
+
+ECO 2 patched alone on run 11 adds 30 cells, so the eco2 count comes from
+patching on top of eco1, where the proof refuted the small patch. The ECO
+trials ran on run 11 because run 12 finished after them; neither has been
+run on run 12's database.
 
 ## RTL freeze
 
@@ -61,7 +85,7 @@ evicted whole ran at 1,088 cycles a page (review row BR-1).
 |---|---|
 | cells after synthesis | 57,730 at freeze, 57,997 after commit 3da1748 (LANES = 2) |
 | standard-cell area after synthesis | 8,258 um2 at freeze (28,691 um2 with the 16 macros) |
-| standard-cell area, routed | 11,288 um2 in run 11 (scan, clock tree and repair included) |
+| standard-cell area, routed | 11,313 um2 in run 12 (scan, clock tree and repair included) |
 | outline at 46% utilization, 1.2 to 1 | 280.368 um wide, 233.820 um high, 65,556 um2 (core 276.048 x 229.500 um), fixed in flow/config.tcl |
 
 ## Status
@@ -70,50 +94,47 @@ Closed:
 
 - specification, interface, integration notes and review table (doc/)
 - Python reference model with its self-test, and two Murphi models of the
-  page protocol and the directory pipeline (`make model`)
+  page protocol and the directory pipeline (`make model`), run again on
+  the merge of commit 3da1748: both pass and all nine variants fail
 - the whole RTL at full size, its self-checking testbench (twelve runs,
   a stream of whole pages included), coverage and mutants (in CI)
 - constraints by mode; synthesis, floorplan, power grid, placement, scan,
   clock tree, global route with the tree balanced again on its
   parasitics, detailed route, the repair stage on the routed database
-  (two rounds), fill, GDS, SPEF, netlist, the hand-off views (abstract
-  LEF, Liberty for the slow and fast corners, SDC) and the timing reports
-  of each mode and corner, all from `make signoff`
-- on run 11's final layout, the sign-off command's lock, design, bench,
+  (two rounds), fill, GDS, SPEF, netlist and the hand-off of the base
+  (`make handoff`: GDS, netlist, abstract LEF, Liberty and SPEF for the
+  slow and fast corners, SDC of each mode, timing and IR reports), all
+  from `make signoff`
+- on run 12's final layout, the sign-off command's lock, design, bench,
   coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
   placement, macros, grid, routing, power, ir, drc, lvs, corners,
-  parasitics, sdc, constrained and exceptions checks; antenna, frozen,
-  rebuilt, levels and faults have nothing to judge
+  parasitics, electrical, sdc, constrained, exceptions and goals checks;
+  antenna, frozen, rebuilt, levels and faults have nothing to judge
 - the project's scan shift simulation through all 26 chains, four-state
   reset simulation, and floorplan, utilization and SLVT check on the
   final database (each with a failing case)
 - ECO 1 and ECO 2 as RTL and bench patches (eco/); the whole bench passes
   on both variants (`make eco-bench VARIANT=eco1`, `VARIANT=eco2`)
 
-Open (figures of run 11; signoff/pending has each row):
+Open (signoff/pending has each row):
 
-- setup -0.3 ps at one intake port register; the repair stage left
-  +0.35 ps by the flow's own extraction, so it needs a few picoseconds of
-  margin
-- six scan-enable pins of split clock gates at up to 333 ps of slew, all
-  on one net of 51 loads that needs splitting before the last global route
-- four port registers of the intake's line register clocked up to 93 ps
-  before the mean arrival, because their leaf driver also drives further
-  buffers and the leaf balance leaves such drivers alone
-- two clock-tree repeaters over 60 ps of slew at their inputs (99.7 and
-  61.0 ps, project's clock-slew script); the tree's drivers are sized on
-  placement estimates only
-- die area 65,593.5 um2 against 65,556: run 11 still derived the outline
-  from utilization. It is fixed at the RTL-freeze size from commit
-  2fbbe02, which no full run has used yet
-- the functional ECOs on the routed database: the stage exists
-  (flow/eco_patch.tcl, scripts/eco_netlist.py, scripts/eco_report.py,
-  `make eco-flow`), but its only trial, ECO 2 alone on run 10's database,
-  added 398 cells against the limit of 150 and left setup at -339 ps,
-  since the patched paths get no timing repair yet; no ECO revision has
-  been signed off or handed off
+- base setup: -26.9 ps at 47 endpoints in run 12, -0.3 ps at one in run
+  11, the best of three closure passes (runs 10 to 12). The derate on the
+  tree's 320 ps of uncommon path costs about 32 ps on every path, and the
+  intake ports' setup and hold windows overlap (record 12)
+- seven intake port registers up to 100.4 ps after the mean clock
+  arrival (run 11: four, up to 93 ps before it)
+- one clock-tree repeater at 130.1 ps of input slew (project's
+  clock-slew script), at the end of a 56 um wire between two BUFx16f;
+  it needs a repeater halfway, not a larger driver
+- the ECO revisions: cell counts (1,922 and 495 against 150) and setup
+  (-138.3 and -491.9 ps), on run 11's database. The sign-off runs of the
+  ECOs have no row in runs/signoff.csv, the lock check reads nothing from
+  the patched tree, and `make signoff` has not yet run the ECO stage and
+  the eco2 hand-off from a clean checkout
 - a stream of whole pages keeps the page period only at short read
   latencies, since the store holds two whole pages (review row BR-2)
+- release 1.0: not made, since no revision is signed off
 
 ## Use
 
@@ -130,10 +151,13 @@ four-state reset check, and the scan shift simulation.
 | `make model` | the Murphi models (needs the Debian package rumur) |
 | `make model-test` | the reference model's self-test |
 | `make fourstate` | four-state reset simulation in Icarus |
-| `make signoff` | the whole flow to GDS, the hand-off views and timing reports, the sign-off command and the project's own checks on the final layout, about 3 hours (`RECORD=1` writes runs/signoff.csv) |
+| `make signoff` | the whole flow to GDS, the hand-off views and timing reports, the sign-off command and the project's own checks on the final layout, then both ECOs with their sign-off and the eco2 hand-off; about 3 hours for the base (`RECORD=1` writes runs/signoff.csv) |
+| `make handoff` | the base's hand-off views and reports in build/handoff/base |
+| `make eco-signoff` | ECO 1 on the routed base and ECO 2 on eco1's routed database, each patched, routed, filled, reported against the cell limits and signed off with its own configuration |
+| `make eco-handoff` | the eco2 hand-off in build/handoff/eco2 |
 | `make reports` | timing reports of the final layout for each mode and corner (build/wbp/reports) |
 | `make eco-bench VARIANT=eco1` | the whole bench on a variant (eco1, or eco2 with both ECOs) |
-| `make eco-flow VARIANT=eco2only` | the functional ECO stage on the routed base (first version, see Status) |
+| `make eco-flow VARIANT=eco2only` | ECO 2 alone on the routed base |
 | `make views` | abstract LEF, Liberty for each corner and the SDC of the routed block |
 
 Tools: the machine's `signoff` command (the project's sign-off), Yosys with
