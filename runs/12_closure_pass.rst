@@ -63,7 +63,7 @@ mean clock arrival, slow               444.6 ps            448.5 ps
 clock-pin slew (sign-off)              47.6 ps             52.5 ps
 clock-slew script, worst tree pin      99.7 ps             130.1 ps
 die area                               65,593.5 um2        65,556.0 um2
-static IR drop                         1.92%               pass (see csv)
+static IR drop                         1.92%               2.03%
 =====================================  ==================  ==================
 
 Electrical and the outline goal pass, and their pending rows are removed.
