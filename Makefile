@@ -225,7 +225,8 @@ check-floorplan-fails: $(OUT)/6_place.odb
 
 # sign-off
 # the whole flow to GDS and the hand-off views, then the sign-off command and the project's own
-# checks on the final layout. Every check runs, and the target fails if any of them failed.
+# checks on the final layout, then both ECOs on the routed database, each with its sign-off, and
+# the hand-off of eco2. Every check runs, and the target fails if any of them failed.
 # RECORD=1 writes the run's figures to runs/signoff.csv.
 RECORD ?=
 SIGNOFF_THREADS ?= 8
@@ -233,7 +234,7 @@ signoff:
 	$(MAKE) --no-print-directory finish views reports
 	status=0; \
 	signoff run signoff/wbp.toml -j $(SIGNOFF_THREADS) --out build/signoff/wbp $(if $(RECORD),--record) || status=1; \
-	for check in clock-slew clock-tree-report scan-shift fourstate check-floorplan handoff; do \
+	for check in clock-slew clock-tree-report scan-shift fourstate check-floorplan handoff eco-signoff eco-handoff; do \
 	  $(MAKE) --no-print-directory $$check SCAN_DATABASE=$(OUT)/final.odb FLOORPLAN_DATABASE=$(OUT)/final.odb || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -84,3 +84,16 @@ eco-signoff:
 	$(MAKE) --no-print-directory eco-signoff-variant VARIANT=eco1 || status=1; \
 	$(MAKE) --no-print-directory eco-signoff-variant VARIANT=eco2 || status=1; \
 	exit $$status
+
+# hand-off of a patched revision (eco2 unless named), from its routed database and sign-off run
+HANDOFF_VARIANT ?= eco2
+HANDOFF_OUT = $(ECO_BUILD)/$(HANDOFF_VARIANT)
+.PHONY: eco-handoff
+eco-handoff:
+	for corner in slow fast; do \
+	  OUT_DIR=$(HANDOFF_OUT) CORNER=$$corner $(OPENROAD) flow/views.tcl > $(HANDOFF_OUT)/11_views_$$corner.log 2>&1 || exit 1; \
+	done
+	for mode in func scan; do for corner in slow fast; do \
+	  OUT_DIR=$(HANDOFF_OUT) MODE=$$mode CORNER=$$corner $(OPENROAD) flow/reports.tcl > $(HANDOFF_OUT)/12_reports_$${mode}_$$corner.log 2>&1 || exit 1; \
+	done; done
+	$(call handoff_copy,$(HANDOFF_OUT),$(HANDOFF_OUT)/signoff,$(HANDOFF_ROOT)/$(HANDOFF_VARIANT))
