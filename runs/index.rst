@@ -32,6 +32,7 @@ E3   f4cf99f   routed repair        -58.8      -0.443      +7.7       0         
 12   96c61d2   whole sign-off       -26.9      -0.409      +5.0       0         0      32,069
 E4   see E4    ECO 1 on run 11      -138.3     -6.307      +1.5       0         0      n/a
 E5   see E5    ECO 2 on E4          -491.9     -36.58      +1.5       0         0      n/a
+E6   8bd9332   ECO 1 on run 12      stopped    stopped     stopped    n/a       n/a    n/a
 ===  ========  ===================  =========  ==========  =========  ========  =====  =========
 
 Run 1 used the parent of 51b3e7a with the same flow. Records: run 1 (first placement), run 2 (credit and status paths), run 4
@@ -61,5 +62,6 @@ extracted wires, wide scan-enable nets split before the last global
 route, a 5 ps setup margin in the repair stage and the fixed outline.
 Records E4 and E5: the functional ECO stage on run 11's routed database,
 ECO 1 on the base and ECO 2 on the eco1 database, each signed off with
-its own configuration. runs/signoff.csv holds the figures that the
+its own configuration. Record E6: the same stage on run 12's database,
+stopped by a crash in the patch's net repair. runs/signoff.csv holds the figures that the
 sign-off command recorded from run 12.

@@ -71,8 +71,10 @@ and no logic was added or removed to reach a figure.
 
 ECO 2 patched alone on run 11 adds 30 cells, so the eco2 count comes from
 patching on top of eco1, where the proof refuted the small patch. The ECO
-trials ran on run 11 because run 12 finished after them; neither has been
-run on run 12's database.
+trials ran on run 11 because run 12 finished after them. On run 12's
+database `make eco-signoff` stopped in ECO 1, when OpenROAD crashed
+(signal 11 in its timer) while repairing the new nets of a 2,484-cell
+patch (record E6), so no ECO revision exists on the current base.
 
 ## RTL freeze
 
@@ -128,7 +130,8 @@ Open (signoff/pending has each row):
   clock-slew script), at the end of a 56 um wire between two BUFx16f;
   it needs a repeater halfway, not a larger driver
 - the ECO revisions: cell counts (1,922 and 495 against 150) and setup
-  (-138.3 and -491.9 ps), on run 11's database. The sign-off runs of the
+  (-138.3 and -491.9 ps), on run 11's database; on run 12's database the
+  ECO 1 patch crashed OpenROAD in its net repair (record E6). The sign-off runs of the
   ECOs have no row in runs/signoff.csv, the lock check reads nothing from
   the patched tree, and `make signoff` has not yet run the ECO stage and
   the eco2 hand-off from a clean checkout
