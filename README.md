@@ -137,7 +137,11 @@ Open (signoff/pending has each row):
   the eco2 hand-off from a clean checkout
 - a stream of whole pages keeps the page period only at short read
   latencies, since the store holds two whole pages (review row BR-2)
-- release 1.0: not made, since no revision is signed off
+- release 1.0: not made, since no revision is signed off. The sign-off
+  command's release run on run 12's layout
+  (`signoff run signoff/wbp.toml --release`) ends SIGNOFF FAIL: 27 checks
+  pass (record among them) and slack and clocks fail, since a release
+  allows nothing open
 
 ## Use
 
