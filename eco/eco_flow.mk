@@ -13,7 +13,7 @@ ECO_START_eco2 = $(ECO_BUILD)/eco1/9_eco.odb
 ECO_START_eco2only = $(ECO_BASE_DB)
 ECO_START = $(ECO_START_$(VARIANT))
 
-.PHONY: eco-synth eco-flow eco-report eco-report-fails eco-finish eco-checks eco-signoff-variant eco-signoff
+.PHONY: eco-synth eco-flow eco-report eco-report-fails eco-finish eco-checks eco-signoff-variant eco-signoff-rest eco-signoff
 
 eco-synth: eco-rtl
 	mkdir -p $(ECO_OUT)/synth
@@ -69,20 +69,40 @@ eco-checks:
 	exit $$status
 
 # the whole stage and the sign-off command on one variant, run from its patched tree. Every step
-# runs, and the target fails if any of them failed.
+# runs, and the target fails if any of them failed. With RECORD=1 the sign-off command records the
+# variant's figures under its own name in a copy of runs/signoff.csv in the tree, and those rows
+# then replace the variant's rows in the project's runs/signoff.csv.
 eco-signoff-variant:
 	status=0; \
 	$(MAKE) --no-print-directory eco-flow || status=1; \
+	$(MAKE) --no-print-directory eco-signoff-rest || status=1; \
+	exit $$status
+
+# fill and views, the sign-off command and the scan and four-state checks of a patched database
+eco-signoff-rest:
+	status=0; \
 	$(MAKE) --no-print-directory eco-finish || status=1; \
+	mkdir -p $(ECO_TREE)/runs && cp runs/signoff.csv $(ECO_TREE)/runs/signoff.csv; \
 	(cd $(ECO_TREE) && signoff run signoff/$(VARIANT).toml -j $(SIGNOFF_THREADS) -D start=$(abspath $(ECO_START)) \
-	  --out $(abspath $(ECO_OUT))/signoff) || status=1; \
+	  --out $(abspath $(ECO_OUT))/signoff $(if $(RECORD),--record)) || status=1; \
+	$(if $(RECORD),{ grep -v "^wbp-$(VARIANT)," runs/signoff.csv; grep "^wbp-$(VARIANT)," $(ECO_TREE)/runs/signoff.csv; } > $(ECO_OUT)/signoff.csv \
+	  && cp $(ECO_OUT)/signoff.csv runs/signoff.csv || status=1;) \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
+# eco2 starts from eco1's routed database as soon as that is written, while eco1 is filled,
+# signed off and checked beside it
 eco-signoff:
 	status=0; \
-	$(MAKE) --no-print-directory eco-signoff-variant VARIANT=eco1 || status=1; \
-	$(MAKE) --no-print-directory eco-signoff-variant VARIANT=eco2 || status=1; \
+	$(MAKE) --no-print-directory eco-flow VARIANT=eco1 || status=1; \
+	mkdir -p $(ECO_BUILD)/eco1; \
+	($(MAKE) --no-print-directory eco-signoff-rest VARIANT=eco1 > $(ECO_BUILD)/eco1/signoff_rest.log 2>&1; \
+	  echo $$? > $(ECO_BUILD)/eco1/signoff_rest.status) & \
+	$(MAKE) --no-print-directory eco-flow VARIANT=eco2 || status=1; \
+	wait; \
+	cat $(ECO_BUILD)/eco1/signoff_rest.log; \
+	[ "$$(cat $(ECO_BUILD)/eco1/signoff_rest.status)" = 0 ] || status=1; \
+	$(MAKE) --no-print-directory eco-signoff-rest VARIANT=eco2 || status=1; \
 	exit $$status
 
 # hand-off of a patched revision (eco2 unless named), from its routed database and sign-off run

@@ -40,7 +40,9 @@ if {[info exists ::env(ECO_PATCH)]} {
   source $::env(ECO_PATCH)
 } else {
   write_verilog ${result}_base.v
-  exec $python scripts/eco_netlist.py ${result}_base.v $::env(ECO_NETLIST) \
+  # Python's string hashing is seeded for each process; the seed is fixed so that the patch, whose
+  # search visits sets of net names, comes out the same on every run
+  exec env PYTHONHASHSEED=0 $python scripts/eco_netlist.py ${result}_base.v $::env(ECO_NETLIST) \
     --liberty {*}$slow_libs {*}$macro_libs --prefix $prefix --out ${result}_patch.tcl >@ stdout 2>@ stderr
   source ${result}_patch.tcl
 }
@@ -479,36 +481,22 @@ check_placement -verbose
 write_db ${result}_placed.odb
 
 # repair of the patch alone
-# the nets of the new cells are buffered and their drivers sized for slew, capacitance and
-# fanout, net by net. The whole-design commands would rework the base's own misses, and they
-# stop (ODB-0370, ODB-0373) when base cells or nets are held with dont_touch.
-# rsz::repair_setup_pin crashed in Rebuffer::rebufferPin on its second endpoint unless the
-# parasitics were estimated again before each call, and then it sized one cell an endpoint, so
-# setup and hold of the patched paths are repaired below by this script's own loops. Figures are
-# on placement parasitics, because the base wires stay as routed.
+# Figures are on placement parasitics, because the base wires stay as routed. On run 12's
+# database the timer crashed (signal 11 in sta::Search::arrivalsChanged, or in the delay
+# calculation after sta::network_changed) at the first timing query after any buffer had been
+# inserted in the session: after rsz::repair_net_cmd net by net, after repair_design, and after
+# the first round of hold cells. So every timing query comes first: the patch's cells are sized
+# for setup, the hold endpoints of the patch are listed in both modes, and only then are the
+# design's slew and capacitance misses buffered and the delay cells inserted, with no query
+# after them. The patched database is timed afterwards in a session of its own, on its
+# extraction. rsz::repair_setup_pin crashed in Rebuffer::rebufferPin on its second endpoint
+# unless the parasitics were estimated again before each call, and then it sized one cell an
+# endpoint, so setup and hold of the patched paths are repaired by this script's own loops.
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -fields {fanout capacitance slew} -digits 1
 
-set loaded {}
-foreach inst $added {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [[$iterm getMTerm] getName] ni {CLK SE SI}} {
-      dict set loaded [$net getName] 1
-    }
-  }
-}
-# slew and capacitance aim 20% inside their limits. A base net that took many new loads (a
-# register renamed for the patch) met them on placement figures and came out 7% over once routed.
-set max_length [rsz::check_max_wire_length 0 false]
-foreach name [dict keys $loaded] {
-  set net [sta::find_net $name]
-  if {$net ne "NULL" && $net ne ""} {
-    rsz::repair_net_cmd $net $max_length 20 20
-  }
-}
 # the buffers of the new nets belong to the patch
 proc collect_new {} {
   global block new_names base_names added
@@ -525,8 +513,8 @@ collect_new
 
 # setup and hold of the patched paths
 # each failing path through the patch steps every patch cell on it up one size a round, and a
-# path through the patch that misses hold gets a delay cell at its endpoint. Base cells keep
-# their sizes. Scan mode is checked for hold too, since the new flops sit in the chains.
+# path through the patch that misses hold gets delay cells at its endpoint. Base cells keep
+# their sizes.
 set families {}
 foreach lib [$db getLibs] {
   foreach master [$lib getMasters] {
@@ -557,7 +545,7 @@ proc bigger {master} {
   return [lindex $sizes [expr {$position + 1}]]
 }
 
-# base drivers that the buffering above resized count as the patch's for legalisation, but not here
+# base drivers that the buffering resizes count as the patch's for legalisation, but not here
 proc patch_drivers {path_end} {
   global new_names base_names
   set found {}
@@ -589,35 +577,47 @@ for {set round 0} {$round < 6} {incr round} {
   if {[dict size $stepped] == 0} break
 }
 
+# hold endpoints of the patch in both modes, each given delay cells for its miss plus the margin,
+# at 15 ps a cell and at most four. Scan mode is checked too, since the new flops sit in the chains.
 set hold_cell [lindex [get_lib_cells HB4xp67_ASAP7_75t_L] 0]
-unset_dont_use $hold_cell
-set held 0
+set hold_loads {}
 foreach mode {func scan} {
   if {$mode eq "scan"} {
     read_sdc constraints/wbp_scan.sdc
     unset_case_analysis [get_ports scan_en]
   }
-  for {set round 0} {$round < 4} {incr round} {
-    estimate_parasitics -placement
-    set loads {}
-    foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max $hold_margin] {
-      if {[llength [patch_drivers $path_end]]} {
-        lappend loads [get_full_name [$path_end pin]]
+  estimate_parasitics -placement
+  set count 0
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max $hold_margin] {
+    if {[llength [patch_drivers $path_end]]} {
+      set pin [get_full_name [$path_end pin]]
+      set slack [sta::time_sta_ui [$path_end slack]]
+      set cells [expr {min(4, max(1, int(ceil(($hold_margin - $slack) / 15.0))))}]
+      if {![dict exists $hold_loads $pin] || [dict get $hold_loads $pin] < $cells} {
+        dict set hold_loads $pin $cells
       }
+      incr count
     }
-    foreach load $loads {
-      insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $load] -buffer_name ${prefix}_hold_$held -net_name ${prefix}_hold_net_$held
-      incr held
-    }
-    puts "eco: hold round $round in $mode mode, [llength $loads] delay cells"
-    if {[llength $loads] == 0} break
   }
+  puts "eco: $count hold endpoints of the patch in $mode mode"
 }
 read_sdc constraints/wbp_func.sdc
+
+# slew and capacitance 20% inside their limits, over the whole design: it found 34 slew and 7
+# capacitance misses on run 12's patched database, on the new nets that take many loads
+set_thread_count 1
+repair_design -slew_margin 20 -cap_margin 20
+
+unset_dont_use $hold_cell
+set held 0
+dict for {pin cells} $hold_loads {
+  for {set k 0} {$k < $cells} {incr k} {
+    insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $pin] -buffer_name ${prefix}_hold_$held -net_name ${prefix}_hold_net_$held
+    incr held
+  }
+}
 set_dont_use $hold_cell
-estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
+puts "eco: $held delay cells on [dict size $hold_loads] hold endpoints"
 
 # new buffers, delay cells and resized cells are legalised with the new cells
 collect_new

@@ -335,6 +335,7 @@ class Table:
         self.nodes = []
         self.signatures = []
         self.functions = {}
+        self.patterns = 0
 
     def leaf(self, key):
         if key not in self.keys:
@@ -422,14 +423,19 @@ def leaves_of(table, nodes):
     return found
 
 
+def run_abc(table, pairs, folder, abc, stem, command):
+    # the two sides of the pairs as BLIF over their shared leaves, then abc's command on them
+    leaves = sorted(leaves_of(table, [a for a, _ in pairs] + [b for _, b in pairs]))
+    write_blif(table, [a for a, _ in pairs], leaves, f"{folder}/{stem}_a.blif")
+    write_blif(table, [b for _, b in pairs], leaves, f"{folder}/{stem}_b.blif")
+    return subprocess.run([abc, "-c", command.format(a=f"{folder}/{stem}_a.blif", b=f"{folder}/{stem}_b.blif")],
+                          capture_output=True, text=True)
+
+
 def proved(table, pairs, folder, abc):
     if not pairs:
         return set()
-    leaves = sorted(leaves_of(table, [a for a, _ in pairs] + [b for _, b in pairs]))
-    write_blif(table, [a for a, _ in pairs], leaves, f"{folder}/cec_a.blif")
-    write_blif(table, [b for _, b in pairs], leaves, f"{folder}/cec_b.blif")
-    result = subprocess.run([abc, "-c", f"cec {folder}/cec_a.blif {folder}/cec_b.blif"],
-                            capture_output=True, text=True)
+    result = run_abc(table, pairs, folder, abc, "cec", "cec {a} {b}")
     if "Networks are equivalent" in result.stdout:
         return set(pairs)
     if "NOT EQUIVALENT" not in result.stdout:
@@ -438,6 +444,38 @@ def proved(table, pairs, folder, abc):
         return set()
     half = len(pairs) // 2
     return proved(table, pairs[:half], folder, abc) | proved(table, pairs[half:], folder, abc)
+
+
+def counterexample(table, pairs, folder, abc):
+    # leaf values under which the two sides of at least one pair differ, from abc's SAT solver on
+    # their miter; None where abc finds none
+    result = run_abc(table, pairs, folder, abc, "cex", "miter {a} {b}; sat; write_cex -n " + f"{folder}/cex.txt")
+    if "UNSATISFIABLE" in result.stdout:
+        return None
+    if "SATISFIABLE" not in result.stdout:
+        raise SystemExit(f"eco_netlist: abc gave no verdict on a miter\n{result.stdout}{result.stderr}")
+    values = {}
+    for line in open(f"{folder}/cex.txt"):
+        match = re.match(r"l(\d+)=([01])$", line.strip())
+        if match:
+            values[int(match.group(1))] = int(match.group(2))
+    if not values:
+        raise SystemExit(f"eco_netlist: abc's counterexample has no leaf values ({folder}/cex.txt)")
+    return values
+
+
+def add_pattern(table, values):
+    # the counterexample takes the place of one random pattern, and every gate is simulated again
+    # (a gate's node always follows its children's)
+    position = table.patterns % WIDTH
+    table.patterns += 1
+    bit = 1 << position
+    for node, value in values.items():
+        table.signatures[node] = (table.signatures[node] & ~bit) | (bit if value else 0)
+    for node, key in enumerate(table.nodes):
+        if key[0] == "gate":
+            _, function, inputs, children = key
+            table.signatures[node] = table.functions[(function, inputs)]([table.signatures[c] for c in children], MASK)
 
 
 # buffers
@@ -1043,25 +1081,51 @@ def main():
             end_of[(name, pin)] = (key, net)
 
     # random patterns can miss a rare difference (a compare against a constant), so every
-    # endpoint behind a replacement is proved by abc, and one that fails is copied
+    # endpoint behind a replacement is proved by abc. Where abc tells endpoints apart, its
+    # counterexamples join the simulation patterns, until the patterns tell every such endpoint
+    # apart too, and the search is made again, up to three times; the endpoints of the attempt
+    # with fewest endpoints still apart are then copied.
     evaluator = Evaluator(base, table)
-    substitutions, pin_substitutions, wrong = rectify(base, patched, table, evaluator, base_ends, patched_ends,
-                                                      options.candidates)
+    attempts = []
+    for attempt in range(4):
+        evaluator.value = {net: table.signatures[base.net_id(net)] for net in evaluator.value}
+        evaluator.pinned = {}
+        substitutions, pin_substitutions, wrong = rectify(base, patched, table, evaluator, base_ends, patched_ends,
+                                                          options.candidates)
+        rectified_ids = {net: form_id(net, form) for net, form in substitutions.items()}
+        rectified_pins = {site: form_id(net, form) for site, (net, form) in pin_substitutions.items()}
+        starts = set(substitutions)
+        for name, pin in pin_substitutions:
+            starts |= outputs_of(name)
+        altered = evaluator.fanout(starts)
+        pairs = []
+        for end, (key, net) in sorted(end_of.items()):
+            if key in patched_ends and (net in altered or end in refuted) and end not in wrong:
+                pairs.append((end, base.net_id(net, rectified_ids, rectified_pins), patched.net_id(patched_ends[key][0][2])))
+        equal = proved(table, [(old, new) for _, old, new in pairs], folder, options.abc)
+        unproved = [end for end, old, new in pairs if (old, new) not in equal and old != new]
+        attempts.append((len(unproved), attempt, substitutions, pin_substitutions, wrong, rectified_ids,
+                         rectified_pins, altered, pairs, unproved))
+        if not unproved or attempt == 3:
+            break
+        apart = [(old, new) for end, old, new in pairs if (old, new) not in equal and old != new]
+        found = 0
+        while found < 64:
+            left = [(old, new) for old, new in apart if table.signatures[old] == table.signatures[new]]
+            if not left:
+                break
+            values = counterexample(table, left, folder, options.abc)
+            if values is None:
+                raise SystemExit("eco_netlist: abc told endpoints apart but finds no counterexample on their miter")
+            add_pattern(table, values)
+            found += 1
+        print(f"eco_netlist: attempt {attempt}: {len(unproved)} endpoints behind replacements told apart by abc, "
+              f"{found} counterexamples added to the patterns")
+    (_, attempt, substitutions, pin_substitutions, wrong, rectified_ids, rectified_pins, altered, pairs,
+     unproved) = min(attempts, key=lambda item: (item[0], item[1]))
     rewired_ends = set(wrong)
-    rectified_ids = {net: form_id(net, form) for net, form in substitutions.items()}
-    rectified_pins = {site: form_id(net, form) for site, (net, form) in pin_substitutions.items()}
-    starts = set(substitutions)
-    for name, pin in pin_substitutions:
-        starts |= outputs_of(name)
-    altered = evaluator.fanout(starts)
-    pairs = []
-    for end, (key, net) in sorted(end_of.items()):
-        if key in patched_ends and (net in altered or end in refuted) and end not in rewired_ends:
-            pairs.append((end, base.net_id(net, rectified_ids, rectified_pins), patched.net_id(patched_ends[key][0][2])))
-    equal = proved(table, [(old, new) for _, old, new in pairs], folder, options.abc)
-    unproved = [end for end, old, new in pairs if (old, new) not in equal and old != new]
     if unproved:
-        print(f"eco_netlist: {len(unproved)} rewired endpoints not proved, their cones are copied instead")
+        print(f"eco_netlist: attempt {attempt} kept, {len(unproved)} rewired endpoints not proved, their cones are copied instead")
         rewired_ends |= set(unproved)
 
     # every base net by structure and by simulation, except those whose function the patch changes
