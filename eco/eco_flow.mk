@@ -91,13 +91,14 @@ eco-signoff-rest:
 	exit $$status
 
 # eco2 starts from eco1's routed database as soon as that is written, while eco1 is filled,
-# signed off and checked beside it
+# signed off and checked beside it, after the cell report's failing case
 eco-signoff:
 	status=0; \
 	$(MAKE) --no-print-directory eco-flow VARIANT=eco1 || status=1; \
 	mkdir -p $(ECO_BUILD)/eco1; \
-	($(MAKE) --no-print-directory eco-signoff-rest VARIANT=eco1 > $(ECO_BUILD)/eco1/signoff_rest.log 2>&1; \
-	  echo $$? > $(ECO_BUILD)/eco1/signoff_rest.status) & \
+	(s=0; $(MAKE) --no-print-directory eco-report-fails || s=1; \
+	  $(MAKE) --no-print-directory eco-signoff-rest VARIANT=eco1 || s=1; \
+	  echo $$s > $(ECO_BUILD)/eco1/signoff_rest.status) > $(ECO_BUILD)/eco1/signoff_rest.log 2>&1 & \
 	$(MAKE) --no-print-directory eco-flow VARIANT=eco2 || status=1; \
 	wait; \
 	cat $(ECO_BUILD)/eco1/signoff_rest.log; \

@@ -980,10 +980,9 @@ def rectify(base, patched, table, evaluator, base_ends, patched_ends, candidates
     results = []
     for number, order in enumerate(orders):
         found = search(order)
-        results.append((copies(*found), number))
+        results.append((copies(*found), number, found))
         print(f"eco_netlist: search order {number}: {results[-1][0]} gates to copy, {len(found[2])} endpoints left")
-    best = min(results)[1]
-    return search(orders[best])
+    return min(results, key=lambda result: result[:2])[2]
 
 
 def main():
