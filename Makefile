@@ -149,13 +149,14 @@ $(OUT)/wbp_slow.lib $(OUT)/wbp_fast.lib $(OUT)/wbp.lef &: $(STAMPS)/views.sig | 
 
 views: $(OUT)/wbp_slow.lib $(OUT)/wbp_fast.lib $(OUT)/wbp.lef
 
-# hand-off of one revision: GDS, netlist, abstract, Liberty and SPEF for each corner, the SDC of
-# each mode, the timing reports and the IR report of its sign-off run. The kit's extraction rules
-# hold one RC corner, so both corners' SPEF come from the same extraction.
+# hand-off of one revision: GDS, routed database, netlist, abstract, Liberty and SPEF for each
+# corner, the SDC of each mode, the timing reports and the IR report of its sign-off run. The
+# kit's extraction rules hold one RC corner, so both corners' SPEF come from the same extraction.
 define handoff_copy
 	rm -rf $(3)
 	mkdir -p $(3)
 	cp $(1)/final.gds $(3)/wbp.gds
+	cp $(1)/final.odb $(3)/wbp.odb
 	cp $(1)/final.v $(3)/wbp.v
 	cp $(1)/wbp.lef $(1)/wbp_slow.lib $(1)/wbp_fast.lib $(3)/
 	for corner in slow fast; do cp $(1)/final.spef $(3)/wbp_$$corner.spef; done

@@ -127,6 +127,7 @@ Hand-off views
 file                       content
 =========================  ==============================================
 ``wbp.gds``                layout with fill
+``wbp.odb``                routed database with fill (OpenROAD)
 ``wbp.v``                  netlist of the routed block
 ``wbp.lef``                abstract, with the occupied layers bloated
 ``wbp_slow.lib``           timing model at the slow corner (SS)
