@@ -14,6 +14,9 @@ MASK = (1 << WIDTH) - 1
 # a net is offered to abc as equal to a base net only if it toggles in this many patterns each
 # way, because rare functions (wide compares, decoders) look alike, or constant, over random inputs
 ENTROPY = 32
+# endpoints that abc may tell apart behind the replacements before the search is made again: a
+# few copied cones cost less than another search (ECO 1: 12 minutes a search, 1 to 3 endpoints)
+RETRY_ABOVE = 8
 
 
 # liberty
@@ -1080,10 +1083,10 @@ def main():
             end_of[(name, pin)] = (key, net)
 
     # random patterns can miss a rare difference (a compare against a constant), so every
-    # endpoint behind a replacement is proved by abc. Where abc tells endpoints apart, its
-    # counterexamples join the simulation patterns, until the patterns tell every such endpoint
-    # apart too, and the search is made again, up to three times; the endpoints of the attempt
-    # with fewest endpoints still apart are then copied.
+    # endpoint behind a replacement is proved by abc. Where abc tells more than RETRY_ABOVE
+    # endpoints apart, its counterexamples join the simulation patterns, until the patterns tell
+    # every such endpoint apart too, and the search is made again, up to three times; the
+    # endpoints of the attempt with fewest endpoints still apart are then copied.
     evaluator = Evaluator(base, table)
     attempts = []
     for attempt in range(4):
@@ -1105,7 +1108,7 @@ def main():
         unproved = [end for end, old, new in pairs if (old, new) not in equal and old != new]
         attempts.append((len(unproved), attempt, substitutions, pin_substitutions, wrong, rectified_ids,
                          rectified_pins, altered, pairs, unproved))
-        if not unproved or attempt == 3:
+        if len(unproved) <= RETRY_ABOVE or attempt == 3:
             break
         apart = [(old, new) for end, old, new in pairs if (old, new) not in equal and old != new]
         found = 0
