@@ -340,70 +340,7 @@ dict for {index flops} $chains {
 }
 close $stream
 
-# sweep of the gates left without loads
-proc has_loads {net} {
-  if {[llength [$net getBTerms]]} {
-    return 1
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-set swept 0
-set work $orphans
-while {[llength $work]} {
-  set net [$block findNet [lindex $work end]]
-  set work [lrange $work 0 end-1]
-  if {$net eq "NULL" || [$net isSpecial] || [has_loads $net]} continue
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq ""} {
-    dict unset touched [$net getName]
-    odb::dbNet_destroy $net
-    continue
-  }
-  set master [$driver getMaster]
-  if {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL)} [$master getName]]} continue
-  set live 0
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [has_loads [$iterm getNet]]} {
-      set live 1
-    }
-  }
-  if {$live} continue
-  set inputs {}
-  set outputs {}
-  foreach iterm [$driver getITerms] {
-    set pin_net [$iterm getNet]
-    if {$pin_net eq "NULL" || [$pin_net isSpecial]} continue
-    if {[$iterm isOutputSignal]} {
-      lappend outputs $pin_net
-    } else {
-      lappend inputs $pin_net
-    }
-  }
-  odb::dbInst_destroy $driver
-  incr swept
-  foreach output $outputs {
-    if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
-      dict unset touched [$output getName]
-      odb::dbNet_destroy $output
-    }
-  }
-  foreach input $inputs {
-    touch $input
-    lappend work [$input getName]
-  }
-}
-puts "eco: [llength $added] cells added, $swept swept, $swapped rewired pins found swapped"
+puts "eco: [llength $added] cells added, $swapped rewired pins found swapped"
 
 # new loads of a base net move to the net of its repair buffer tree whose driver is nearest,
 # because the root of a buffered net (a reset, a select) has no drive to spare
@@ -618,6 +555,82 @@ dict for {pin cells} $hold_loads {
 }
 set_dont_use $hold_cell
 puts "eco: $held delay cells on [dict size $hold_loads] hold endpoints"
+
+# sweep of the gates left without loads
+# It comes after every cell has been added. With the sweep ahead of the repair, the router
+# stopped reading run 13's eco1 design (DRT-0106: pin B of a new buffer not found), taken to be a
+# new buffer given the database place of a swept gate; the cause was not traced further.
+set added_names [lmap inst $added {$inst getName}]
+proc has_loads {net} {
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set swept 0
+set work $orphans
+while {[llength $work]} {
+  set net [$block findNet [lindex $work end]]
+  set work [lrange $work 0 end-1]
+  if {$net eq "NULL" || [$net isSpecial] || [has_loads $net]} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    dict unset touched [$net getName]
+    odb::dbNet_destroy $net
+    continue
+  }
+  set master [$driver getMaster]
+  if {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL)} [$master getName]]} continue
+  set live 0
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [has_loads [$iterm getNet]]} {
+      set live 1
+    }
+  }
+  if {$live} continue
+  set inputs {}
+  set outputs {}
+  foreach iterm [$driver getITerms] {
+    set pin_net [$iterm getNet]
+    if {$pin_net eq "NULL" || [$pin_net isSpecial]} continue
+    if {[$iterm isOutputSignal]} {
+      lappend outputs $pin_net
+    } else {
+      lappend inputs $pin_net
+    }
+  }
+  odb::dbInst_destroy $driver
+  incr swept
+  foreach output $outputs {
+    if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+      dict unset touched [$output getName]
+      odb::dbNet_destroy $output
+    }
+  }
+  foreach input $inputs {
+    touch $input
+    lappend work [$input getName]
+  }
+}
+set added {}
+foreach name $added_names {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    lappend added $inst
+  }
+}
+puts "eco: $swept swept, [llength $added] cells added"
 
 # new buffers, delay cells and resized cells are legalised with the new cells
 collect_new
