@@ -13,7 +13,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 FLOW_COMMON := flow/config.tcl flow/load.tcl
 
 .PHONY: all synth floorplan pdn place cts grt route eco finish views reports lanes1 ci picture check-floorplan check-floorplan-fails clean-flow FORCE
-.PHONY: clock-slew clock-slew-fails clock-tree-report signoff handoff
+.PHONY: clock-slew clock-slew-fails clock-tree-report signoff handoff handoff-excerpts
 
 all: place
 
@@ -170,6 +170,15 @@ HANDOFF_ROOT ?= build/handoff
 SIGNOFF_OUT ?= build/signoff/wbp
 handoff: views reports
 	$(call handoff_copy,$(OUT),$(SIGNOFF_OUT),$(HANDOFF_ROOT)/base)
+
+# heads of a hand-off's reports and its file sizes, for runs/
+# make handoff-excerpts HANDOFF_DIR=build/handoff/base EXCERPT_OUT=runs/NN_handoff_excerpts.txt EXCERPT_TITLE="..."
+HANDOFF_DIR ?= $(HANDOFF_ROOT)/base
+handoff-excerpts:
+	{ echo "$(EXCERPT_TITLE)"; echo; \
+	  for f in timing_func_fast.rpt timing_func_slow.rpt timing_scan_fast.rpt timing_scan_slow.rpt ir_report.txt; do \
+	    echo "== $$f"; head -n 23 $(HANDOFF_DIR)/$$f || exit 1; echo; done; \
+	  echo "== files (bytes)"; cd $(HANDOFF_DIR) && for f in *; do echo "$$(stat -c %s $$f) $$f"; done; } > $(EXCERPT_OUT)
 
 # timing reports of the final layout, one session for each mode and corner
 $(STAMPS)/reports.sig: $(STAMPS)/finish.sig FORCE

@@ -106,15 +106,26 @@ eco-signoff:
 	$(MAKE) --no-print-directory eco-signoff-rest VARIANT=eco2 || status=1; \
 	exit $$status
 
-# hand-off of a patched revision (eco2 unless named), from its routed database and sign-off run
+# hand-off of a patched revision (eco2 unless named), from its routed database and sign-off run.
+# The views and reports are files of their own (make eco-handoff-views), so that they can be
+# written while the revision's sign-off run is still going.
 HANDOFF_VARIANT ?= eco2
 HANDOFF_OUT = $(ECO_BUILD)/$(HANDOFF_VARIANT)
-.PHONY: eco-handoff
-eco-handoff:
+ECO_VIEWS = $(HANDOFF_OUT)/wbp_slow.lib $(HANDOFF_OUT)/wbp_fast.lib $(HANDOFF_OUT)/wbp.lef
+ECO_TIMING_REPORTS = $(foreach mode,func scan,$(foreach corner,slow fast,$(HANDOFF_OUT)/reports/timing_$(mode)_$(corner).rpt))
+.PHONY: eco-handoff eco-handoff-views
+
+$(ECO_VIEWS) &: $(HANDOFF_OUT)/final.odb
 	for corner in slow fast; do \
 	  OUT_DIR=$(HANDOFF_OUT) CORNER=$$corner $(OPENROAD) flow/views.tcl > $(HANDOFF_OUT)/11_views_$$corner.log 2>&1 || exit 1; \
 	done
+
+$(ECO_TIMING_REPORTS) &: $(HANDOFF_OUT)/final.odb $(HANDOFF_OUT)/final.spef
 	for mode in func scan; do for corner in slow fast; do \
 	  OUT_DIR=$(HANDOFF_OUT) MODE=$$mode CORNER=$$corner $(OPENROAD) flow/reports.tcl > $(HANDOFF_OUT)/12_reports_$${mode}_$$corner.log 2>&1 || exit 1; \
 	done; done
+
+eco-handoff-views: $(ECO_VIEWS) $(ECO_TIMING_REPORTS)
+
+eco-handoff: eco-handoff-views
 	$(call handoff_copy,$(HANDOFF_OUT),$(HANDOFF_OUT)/signoff,$(HANDOFF_ROOT)/$(HANDOFF_VARIANT))
