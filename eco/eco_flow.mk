@@ -85,8 +85,10 @@ eco-signoff-rest:
 	mkdir -p $(ECO_TREE)/runs && cp runs/signoff.csv $(ECO_TREE)/runs/signoff.csv; \
 	(cd $(ECO_TREE) && signoff run signoff/$(VARIANT).toml -j $(SIGNOFF_THREADS) -D start=$(abspath $(ECO_START)) \
 	  --out $(abspath $(ECO_OUT))/signoff $(if $(RECORD),--record)) || status=1; \
-	$(if $(RECORD),{ grep -v "^wbp-$(VARIANT)," runs/signoff.csv; grep "^wbp-$(VARIANT)," $(ECO_TREE)/runs/signoff.csv; } > $(ECO_OUT)/signoff.csv \
-	  && cp $(ECO_OUT)/signoff.csv runs/signoff.csv || status=1;) \
+	if [ -n "$(RECORD)" ]; then \
+	  { grep -v "^wbp-$(VARIANT)," runs/signoff.csv; grep "^wbp-$(VARIANT)," $(ECO_TREE)/runs/signoff.csv; } > $(ECO_OUT)/signoff.csv \
+	    && cp $(ECO_OUT)/signoff.csv runs/signoff.csv || status=1; \
+	fi; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
