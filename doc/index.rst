@@ -9,3 +9,4 @@ Batik-WBP
    integration
    design_review
    protocol_models
+   release

@@ -33,6 +33,9 @@ E3   f4cf99f   routed repair        -58.8      -0.443      +7.7       0         
 E4   see E4    ECO 1 on run 11      -138.3     -6.307      +1.5       0         0      n/a
 E5   see E5    ECO 2 on E4          -491.9     -36.58      +1.5       0         0      n/a
 E6   8bd9332   ECO 1 on run 12      stopped    stopped     stopped    n/a       n/a    n/a
+13   27d263b   whole sign-off       -26.9      -0.409      +5.0       0         0      32,069
+13e  f1299a0   ECO 1 on run 13      -119.1     -13.81      +4.5       0         0      n/a
+13e  f1299a0   ECO 2 on 13e's eco1  -156.1     -31.27      +3.5       0         0      n/a
 ===  ========  ===================  =========  ==========  =========  ========  =====  =========
 
 Run 1 used the parent of 51b3e7a with the same flow. Records: run 1 (first placement), run 2 (credit and status paths), run 4
@@ -63,5 +66,8 @@ route, a 5 ps setup margin in the repair stage and the fixed outline.
 Records E4 and E5: the functional ECO stage on run 11's routed database,
 ECO 1 on the base and ECO 2 on the eco1 database, each signed off with
 its own configuration. Record E6: the same stage on run 12's database,
-stopped by a crash in the patch's net repair. runs/signoff.csv holds the figures that the
-sign-off command recorded from run 12.
+stopped by a crash in the patch's net repair. Record 13: the release run,
+whose base is run 12's layout to the byte, with both ECOs on it (13e,
+the ECO stage of commit f1299a0) and the hand-off of base and eco2.
+runs/signoff.csv holds the figures that the sign-off command recorded
+from run 13 under the names wbp, wbp-eco1 and wbp-eco2.

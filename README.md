@@ -9,21 +9,22 @@ the codewords to 16 flash dies under per-die credits. It is one flat block
 in ASAP7 with 16 SRAM macros, timed at the slow corner (SS, 0.63 V, 100 C)
 with a core clock of 888 ps (1.125 GHz).
 
-The design is **not signed off**, and release 1.0 has not been made. Run
-12 (commit 96c61d2) took the base from a clean checkout to GDS and
-through the whole sign-off run in both modes. With the pending list of
-commit 0f1d2ff the verdict is SIGNOFF OPEN, 26 checks pass, and the
-figures are recorded in runs/signoff.csv. Setup misses by 26.9 ps at 47
-endpoints (run 11 came within 0.3 ps at one), seven intake port
-registers lie too far from the mean clock arrival, and the project's
-clock-slew script fails on one tree repeater, each on a row of
-signoff/pending. Both ECOs have been through the functional ECO stage
-and their own sign-off configurations on run 11's routed database
-(trials E4 and E5). Both are proved equivalent to their patched RTL, and
-both miss the 150-cell limit and setup, so neither revision is signed
-off (see Revisions).
+Release 1.0 is the commit that brings this README and the release note
+doc/release.rst. **No revision is signed off.** Run 13 built the base
+with `make signoff RECORD=1` from a clean checkout and took both ECOs
+through the ECO stage (commit f1299a0), their own sign-off
+configurations and the project's checks on that base; record
+runs/13_release_run.rst says how its steps were run. Run 13's routed
+base database is byte for byte run 12's, and so are its figures.
 
-![run 12's layout: cell density in 2 um tiles, macros grey; store macros along the north edge with the intake above their channels, read-back macros south-west, staging on the east edge](runs/layout_final.png)
+| revision | sign-off verdict (run 13) | open |
+|---|---|---|
+| base | SIGNOFF OPEN, 26 passed | setup -26.9 ps at 47 endpoints; 7 intake port registers up to 100.4 ps from the mean clock arrival; one tree repeater at 130.1 ps in the project's clock-slew script |
+| eco1 | SIGNOFF OPEN, 26 passed | 2,008 cells added against 150 (project's cell report); setup -119.1 ps; the base's port registers |
+| eco2 (both ECOs) | SIGNOFF OPEN, 26 passed | setup -156.1 ps; the base's port registers; 16 cells added, within the limit |
+| base, release bars (`--release`) | SIGNOFF FAIL, 27 passed | slack and clocks, since a release allows nothing open |
+
+![run 13's layout (the same as run 12's): cell density in 2 um tiles, macros grey; store macros along the north edge with the intake above their channels, read-back macros south-west, staging on the east edge](runs/layout_final.png)
 
 ## Targets and results
 
@@ -32,23 +33,23 @@ runs/signoff.csv and a record of each run that decided something).
 
 | target | required | measured | source |
 |---|---|---|---|
-| throughput, sustained workload and whole pages | at most 1,072 cycles a page | 1,072 in both streams | bench, run 12 |
-| core clock, placed, slow corner | 888 ps, worst slack no worse than -44 ps at placement | worst +12.4 ps, total 0 | run 12 |
-| core clock, signed off | 888 ps with extracted parasitics, all corners | setup -26.9 ps at the slow corner, 47 endpoints (run 11: -0.3 ps, one endpoint) | run 12, **miss** |
-| hold | met at every corner | +5.0 ps (fast corner) | run 12 |
-| cells | about 48,000 | 57,997 after synthesis (LANES = 2) | run 12 |
-| outline | fixed at RTL freeze, at most 65,556 um2 | 65,556 um2 (280.368 x 233.820 um) | run 12 |
-| utilization | 46% at the start | 46.01% at the floorplan | run 12 |
-| SLVT cells | at most 25% | 0% (LVT, RVT clock gates) | run 12 |
-| scan chains | at most 500 flops each | 26 chains of 80 to 454 flops, all shifted on the final netlist | run 12 |
-| keep-out, pin sides, macro rows | as the floorplan section states | floorplan check passes on the final database | run 12 |
-| routing, DRC, LVS | clean | no router marker; drc and lvs pass | run 12 |
-| static IR drop | at most 3% a rail | 2.03% (14.2 mV) at 184.3 mW | run 12 |
-| slew | Liberty limits (320 ps) | no pin over | run 12 |
-| clock-path slew | at most 60 ps | register and macro pins within 60 ps (52.5 ps at sign-off); one tree repeater at 130.1 ps (project's script) | run 12, **miss** |
-| port registers | within 44.4 ps of the mean arrival | 7 of 1,810 over, worst 100.4 ps after the mean (slow corner) | run 12, **miss** |
-| mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | run 12 |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | run 12 |
+| throughput, sustained workload and whole pages | at most 1,072 cycles a page | 1,072 in both streams | bench, run 13 |
+| core clock, placed, slow corner | 888 ps, worst slack no worse than -44 ps at placement | worst +12.4 ps, total 0 | run 13 |
+| core clock, signed off | 888 ps with extracted parasitics, all corners | setup -26.9 ps at the slow corner, 47 endpoints (run 11: -0.3 ps, one endpoint) | run 13, **miss** |
+| hold | met at every corner | +5.0 ps (fast corner) | run 13 |
+| cells | about 48,000 | 57,997 after synthesis (LANES = 2) | run 13 |
+| outline | fixed at RTL freeze, at most 65,556 um2 | 65,556 um2 (280.368 x 233.820 um) | run 13 |
+| utilization | 46% at the start | 46.01% at the floorplan | run 13 |
+| SLVT cells | at most 25% | 0% (LVT, RVT clock gates) | run 13 |
+| scan chains | at most 500 flops each | 26 chains of 80 to 454 flops, all shifted on the final netlist | run 13 |
+| keep-out, pin sides, macro rows | as the floorplan section states | floorplan check passes on the final database | run 13 |
+| routing, DRC, LVS | clean | no router marker; drc and lvs pass | run 13 |
+| static IR drop | at most 3% a rail | 2.03% (14.2 mV) at 184.3 mW | run 13 |
+| slew | Liberty limits (320 ps) | no pin over | run 13 |
+| clock-path slew | at most 60 ps | register and macro pins within 60 ps (52.5 ps at sign-off); one tree repeater at 130.1 ps (project's script) | run 13, **miss** |
+| port registers | within 44.4 ps of the mean arrival | 7 of 1,810 over, worst 100.4 ps after the mean (slow corner) | run 13, **miss** |
+| mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | run 13 |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | run 13 |
 
 The cell count is 20% over the plan's estimate. The two BCH lanes take
 about 17,400 cells each, most of them the XOR trees of the parity update,
@@ -56,25 +57,35 @@ and no logic was added or removed to reach a figure.
 
 ## Revisions
 
-| target | required | eco1 (trial E4) | eco2 (trial E5) |
+Both revisions of run 13, each on its own routed database, with the
+figures of its sign-off run (setup and hold at the slow and fast corners
+on the sign-off command's extraction) and of the project's cell report.
+
+| target | required | eco1 | eco2 (both ECOs) |
 |---|---|---|---|
-| start database | base, then eco1 | run 11, routed | eco1 of E4, routed |
+| start database | base, then eco1 | run 13's base, routed | run 13's eco1, routed |
 | bench on the patched RTL | every run passes | 16 of 16 | 16 of 16 |
 | equivalence to the patched RTL | proved | equiv passes | equiv passes |
-| cells added | at most 150 | 1,922, **miss** | 495, **miss** |
-| cells moved or resized | at most 1% | 4 (0.01%) | 0 |
-| macros, grid, clock tree, placement | unchanged | frozen passes with the except list (separate run) | frozen passes |
-| setup, slow corner | met | -138.3 ps, **miss** | -491.9 ps, **miss** |
-| hold | met | +1.5 ps | +1.5 ps |
-| scan shift, four-state | pass | pass | pass |
-| sign-off verdict | SIGNOFF PASS | FAIL (also run 11's misses and no record row) | FAIL (the same) |
+| cells added | at most 150 | 2,008, **miss** | 16 |
+| cells moved or resized | at most 1% | 4 resized, 2 moved (0.01%) | 0 |
+| macros, grid, clock tree, placement | unchanged | frozen passes | frozen passes |
+| setup, slow corner | met | -119.1 ps at 435 endpoints, **miss** | -156.1 ps at 576 endpoints, **miss** |
+| hold | met | +4.5 ps | +3.5 ps |
+| port registers' clock arrival | within 44.4 ps of the mean | the base's 7 registers, up to 101.5 ps, **miss** | the base's 7 registers, up to 101.4 ps, **miss** |
+| static IR drop | at most 3% a rail | 2.03% (14.2 mV) at 184.4 mW | 2.03% (14.2 mV) at 184.4 mW |
+| scan shift, four-state | pass | pass (26 chains) | pass (26 chains) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (26 passed; open: slack, clocks) | SIGNOFF OPEN (26 passed; open: slack, clocks) |
 
-ECO 2 patched alone on run 11 adds 30 cells, so the eco2 count comes from
-patching on top of eco1, where the proof refuted the small patch. The ECO
-trials ran on run 11 because run 12 finished after them. On run 12's
-database `make eco-signoff` stopped in ECO 1, when OpenROAD crashed
-(signal 11 in its timer) while repairing the new nets of a 2,484-cell
-patch (record E6), so no ECO revision exists on the current base.
+ECO 1's count comes from the line queues' entry arrays: the base folds the
+write-port decode and data of each of their 320 registers into its input
+gate, the patch moves the index, enable and data at once, and no base net
+can stand for them, so each register takes a copy of its cone (record 13;
+record E4 has the analysis). ECO 2 adds 16 cells on eco1, against 495 in
+trial E5, since abc's counterexamples now join the simulation patterns
+when it refutes a replacement. Both revisions carry the base's setup and
+clock-arrival misses, and each adds its own setup miss: ECO 1 on the
+landing buffers' shift control (-119.1 ps), ECO 2 on the enable of the
+output's clock gate (-156.1 ps on the flow's extraction).
 
 ## RTL freeze
 
@@ -94,7 +105,8 @@ evicted whole ran at 1,088 cycles a page (review row BR-1).
 
 Closed:
 
-- specification, interface, integration notes and review table (doc/)
+- specification, interface, integration notes, review table and the
+  release note (doc/)
 - Python reference model with its self-test, and two Murphi models of the
   page protocol and the directory pipeline (`make model`), run again on
   the merge of commit 3da1748: both pass and all nine variants fail
@@ -104,10 +116,10 @@ Closed:
   clock tree, global route with the tree balanced again on its
   parasitics, detailed route, the repair stage on the routed database
   (two rounds), fill, GDS, SPEF, netlist and the hand-off of the base
-  (`make handoff`: GDS, netlist, abstract LEF, Liberty and SPEF for the
-  slow and fast corners, SDC of each mode, timing and IR reports), all
-  from `make signoff`
-- on run 12's final layout, the sign-off command's lock, design, bench,
+  (`make handoff`: GDS, routed database, netlist, abstract LEF, Liberty
+  and SPEF for the slow and fast corners, SDC of each mode, timing and IR
+  reports), all from `make signoff`
+- on run 13's final layout, the sign-off command's lock, design, bench,
   coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
   placement, macros, grid, routing, power, ir, drc, lvs, corners,
   parasitics, electrical, sdc, constrained, exceptions and goals checks;
@@ -117,31 +129,39 @@ Closed:
   final database (each with a failing case)
 - ECO 1 and ECO 2 as RTL and bench patches (eco/); the whole bench passes
   on both variants (`make eco-bench VARIANT=eco1`, `VARIANT=eco2`)
+- the ECO stage on the routed base from make: ECO 1 on run 13's base and
+  ECO 2 on eco1, each patched, routed, filled, proved equivalent to its
+  patched RTL by the sign-off command, reported against the cell limits
+  by the project's cell report (with its failing case), signed off with
+  its own configuration and recorded under its own name in
+  runs/signoff.csv, with the scan shift and four-state checks on its
+  database, and the eco2 hand-off (`make eco-handoff`)
+- ECO 2's cell count: 16 added on eco1, none moved or resized
 
 Open (signoff/pending has each row):
 
-- base setup: -26.9 ps at 47 endpoints in run 12, -0.3 ps at one in run
-  11, the best of three closure passes (runs 10 to 12). The derate on the
-  tree's 320 ps of uncommon path costs about 32 ps on every path, and the
-  intake ports' setup and hold windows overlap (record 12)
+- base setup: -26.9 ps at 47 endpoints in runs 12 and 13, -0.3 ps at one
+  in run 11, the best of three closure passes (runs 10 to 12). The derate
+  on the tree's 320 ps of uncommon path costs about 32 ps on every path,
+  and the intake ports' setup and hold windows overlap (record 12)
 - seven intake port registers up to 100.4 ps after the mean clock
   arrival (run 11: four, up to 93 ps before it)
 - one clock-tree repeater at 130.1 ps of input slew (project's
   clock-slew script), at the end of a 56 um wire between two BUFx16f;
   it needs a repeater halfway, not a larger driver
-- the ECO revisions: cell counts (1,922 and 495 against 150) and setup
-  (-138.3 and -491.9 ps), on run 11's database; on run 12's database the
-  ECO 1 patch crashed OpenROAD in its net repair (record E6). The sign-off runs of the
-  ECOs have no row in runs/signoff.csv, the lock check reads nothing from
-  the patched tree, and `make signoff` has not yet run the ECO stage and
-  the eco2 hand-off from a clean checkout
+- ECO 1: 2,008 cells added against 150, and setup -119.1 ps on the
+  landing buffers' shift control; ECO 2: setup on the output clock gate's
+  enable (-156.1 ps on the flow's extraction). Both revisions keep the
+  base's misses, so neither can sign off before the base does
+- the sign-off command's lock check has no lock beside an ECO's patched
+  tree and reports N/A there; the ECO configurations include the same
+  limits file as the base
 - a stream of whole pages keeps the page period only at short read
   latencies, since the store holds two whole pages (review row BR-2)
-- release 1.0: not made, since no revision is signed off. The sign-off
-  command's release run on run 12's layout
-  (`signoff run signoff/wbp.toml --release`) ends SIGNOFF FAIL: 27 checks
-  pass (record among them) and slack and clocks fail, since a release
-  allows nothing open
+- the release is not signed off: the sign-off command's release run on
+  run 13's layout (`signoff run signoff/wbp.toml --release`) ends SIGNOFF
+  FAIL, 27 checks passed, slack and clocks failed, since a release allows
+  nothing open
 
 ## Use
 
@@ -158,9 +178,10 @@ four-state reset check, and the scan shift simulation.
 | `make model` | the Murphi models (needs the Debian package rumur) |
 | `make model-test` | the reference model's self-test |
 | `make fourstate` | four-state reset simulation in Icarus |
-| `make signoff` | the whole flow to GDS, the hand-off views and timing reports, the sign-off command and the project's own checks on the final layout, then both ECOs with their sign-off and the eco2 hand-off; about 3 hours for the base (`RECORD=1` writes runs/signoff.csv) |
+| `make signoff` | the whole flow to GDS, the hand-off views and timing reports, the sign-off command and the project's own checks on the final layout, then both ECOs with their sign-off and the eco2 hand-off; about 3 hours for the base and 2 more for the ECOs (`RECORD=1` writes runs/signoff.csv) |
 | `make handoff` | the base's hand-off views and reports in build/handoff/base |
-| `make eco-signoff` | ECO 1 on the routed base and ECO 2 on eco1's routed database, each patched, routed, filled, reported against the cell limits and signed off with its own configuration |
+| `make handoff-excerpts HANDOFF_DIR=... EXCERPT_OUT=...` | heads of a hand-off's reports and its file sizes, for runs/ |
+| `make eco-signoff` | ECO 1 on the routed base and ECO 2 on eco1's routed database (started as soon as that is written), each patched, routed, filled, reported against the cell limits, signed off with its own configuration and checked by the scan shift and four-state simulations (`RECORD=1` records each under its name; `ECO_BASE=` names another build of the base) |
 | `make eco-handoff` | the eco2 hand-off in build/handoff/eco2 |
 | `make reports` | timing reports of the final layout for each mode and corner (build/wbp/reports) |
 | `make eco-bench VARIANT=eco1` | the whole bench on a variant (eco1, or eco2 with both ECOs) |
