@@ -5,7 +5,7 @@ source flow/config.tcl
 # The patched database is written to DEF and read into a fresh one, which fills in a second.
 if {[info exists ::env(ECO_DEF)]} {
   read_lef $tech_lef
-  foreach lef [concat $cell_lefs $macro_lefs] {
+  foreach lef [concat $cell_lefs [list $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef] $macro_lefs] {
     read_lef $lef
   }
   read_def $::env(ECO_DEF)

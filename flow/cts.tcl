@@ -4,7 +4,9 @@ source flow/hold.tcl
 set out_dir $::env(OUT_DIR)
 
 read_db $out_dir/6_place.odb
+source flow/vt.tcl
 set_dont_use $dont_use
+bar_slvt
 read_sdc constraints/wbp_func.sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -283,8 +285,10 @@ report_worst_slack -max
 report_worst_slack -min
 write_db $out_dir/7_1_tree.odb
 
-# timing repair at both corners
+# timing repair at both corners, with SLVT open to the setup repair alone
+allow_slvt
 repair_timing -setup -setup_margin 0
+bar_slvt
 
 # hold repair in functional and shift mode
 repair_hold_both_modes $hold_margin

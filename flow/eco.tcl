@@ -2,7 +2,9 @@ source flow/config.tcl
 source flow/load.tcl
 source flow/hold.tcl
 read_db $::env(ECO_START)
+source flow/vt.tcl
 set_dont_use $dont_use
+bar_slvt
 set ::clock_tree_built 1
 read_sdc constraints/wbp_func.sdc
 source $platform_dir/setRC.tcl
@@ -85,7 +87,9 @@ size_clock_drivers 50 1 none
 # the router and the sign-off extraction read up to a picosecond apart (run 11: +0.35 ps by the
 # flow's extraction, -0.3 ps at sign-off), so setup repair aims 5 ps past zero
 repair_design -slew_margin 5 -cap_margin 5
+allow_slvt
 repair_timing -setup -setup_margin 5
+bar_slvt
 repair_hold_both_modes $hold_margin
 
 # only new and resized cells are legalised, the rest are locked in place

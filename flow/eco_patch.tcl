@@ -7,6 +7,7 @@ set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
 # timing of the patched database against its own extraction, in a session of its own
 if {[info exists ::env(ECO_SPEF)]} {
   read_db ${result}.odb
+  source flow/vt.tcl
   set ::clock_tree_built 1
   read_sdc constraints/wbp_func.sdc
   foreach corner {slow fast} {
@@ -24,7 +25,9 @@ if {[info exists ::env(ECO_SPEF)]} {
 }
 
 read_db $::env(ECO_BASE_DB)
+source flow/vt.tcl
 set_dont_use $dont_use
+bar_slvt
 set ::clock_tree_built 1
 read_sdc constraints/wbp_func.sdc
 source $platform_dir/setRC.tcl
@@ -43,7 +46,7 @@ if {[info exists ::env(ECO_PATCH)]} {
   # Python's string hashing is seeded for each process; the seed is fixed so that the patch, whose
   # search visits sets of net names, comes out the same on every run
   exec env PYTHONHASHSEED=0 $python scripts/eco_netlist.py ${result}_base.v $::env(ECO_NETLIST) \
-    --liberty {*}$slow_libs {*}$macro_libs --prefix $prefix --out ${result}_patch.tcl >@ stdout 2>@ stderr
+    --liberty {*}$slow_libs {*}$slvt_slow_libs {*}$macro_libs --prefix $prefix --out ${result}_patch.tcl >@ stdout 2>@ stderr
   source ${result}_patch.tcl
 }
 puts "eco: netlist patch in [expr {[clock seconds] - $start}] s"

@@ -3,6 +3,7 @@ source flow/load.tcl
 set out_dir $::env(OUT_DIR)
 
 read_db $out_dir/8_3_eco.odb
+source flow/vt.tcl
 set ::clock_tree_built 1
 read_sdc constraints/wbp_func.sdc
 

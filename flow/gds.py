@@ -13,9 +13,10 @@ arguments = parser.parse_args()
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 macros = ("fakeram_256x128", "fakeram_256x64", "fakeram_32x46")
-lefs = ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef"]
+lefs = ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
+        "asap7sc7p5t_28_SL_1x_220121a.lef"]
 lefs += [f"{macro}.lef" for macro in macros]
-libraries = ["asap7sc7p5t_28_L_220121a.gds", "asap7sc7p5t_28_R_220121a.gds"]
+libraries = ["asap7sc7p5t_28_L_220121a.gds", "asap7sc7p5t_28_R_220121a.gds", "asap7sc7p5t_28_SL_220121a.gds"]
 target = os.path.abspath(arguments.gds_file)
 picture = os.path.abspath(arguments.picture) if arguments.picture else None
 

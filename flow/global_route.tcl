@@ -4,7 +4,9 @@ source flow/hold.tcl
 set out_dir $::env(OUT_DIR)
 
 read_db $out_dir/8_0_tree_balanced.odb
+source flow/vt.tcl
 set_dont_use $dont_use
+bar_slvt
 set ::clock_tree_built 1
 read_sdc constraints/wbp_func.sdc
 source $platform_dir/setRC.tcl
@@ -34,7 +36,9 @@ global_route -start_incremental
 # the router has cost 24 ps of setup after this repair, so it aims 10 ps past zero, and slew
 # and capacitance 10% inside their limits
 repair_design -slew_margin 10 -cap_margin 10
+allow_slvt
 repair_timing -setup -setup_margin 10
+bar_slvt
 
 # hold repair in functional and shift mode
 repair_hold_both_modes $hold_margin

@@ -12,6 +12,8 @@ foreach lib [concat $libs $macro_libs] {
   read_liberty -corner $corner $lib
 }
 read_db $out_dir/final.odb
+set slvt_corners [list $corner]
+source flow/vt.tcl
 set ::clock_tree_built 1
 read_sdc constraints/wbp_$mode.sdc
 read_spef -corner $corner $out_dir/final.spef

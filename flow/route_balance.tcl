@@ -3,7 +3,9 @@ source flow/load.tcl
 set out_dir $::env(OUT_DIR)
 
 read_db $out_dir/7_cts.odb
+source flow/vt.tcl
 set_dont_use $dont_use
+bar_slvt
 set ::clock_tree_built 1
 read_sdc constraints/wbp_func.sdc
 source $platform_dir/setRC.tcl

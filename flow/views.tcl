@@ -12,6 +12,8 @@ foreach lib [concat $libs $macro_libs] {
   read_liberty -corner $corner $lib
 }
 read_db $out_dir/final.odb
+set slvt_corners [list $corner]
+source flow/vt.tcl
 
 # the model is written without the SDC's driving cells, which would otherwise be counted into
 # every arc from an input; the integrator's own drivers take their place

@@ -8,6 +8,11 @@ foreach lib [concat [set ${corner}_libs] $macro_libs] {
   read_liberty $lib
 }
 read_db $::env(ODB)
+set slvt_corners {}
+source flow/vt.tcl
+foreach lib [set slvt_${corner}_libs] {
+  read_liberty $lib
+}
 set ::clock_tree_built 1
 read_sdc constraints/wbp_$mode.sdc
 

@@ -295,9 +295,9 @@ def physical_masters(block):
 
 
 def map_cells(netlist, known):
-    # only RVT models are installed, and LVT and RVT cells share their function and pins
+    # only RVT models are installed, and every flavour shares its function and pins
     text = netlist.read_text()
-    text = re.sub(r"^(\s+\w+)_ASAP7_75t_L(?=\s)", r"\1_ASAP7_75t_R", text, flags=re.M)
+    text = re.sub(r"^(\s+\w+)_ASAP7_75t_(L|SL)(?=\s)", r"\1_ASAP7_75t_R", text, flags=re.M)
     netlist.write_text(text)
     used = set(re.findall(r"^\s+(\w+)\s+\S+\s*\(", text, flags=re.M)) - {"input", "output", "wire", "inout", "module", "assign"}
     missing = sorted(used - known)
