@@ -88,7 +88,7 @@ place: $(OUT)/6_place.odb
 
 # clock tree
 $(STAMPS)/cts.sig: $(STAMPS)/place.sig FORCE
-	$(call signature,,$< flow/cts.tcl flow/clock_balance.tcl flow/hold.tcl $(FLOW_COMMON) constraints/wbp_func.sdc constraints/wbp_scan.sdc)
+	$(call signature,,$< flow/cts.tcl flow/clock_balance.tcl flow/hold.tcl flow/vt.tcl $(FLOW_COMMON) constraints/wbp_func.sdc constraints/wbp_scan.sdc)
 
 $(OUT)/7_cts.odb: $(STAMPS)/cts.sig | $(OUT)/6_place.odb
 	OUT_DIR=$(OUT) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/7_cts.log
@@ -97,7 +97,7 @@ cts: $(OUT)/7_cts.odb
 
 # global route and its repair
 $(STAMPS)/grt.sig: $(STAMPS)/cts.sig FORCE
-	$(call signature,,$< flow/route_balance.tcl flow/global_route.tcl flow/clock_balance.tcl flow/hold.tcl $(FLOW_COMMON) constraints/wbp_func.sdc constraints/wbp_scan.sdc)
+	$(call signature,,$< flow/route_balance.tcl flow/global_route.tcl flow/clock_balance.tcl flow/hold.tcl flow/vt.tcl $(FLOW_COMMON) constraints/wbp_func.sdc constraints/wbp_scan.sdc)
 
 $(OUT)/8_2_global_route_repaired.odb: $(STAMPS)/grt.sig | $(OUT)/7_cts.odb
 	OUT_DIR=$(OUT) $(OPENROAD) flow/route_balance.tcl 2>&1 | tee $(LOGS)/8_route_balance.log
@@ -116,7 +116,7 @@ route: $(OUT)/8_route.odb
 
 # repair on the routed database against its extracted parasitics, and reroute of the touched nets
 $(STAMPS)/eco.sig: $(STAMPS)/route.sig FORCE
-	$(call signature,,$< flow/eco.tcl flow/extract.tcl flow/hold.tcl $(FLOW_COMMON) constraints/wbp_func.sdc constraints/wbp_scan.sdc)
+	$(call signature,,$< flow/eco.tcl flow/extract.tcl flow/clock_balance.tcl flow/hold.tcl flow/vt.tcl $(FLOW_COMMON) constraints/wbp_func.sdc constraints/wbp_scan.sdc)
 
 # two rounds, each against the parasitics of the wires that the round before it left
 $(OUT)/8_3_eco.odb: $(STAMPS)/eco.sig | $(OUT)/8_route.odb
@@ -131,7 +131,7 @@ eco: $(OUT)/8_3_eco.odb
 
 # fill, netlist and GDS
 $(STAMPS)/finish.sig: $(STAMPS)/eco.sig FORCE
-	$(call signature,,$< flow/finish.tcl flow/gds.py $(FLOW_COMMON) constraints/wbp_func.sdc)
+	$(call signature,,$< flow/finish.tcl flow/gds.py flow/vt.tcl $(FLOW_COMMON) constraints/wbp_func.sdc)
 
 $(OUT)/final.odb: $(STAMPS)/finish.sig | $(OUT)/8_3_eco.odb
 	OUT_DIR=$(OUT) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/9_finish.log
@@ -141,7 +141,7 @@ finish: $(OUT)/final.odb
 
 # hand-off views: abstract LEF, one Liberty model a corner (each in its own session) and the SDC
 $(STAMPS)/views.sig: $(STAMPS)/finish.sig FORCE
-	$(call signature,,$< flow/views.tcl flow/config.tcl constraints/wbp_func.sdc)
+	$(call signature,,$< flow/views.tcl flow/vt.tcl flow/config.tcl constraints/wbp_func.sdc)
 
 $(OUT)/wbp_slow.lib $(OUT)/wbp_fast.lib $(OUT)/wbp.lef &: $(STAMPS)/views.sig | $(OUT)/final.odb
 	OUT_DIR=$(OUT) CORNER=slow $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/10_views_slow.log
@@ -182,7 +182,7 @@ handoff-excerpts:
 
 # timing reports of the final layout, one session for each mode and corner
 $(STAMPS)/reports.sig: $(STAMPS)/finish.sig FORCE
-	$(call signature,,$< flow/reports.tcl flow/config.tcl constraints/wbp_func.sdc constraints/wbp_scan.sdc)
+	$(call signature,,$< flow/reports.tcl flow/vt.tcl flow/config.tcl constraints/wbp_func.sdc constraints/wbp_scan.sdc)
 
 TIMING_REPORTS := $(foreach mode,func scan,$(foreach corner,slow fast,$(OUT)/reports/timing_$(mode)_$(corner).rpt))
 
