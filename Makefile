@@ -13,7 +13,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 FLOW_COMMON := flow/config.tcl flow/load.tcl
 
 .PHONY: all synth floorplan pdn place cts grt route eco finish views reports lanes1 ci picture check-floorplan check-floorplan-fails clean-flow FORCE
-.PHONY: clock-slew clock-slew-fails clock-tree-report signoff handoff handoff-excerpts
+.PHONY: clock-slew clock-slew-fails clock-tree-report clock-tree-report-fails signoff handoff handoff-excerpts
 
 all: place
 
@@ -207,6 +207,13 @@ clock-slew-fails: $(OUT)/final.odb
 
 clock-tree-report: $(OUT)/final.odb
 	$(PYTHON) scripts/clock_tree_report.py $(OUT)/final.odb --spef $(OUT)/final.spef --gates
+
+# the report must stop on the placed design, which has no clock tree yet
+clock-tree-report-fails: $(OUT)/6_place.odb
+	if $(PYTHON) scripts/clock_tree_report.py $(OUT)/6_place.odb --corners slow > $(LOGS)/clock_tree_bad.log 2>&1; then \
+	  echo "clock-tree-report read a design without a clock tree"; exit 1; fi
+	grep -q "^slow: clk has no buffer or inverter" $(LOGS)/clock_tree_bad.log
+	@echo "clock-tree-report stops on a design without a clock tree"
 
 # floorplan and scan targets on the placed design
 FLOORPLAN_DATABASE ?= $(OUT)/6_place.odb

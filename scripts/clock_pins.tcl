@@ -27,12 +27,50 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   puts "parasitics estimated"
 }
 
+# worst setup paths, derated as in sign-off, and the port registers, for the clock-tree report
+# the report is captured and printed through Tcl, so that its lines keep their place among the others.
+if {[info exists ::env(PATHS)] && $::env(PATHS) ne ""} {
+  sta::redirect_string_begin
+  report_checks -path_delay max -group_path_count $::env(PATHS) -sort_by_slack -format full_clock_expanded -digits 2
+  foreach line [split [sta::redirect_string_end] \n] {
+    puts "report $line"
+  }
+
+  # port registers
+  # taken as the sign-off timing check takes them: the check ends of paths from the data inputs,
+  # less those under a delay limit, and the startpoints behind the outputs that have an output delay.
+  set inputs {}
+  foreach port [all_inputs] {
+    if {![sta::is_clock_src [sta::get_port_pin $port]]} {
+      lappend inputs $port
+    }
+  }
+  if {[llength $inputs]} {
+    foreach end [find_timing_paths -path_delay max -from $inputs -group_path_count 10000000] {
+      if {[$end is_path_delay] || !([$end is_check] || [$end is_latch_check])} continue
+      puts "port_register input [get_full_name [[$end target_clk_path] pin]]"
+    }
+  }
+  set outputs {}
+  foreach end [find_timing_paths -path_delay max -to [all_outputs] -group_path_count 10000000] {
+    if {[$end is_output_delay] && ![sta::is_clock [$end pin]]} {
+      lappend outputs [$end pin]
+    }
+  }
+  if {[llength $outputs]} {
+    foreach pin [get_fanin -to $outputs -flat -startpoints_only] {
+      puts "port_register output [get_full_name $pin]"
+    }
+  }
+}
+
 # latencies are read without the OCV derates, slews are not derated anyway
 unset_timing_derate
 
 # clock network
 # walked from each clock source through every cell that passes the clock on. A pin is printed once
-# as: clock, kind, slew, rise arrival and the clock gate above it.
+# as: clock, kind, slew, rise arrival and the clock gate above it; each tree cell with its stage,
+# and each sink with the number of cells above it.
 proc kind_of {pin} {
   set cell [get_cells -of_objects $pin]
   if {[get_property $pin is_register_clock]} {
@@ -59,12 +97,14 @@ proc report_pin {clock pin kind gate} {
 set seen {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
+  puts "clock $name [get_property $clock period]"
   set frontier {}
   foreach source [get_property $clock sources] {
     report_pin $name $source port -
     set port_net [[[ord::get_db_block] findBTerm [get_full_name $source]] getNet]
     lappend frontier [list [get_nets [$port_net getName]] -]
   }
+  set stage 0
   while {[llength $frontier]} {
     set next {}
     foreach item $frontier {
@@ -74,8 +114,12 @@ foreach clock [all_clocks] {
         dict set seen [get_full_name $pin] 1
         set kind [kind_of $pin]
         report_pin $name $pin $kind $gate
-        if {$kind in {register macro}} continue
+        if {$kind in {register macro}} {
+          puts "depth $name [get_full_name $pin] $stage"
+          continue
+        }
         set cell [get_cells -of_objects $pin]
+        puts "cell $name [get_full_name $cell] [get_property $cell ref_name] $kind [expr {$stage + 1}]"
         set below $gate
         if {$kind eq "gate"} {
           set below [get_full_name $cell]
@@ -91,6 +135,7 @@ foreach clock [all_clocks] {
       }
     }
     set frontier $next
+    incr stage
   }
 }
 

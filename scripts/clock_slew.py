@@ -7,9 +7,9 @@ import sys
 SESSION_SECONDS = 1800
 
 
-def clock_pins(odb, corner, mode, spef):
+def clock_pins(odb, corner, mode, spef, paths=None):
     """Runs one timing session and returns its clock-tree pins and report lines."""
-    environment = dict(os.environ, ODB=odb, CORNER=corner, MODE=mode, SPEF=spef or "")
+    environment = dict(os.environ, ODB=odb, CORNER=corner, MODE=mode, SPEF=spef or "", PATHS=str(paths or ""))
     command = ["openroad", "-no_init", "-no_splash", "-exit", "scripts/clock_pins.tcl"]
     try:
         result = subprocess.run(command, env=environment, capture_output=True, text=True,
