@@ -251,7 +251,7 @@ signoff:
 	$(MAKE) --no-print-directory finish views reports
 	status=0; \
 	signoff run signoff/wbp.toml -j $(SIGNOFF_THREADS) --out build/signoff/wbp $(if $(RECORD),--record) || status=1; \
-	for check in clock-slew clock-tree-report scan-shift fourstate check-floorplan handoff eco-signoff eco-handoff; do \
+	for check in clock-slew clock-tree-report clock-tree-report-fails scan-shift fourstate check-floorplan handoff eco-signoff eco-handoff; do \
 	  $(MAKE) --no-print-directory $$check SCAN_DATABASE=$(OUT)/final.odb FLOORPLAN_DATABASE=$(OUT)/final.odb || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
