@@ -312,8 +312,9 @@ reads its word at *t* + 3 or later, and late when the merge read it at
 When a write-back ends with a late line in one of its slots, the page is
 flagged for rewrite. The flag sets a sticky status bit and counts in the
 ``REWRITES`` register, and the late lines leave with the page's next
-write-back. ECO 1 removes the case by forwarding such lines into the merge
-(section ECO provisions).
+write-back. ECO 1 carries a late line into its write-back while the
+line's lane has not yet fetched its queue entry, and a line already
+fetched still flags the page (section ECO provisions).
 
 Ordering
 ~~~~~~~~
@@ -543,6 +544,35 @@ into their domains only through ``wbp_sync`` instances. The paths into the
 first stage of a synchroniser are the only timing exceptions, each with
 its reason written beside it in the constraints.
 
+The tree of ``clk`` is built by OpenROAD's builder from a root buffer at
+the pin, with BUFx4 to BUFx12f buffers on M4 to M7 (estimated at M5's 19
+ohm/um). Clock gates with more than 96 registers are split by location,
+and each copy sits at the centre of its group. A gate whose branch is
+early is delayed as a whole, and the leaf drivers are then brought to the
+90th percentile of their arrivals with BUFx2 delay buffers, on
+placement-estimated wires and again on the first global route. Clock
+wires longer than 50 um get repeaters.
+
+The floorplan bounds the insertion delay. The intake's line register, in
+the channels between the store macros and along the north edge, lies 200
+to 330 um from the clock pin at the middle of the south edge. A repeater
+stage every 35 um takes 22 to 26 ps at the slow corner, so the clock
+reaches those channels after about 320 ps, and the gate copy and its own
+tree add 180 to 240 ps. A tree balanced to those registers therefore has
+about 560 ps of insertion (trial T4 measured 564 ps on average), and the
+5% derates then take some 56 ps of the 371 ps that the ``in_`` ports
+leave inside. The builder's tree has about 480 ps at the slow corner and
+280 ps at the fast corner at the tree stage, and leaves the intake's
+registers late. Meeting the port-register target with a shorter tree
+needs a faster route to the north channels than repeaters every 35 um.
+
+Cells are LVT, and the clock gates RVT. The setup repairs after the tree,
+after global routing and on the routed database may swap a logic cell on
+a failing or near-failing path to its SLVT twin. Flip-flops, clock gates,
+clock buffers and hold delay cells never take SLVT, so the tree's delay
+and the hold margins do not depend on the swaps. The floorplan check holds
+the SLVT share to 25% of the cells.
+
 Power
 -----
 
@@ -680,19 +710,342 @@ control output is unknown after reset, and the clock-slew script.
 ECO provisions
 --------------
 
-ECO 1 forwards a line accepted after the merge has read its directory word
-into the merge select, while the line has not yet entered an encoder. The
-base line fetcher already holds the offset and state of every line between
-its directory read and its entry into the encoder, can issue a store read
-and can hold its lane, and the slot tracker marks each line of the ACTIVE
-page one cycle after acceptance. ECO 1 adds the offset compare there,
-holds a lane's entry while a matching line is in flight, reads the store
-again at the line's new index and leaves the field cleared, about 130
-cells.
+ECO 1 carries a late line in the write-back it came late for, as long as
+its lane has not yet fetched the line's queue entry. It is written for the
+netlist that exists: it keeps the next-state function of every register
+array, in particular the 320 registers of ``entry_hit``, ``entry_slot`` and
+``entry_index``, whose write decode synthesis folds into every entry, and
+it cuts in only at register outputs and inputs and at the one net of each
+lane that reads ``entry_hit`` at the fetch pointer.
 
-ECO 2 releases a codeword to a die only when the die's credits cover all
-67 of its beats. It changes the release test of a codeword's first beat
-from a credit of 1 to a credit of 67, a single comparator.
+A line accepted in cycle *t* has its offset in the intake's line register
+from *t* + 1, is placed at *t* + 2 (``decide_valid``), is known to be bound
+for a slot of the write-back at *t* + 3 (``flight[0]``), and has its store
+place in ``place_slot`` and ``place_index`` from *t* + 3 to *t* + 6. ECO 1
+decides at *t* + 3, from registers alone. No merge read falls in *t* + 2,
+so ``next_offset`` then still counts the reads up to *t* + 1, and the line
+is late exactly when its offset *o* lies below ``next_offset``. Its entry
+is entry *o*\[3:0] of lane *o*\[4]. The lane has not fetched it while
+``page_waiting`` is set, or while its fetch position {``codeword_next[4:1]``,
+``fetch_pointer[3:0]``} is at or below {0, *o*\[7:5], *o*\[3:0]}.
+
+A late line takes one of two paths:
+
+* Response forward. When the merge read the word in *t* + 1, that read is
+  in the directory's first stage at *t* + 2 (``op1`` is a merge read and
+  ``addr1`` is *o*, kept in ``read_just``), and its response reaches the
+  line queue at *t* + 4. In that cycle (``response_forward``) the
+  response's hit, slot and index are replaced by 1, ``place_slot`` and
+  ``place_index``, so the entry is written as if the directory had held
+  the line. Nothing waits.
+* Held forward. When the merge read the word earlier and the lane has not
+  fetched the entry by *t* + 3, ``forward`` is set from *t* + 4, and the
+  line waits in the intake's line register, since ``in_ready`` stays low
+  from the intake cycle *t* + 4 until the line has been read from the
+  store. ``line_addr``, ``place_slot`` and ``place_index`` therefore hold
+  the line. While the lane's fetch pointer is at the line's entry
+  (``forward_head``), the lane reads the entry as a hit, so its fetch goes
+  to the store port. ``forward_head`` already acts at *t* + 3, on a guess
+  made at *t* + 2 from ``decide_valid`` that ``flight[0]`` confirms at
+  *t* + 3, so a grant in that cycle is forwarded too. In the cycle after
+  the grant, ``fetch_step`` shows the step of ``fetch_pointer[0]`` while
+  ``forward_head`` still names the entry, and from then until
+  ``store_rd_ack`` takes the read (``forward_read``), the store read gets
+  the line's place instead of ``store_rd_slot`` and ``store_rd_index``
+  (``forward_select``).
+
+In both paths the line's directory write at *t* + 4 is dropped: ``op2[0]``
+reads 0 while ``line_kept`` is clear, which it is while ``forward`` or
+``response_forward`` is set, registered a cycle ahead. The line's field
+stays as the merge cleared it, its slot's valid count does not take it,
+and no rewrite is flagged. A single held forward is enough, because the
+intake takes no line while one waits.
+
+.. list-table:: ECO 1 cut-in points
+   :header-rows: 1
+   :widths: 40 60
+
+   * - base net
+     - change
+   * - ``entry_hit`` of each lane read at ``fetch_pointer[3:0]``
+     - ORed with ``forward_head`` of the lane, when ``flight[0]`` or
+       ``forward`` confirms it
+   * - outputs of ``u_directory`` registers ``dir_rsp_hit``,
+       ``dir_rsp_slot``, ``dir_rsp_index``
+     - line data while ``response_forward``
+   * - outputs of ``u_merge`` registers ``store_rd_slot``,
+       ``store_rd_index`` toward the store
+     - ``place_slot``, ``place_index`` while ``forward_select``
+   * - output of ``u_directory`` register ``op2[0]``
+     - 0 while ``line_kept`` is clear
+   * - input of ``in_ready``
+     - 0 while ``forward`` is set or being set
+   * - input of ``u_merge`` register ``fetch_pointer[0]`` of each lane
+     - read only, into ``fetch_step``
+
+Each register keeps its own hold gate and scan input on its original
+output. The new registers sit in ``u_merge``, and each takes the clock leaf
+and the scan chain place of the nearest merge register on the ungated
+clock:
+
+.. list-table:: ECO 1 registers
+   :header-rows: 1
+   :widths: 30 70
+
+   * - register
+     - meaning
+   * - ``read_just``
+     - at *t* + 3, the merge read the line's word in *t* + 1
+   * - ``response_forward``
+     - at *t* + 4, that line's response is at the line queue
+   * - ``forward``
+     - from *t* + 4, a held forward waits for its store read
+   * - ``forward_head[1:0]``
+     - the held line's entry is at the lane's fetch pointer, one cycle
+       late, which is harmless since a lane is busy for three cycles after
+       each grant
+   * - ``fetch_step[1:0]``
+     - the lane granted a fetch in the cycle before
+   * - ``forward_read``
+     - the held line's store read waits for ``store_rd_ack``
+   * - ``line_kept``
+     - the line write in the directory's last stage stands
+
+.. list-table:: ECO 1 cells
+   :header-rows: 1
+   :widths: 70 30
+
+   * - group
+     - cells
+   * - offset bits and lane select
+     - 9
+   * - not yet fetched, in each lane (7-bit carry chain), and the late
+       lane's result
+     - 19
+   * - fetch pointer at the line's entry, in each lane
+     - 12
+   * - read (8-bit carry chain) and late
+     - 10
+   * - read in the cycle after acceptance (8-bit compare with ``addr1``)
+     - 12
+   * - decision, guess and confirmation
+     - 4
+   * - response forward and response data
+     - 13
+   * - held forward, ``forward_head`` and ``line_kept`` inputs
+     - 10
+   * - store read select and address
+     - 15
+   * - hit overrides, ``in_ready``, ``op2[0]``
+     - 6
+   * - flip-flops
+     - 9
+   * - total
+     - 119
+
+Buffers that the ECO stage adds for slew and capacitance count against the
+limit of 150 as well. No base cell is sized or moved by the change itself.
+
+Every decision goes into a new flip-flop from registers, so no new gate
+hangs on a net that arrives late in its cycle: the bound decision is taken
+from ``flight[0]`` a cycle after placement, and a lane's grant reaches
+``fetch_step`` alone. The line register's clock comes late from its gate,
+so both lanes are compared in parallel and the late lane is chosen last.
+On base paths the change adds one gate after the ``entry_hit`` read mux,
+one select on the store read address and on the response data, and one
+gate each at ``in_ready`` and behind ``op2[0]``, each with its other inputs
+from flip-flops. Nothing is added on ``landing_valid``,
+``landing_to_buffer`` or the shift control of the landing buffers.
+
+With *m* the cycle of the merge read of the line's word and *f* the cycle
+in which the lane fetches it (its store or read-back read is granted),
+a line of the write-back accepted at *t* ends as follows:
+
+.. list-table:: ECO 1 outcome of a line of the write-back
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - *m* ≥ *t* + 3
+     - carried by the directory read, as in the base
+   * - *m* = *t* + 1
+     - response forward, carried, no wait
+   * - *m* ≤ *t* − 1 and *f* ≥ *t* + 3
+     - held forward, carried, ``in_ready`` low from *t* + 4 until the
+       store read, one cycle or more after *f*
+   * - *f* ≤ *t* + 2
+     - late as in the base, no wait
+
+A copy accepted at *t* ≤ *f* − 3 is therefore carried and one accepted at
+*t* ≥ *f* − 2 is left, since *f* ≥ *m* + 4. Two late lines of one codeword
+never need two held forwards. While one is held the intake takes no line,
+so the second is accepted after the first's store read at the earliest and
+is carried if its own entry is still unfetched, as it is whenever it lies
+behind the first in the lane. A response forward holds nothing, and a line
+accepted in the next intake cycle takes its own path. A late line during a
+``cw_ready`` stall finds its lane stopped with a full landing register and
+line buffer. Lines already fetched into them are late, and a later line is
+held until the stall ends and the lane reaches it, with ``in_ready`` low
+for that time. A core reset in mid-forward clears all nine new registers
+within its first two cycles, and drops the held line with every other line
+in the block.
+
+ECO 2 releases a codeword only when its die holds 67 credits. The compare
+is taken off the enable of the output register's clock gate
+(``u_output.u_cw_gate``) by a register for each die, ``covered[d]``, which
+is high while the die's counter holds 67 or more and is written in the same
+cycles as the counter. The release rule becomes
+``credit_ok = (credit[head_die] != 0) & (~at_start | covered[head_die])``.
+A set flag implies a nonzero counter, so the base's nonzero test of every
+beat is kept and the flag is only added to it.
+
+ECO 2 flag update
+~~~~~~~~~~~~~~~~~
+
+In each cycle the flag of die *d* follows the counter's own update:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - event in the cycle
+     - next ``covered[d]``
+   * - core reset
+     - 0, as the counter is cleared
+   * - return for *d*, no beat of *d* accepted
+     - *c* + *a* ≥ 67
+   * - return for *d* and a beat of *d* accepted
+     - *c* + *a* ≥ 68
+   * - beat of *d* accepted, no return for *d*
+     - *c* ≥ 68
+   * - neither
+     - unchanged
+
+Here *c* is the counter and *a* is ``cr_beats`` of the return, so each row
+compares the counter's next value with 67. A return that takes the counter
+past 255 saturates it at 255 and leaves the flag set, since the sum is then
+at least 256. The sticky overflow bit and CLEAR_ERRORS change no counter,
+so they leave the flags alone. The flag therefore equals
+``credit[d] >= 67`` in every cycle, including the cycle of a codeword's
+first beat, where it is read.
+
+The return rows use the nine-bit sum that the base forms ahead of the spend
+(``return_kept``), and the spend row uses the head die's counter that the
+base selects for its nonzero test. Whether a beat is accepted in the cycle
+(``load``) is known last, and it reaches the flag's D pin through an
+inverter, the die decode and two more gates.
+
+ECO 2 flags per die
+~~~~~~~~~~~~~~~~~~~
+
+A single flag for the die at the head of the output would have to be formed
+for the entry that becomes the head in the next cycle. That entry depends on
+``load`` and, with the FIFO empty, on the beat written in the same cycle,
+and its die's next count is a 16-to-1 selection of eight-bit next values
+behind ``load``, about 120 multiplexers before the compare. The flags for
+all 16 dies cost 16 registers, a decode of the head and return dies shared
+by all of them, and two gates for each die. The head die's flag is read
+through a 1-bit 16-to-1 selection on the head die's bits, beside the base's
+selection of the head die's counter.
+
+ECO 2 start of a codeword
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``at_start`` is new in the netlist. With a release credit of one, the test
+at a codeword's first beat equals the nonzero test, and synthesis of the
+base removed the register. It is loaded with ``head_last`` when ``load`` is
+high and set by the core reset. The D pin of ``cw_last``, which takes
+``head_last`` with ``load`` and is cleared by the reset, supplies
+``head_last``.
+
+ECO 2 netlist change
+~~~~~~~~~~~~~~~~~~~~
+
+The change cuts in at these nets of the base netlist:
+
+* ``load``, the enable of ``u_output.u_cw_gate`` and its copies (port
+  ``beat_credit`` of the output), and its inverse, the NAND2 that drives it;
+* the OA33 that forms the nonempty FIFO and the head die's nonzero credit
+  and feeds that NAND2 and the counters' update. An OA331 with the release
+  term ``~at_start | covered[head_die]`` as its third input takes its place
+  and its loads, so the clock gate's enable keeps its depth;
+* the AO33 that forms the inverse of the same test for the counters' ready
+  path. An AO331 with the inverse release term as its third input takes its
+  place and its loads;
+* the nine bits of ``return_kept`` and the eight inverted bits of the head
+  die's counter, which no register names. They are found by their driving
+  gates in the synthesised netlist, and the cone of each is checked for the
+  registers it must read. Bit 8 of the sum is taken from a copy of its gate,
+  since the base drives a repair buffer tree of 34 loads with it;
+* the D pins of ``cw_die[3:0]`` (the head die), each through one small
+  inverter of its own, since the head die also selects the base's credit
+  test, and the D pin of ``cw_last``;
+* the outputs of ``u_output.return_die``, ``u_output.return_valid`` and the
+  core reset (``u_core_reset_sync.q``).
+
+The replaced OA33 and AO33 are removed. No other base cell is moved or
+resized by the change itself.
+
+.. list-table:: Cells of the ECO 2 netlist change (masters before the ECO stage's sizing)
+   :header-rows: 1
+   :widths: 34 32 8 26
+
+   * - cells
+     - masters (ASAP7 LVT)
+     - count
+     - function
+   * - ``u_output.covered[0]`` to ``[15]``
+     - SDFHx1
+     - 16
+     - credit flag of each die
+   * - ``u_output.at_start``
+     - SDFHx1
+     - 1
+     - next beat is a codeword's first
+   * - ``eco2_hold_d``, ``eco2_cover_d``
+     - AOI221x1, AO331x1
+     - 32
+     - next state of each flag
+   * - ``eco2_spend_low_*``, ``eco2_spend_high_*``,
+       ``eco2_return_low_*``, ``eco2_return_high_*``
+     - 4 AO31x2, 4 AO21x1, 4 AND3x1, 4 AND2x2
+     - 16
+     - head and return die decode
+   * - ``eco2_same_die*``, ``eco2_return_*``, ``eco2_kept_*``,
+       ``eco2_head_*``, ``eco2_spend_*``
+     - 4 XNOR2, 2 AND4, NAND2, AND2, AND3, OR4, AO211, AO21, OA21,
+       NOR3, AO31, AO221, AOI21
+     - 17
+     - flag values for a return and for a beat
+   * - ``eco2_head_tap_*``, ``eco2_head_die*``, ``eco2_return_die_*``,
+       ``eco2_return_live``, ``eco2_load``
+     - 8 INVx2, 9 INVx1, NOR2x1
+     - 18
+     - literals
+   * - ``eco2_head_cover_*``, ``eco2_release``, ``eco2_release_n``
+     - 14 AOI22x1, AO221x1, AOI221x1
+     - 16
+     - release term and its inverse
+   * - ``eco2_at_start_hold``, ``eco2_at_start_next``
+     - NOR2x1, AO211x2
+     - 2
+     - next state of ``at_start``
+   * - ``eco2_credit_ok``, ``eco2_credit_ok_n``
+     - OA331x2, AO331x2
+     - 2
+     - credit test and its inverse, in place of the base's OA33 and AO33
+   * - total added
+     -
+     - 120
+     - two base gates removed
+
+The new registers take the clock-tree leaf, scan enable and scan chain
+place of their nearest neighbour on the same clock: a flag one of its die's
+credit registers, ``at_start`` one of ``cw_last``, ``cw_valid`` and
+``u_output.read_pointer``. The ports see the same behaviour as with the
+compare on the enable path, so the Batik-WBP interface, section Credits
+before a codeword, holds unchanged.
 
 Each ECO adds at most 150 cells and moves or resizes at most 1% of the
 placed cells, with macros, power grid, clock tree and existing placement

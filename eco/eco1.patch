@@ -1,40 +1,87 @@
 diff -ruN a/rtl/wbp.sv b/rtl/wbp.sv
 --- a/rtl/wbp.sv
 +++ b/rtl/wbp.sv
-@@ -138,6 +138,8 @@
+@@ -115,6 +115,7 @@
+   logic         line_read;
+   logic [39:0]  line_addr;
+   logic [511:0] line_data;
++  logic         forward_next;
+ 
+   wbp_intake u_intake (
+     .clk               (clk),
+@@ -125,7 +126,7 @@
+     .in_ready          (in_ready),
+     .in_addr           (in_addr),
+     .in_data           (in_data),
+-    .ready_next        (ready_next),
++    .ready_next        (ready_next & ~forward_next),
+     .held_valid        (held_valid),
+     .held_page         (held_page),
+     .line_valid        (line_valid),
+@@ -138,6 +139,12 @@
    // slot tracker
    logic [2:0]  place_slot;
    logic [5:0]  place_index;
-+  logic        line_bound;
-+  logic        forward;
++  logic        line_deciding;
++  logic        bound_placed;
++  logic        forward_select;
++  logic        line_kept;
++  logic        merge_stage;
++  logic [7:0]  stage_offset;
    logic        count_inc;
    logic [2:0]  count_slot;
    logic [7:0]  clear_slots;
-@@ -169,6 +171,7 @@
+@@ -169,6 +176,8 @@
      .line_page        (line_addr[39:8]),
      .place_slot       (place_slot),
      .place_index      (place_index),
-+    .line_bound       (line_bound),
++    .line_deciding    (line_deciding),
++    .bound_placed     (bound_placed),
      .count_inc        (count_inc),
      .count_slot       (count_slot),
      .clear_slots      (clear_slots),
-@@ -236,6 +239,7 @@
+@@ -210,8 +219,8 @@
+     .place_slot     (place_slot),
+     .place_index    (place_index),
+     .store_rd_req   (store_rd_req),
+-    .store_rd_slot  (store_rd_slot),
+-    .store_rd_index (store_rd_index),
++    .store_rd_slot  (forward_select ? place_slot : store_rd_slot),
++    .store_rd_index (forward_select ? place_index : store_rd_index),
+     .store_rd_ack   (store_rd_ack),
+     .store_rd_valid (store_rd_valid),
+     .store_rd_data  (store_rd_data)
+@@ -236,6 +245,7 @@
      .line_offset     (line_addr[7:0]),
      .place_slot      (place_slot),
      .place_index     (place_index),
-+    .forward         (forward),
++    .line_kept       (line_kept),
      .dir_req         (dir_req),
      .dir_offset      (dir_offset),
      .dir_ack         (dir_ack),
-@@ -344,6 +348,11 @@
+@@ -243,6 +253,8 @@
+     .dir_rsp_hit     (dir_rsp_hit),
+     .dir_rsp_slot    (dir_rsp_slot),
+     .dir_rsp_index   (dir_rsp_index),
++    .merge_stage     (merge_stage),
++    .stage_offset    (stage_offset),
+     .member          (member),
+     .older           (older),
+     .count_inc       (count_inc),
+@@ -344,6 +356,16 @@
      .store_rd_valid  (store_rd_valid),
      .store_rd_data   (store_rd_data),
      .merge_done      (merge_done),
-+    .line_bound      (line_bound),
++    .line_deciding   (line_deciding),
++    .bound_placed    (bound_placed),
 +    .line_offset     (line_addr[7:0]),
 +    .place_slot      (place_slot),
 +    .place_index     (place_index),
-+    .forward         (forward),
++    .merge_stage     (merge_stage),
++    .stage_offset    (stage_offset),
++    .forward_next    (forward_next),
++    .forward_select  (forward_select),
++    .line_kept       (line_kept),
      .look_seq        (look_seq),
      .look_cw         (look_cw),
      .look_hit        (look_hit),
@@ -45,282 +92,231 @@ diff -ruN a/rtl/wbp_directory.sv b/rtl/wbp_directory.sv
    input  logic [7:0]  line_offset,
    input  logic [2:0]  place_slot,
    input  logic [5:0]  place_index,
-+  input  logic        forward,
++  input  logic        line_kept,
  
    input  logic        dir_req,
    input  logic [7:0]  dir_offset,
-@@ -103,7 +104,7 @@
+@@ -17,6 +18,8 @@
+   output logic        dir_rsp_hit,
+   output logic [2:0]  dir_rsp_slot,
+   output logic [5:0]  dir_rsp_index,
++  output logic        merge_stage,
++  output logic [7:0]  stage_offset,
+ 
+   input  logic [7:0]  member,
+   input  logic [63:0] older,
+@@ -40,6 +43,7 @@
+   dir_op_t     op1;
+   logic [7:0]  addr1;
+   dir_op_t     op2;
++  dir_op_t     op2_seen;
+   logic [7:0]  addr2;
+   logic [63:0] word2;
+   logic [7:0]  hit2;
+@@ -90,6 +94,9 @@
+     end
+   end
+ 
++  // a forwarded line leaves its field as the merge cleared it
++  assign op2_seen = dir_op_t'({op2[1], op2[0] & line_kept});
++
+   // line write and merge clear
+   logic [63:0] member_mask;
+   logic [63:0] line_word;
+@@ -103,8 +110,8 @@
        member_mask[8*s +: 8] = {8{mask2[s]}};
        line_word[8*s +: 8] = place_slot == 3'(s) ? {1'b1, place_index, 1'b0} : word2[8*s +: 8];
      end
 -    write_line = op2 == OP_LINE;
-+    write_line = op2 == OP_LINE & ~forward;
-     write_merge = op2 == OP_MERGE & |hit2;
+-    write_merge = op2 == OP_MERGE & |hit2;
++    write_line = op2_seen == OP_LINE;
++    write_merge = op2_seen == OP_MERGE & |hit2;
    end
  
+   always_comb begin
+@@ -168,6 +175,9 @@
+     end
+   end
+ 
++  assign merge_stage = op1 == OP_MERGE;
++  assign stage_offset = addr1;
++
+   // a write in the cycle after a read replaces that read's word
+   logic [63:0] word1;
+   logic [7:0]  hit1;
+@@ -215,14 +225,14 @@
+       count_inc <= 1'b0;
+       clear_slots <= '0;
+     end else begin
+-      dir_rsp_valid <= op2 == OP_MERGE;
++      dir_rsp_valid <= op2_seen == OP_MERGE;
+       count_inc <= write_line & ~word2[8*place_slot + 7];
+-      clear_slots <= op2 == OP_MERGE ? hit2 : '0;
++      clear_slots <= op2_seen == OP_MERGE ? hit2 : '0;
+     end
+   end
+ 
+   always_ff @(posedge clk) begin
+-    if (op2 == OP_MERGE) begin
++    if (op2_seen == OP_MERGE) begin
+       dir_rsp_hit <= |hit2;
+       dir_rsp_slot <= newest_slot;
+       dir_rsp_index <= word2[8*newest_slot + 1 +: 6];
 diff -ruN a/rtl/wbp_merge.sv b/rtl/wbp_merge.sv
 --- a/rtl/wbp_merge.sv
 +++ b/rtl/wbp_merge.sv
-@@ -26,6 +26,12 @@
+@@ -26,6 +26,17 @@
  
    output logic                   merge_done,
  
-+  input  logic                   line_bound,
++  input  logic                   line_deciding,
++  input  logic                   bound_placed,
 +  input  logic [7:0]             line_offset,
 +  input  logic [2:0]             place_slot,
 +  input  logic [5:0]             place_index,
-+  output logic                   forward,
++  input  logic                   merge_stage,
++  input  logic [7:0]             stage_offset,
++  output logic                   forward_next,
++  output logic                   forward_select,
++  output logic                   line_kept,
 +
    output logic [LANES-1:0][2:0]  look_seq,
    output logic [LANES-1:0][3:0]  look_cw,
    input  logic [LANES-1:0]       look_hit,
-@@ -119,6 +125,26 @@
-   logic                         line_last;
+@@ -120,6 +131,23 @@
    logic [LANES-1:0]             lane_ended;
    logic [LANES-1:0]             ending;
-+  logic                         all_ended;
-+
-+  // late lines
-+  localparam int REUSE_BITS = $clog2(16 * LANES);
-+
-+  logic [8:0]                   late_distance;
-+  logic                         late_candidate;
-+  logic                         late_lane;
-+  logic [3:0]                   late_position;
-+  logic [4:0]                   late_count;
-+  logic                         forward_fetched;
-+  logic                         forward_write;
-+  logic [4:0]                   forward_entry;
-+  logic [LANES-1:0]             rewind;
-+  logic [LANES-1:0]             hold;
-+  logic [LANES-1:0]             reread;
-+  logic [LANES-1:0]             reread_issue;
-+  logic [LANES-1:0]             again;
-+  logic                         store_again;
-+  logic                         store_fetch;
  
++  // late lines
++  int                           late_lane;
++  logic                         just_read;
++  logic                         read_just;
++  logic                         response_forward;
++  logic                         response_hit;
++  logic [2:0]                   response_slot;
++  logic [5:0]                   response_index;
++  logic                         offset_read;
++  logic                         unfetched;
++  logic                         late;
++  logic                         forward;
++  logic [LANES-1:0]             forward_head;
++  logic [LANES-1:0]             fetch_step;
++  logic                         forward_read;
++  logic [LANES-1:0]             head_hit;
++
    // directory walk
    assign dir_taken = dir_req & dir_ack;
-@@ -161,7 +187,25 @@
-   // line queues
-   // Each entry keeps the offset and directory state of its line from the
-   // directory read until the line enters the encoder.
-+  logic                         entry_data_hit;
-+  logic [2:0]                   entry_data_slot;
-+  logic [5:0]                   entry_data_index;
-+  logic [LANES-1:0]             entry_write;
-+  logic [LANES-1:0][3:0]        entry_write_index;
-+
-+  // a forwarded line takes the response port five cycles after its
-+  // acceptance, when no response can arrive and its own response has passed
-+  assign entry_data_hit = forward_write | dir_rsp_hit;
-+  assign entry_data_slot = forward_write ? place_slot : dir_rsp_slot;
-+  assign entry_data_index = forward_write ? place_index : dir_rsp_index;
-+
-   for (genvar l = 0; l < LANES; l++) begin : g_queue
-+    logic forward_here;
-+
-+    assign forward_here = forward_write & (lane_of(forward_entry[4]) == l);
-+    assign entry_write[l] = forward_here | response[l];
-+    assign entry_write_index[l] = forward_here ? forward_entry[3:0] : response_pointer[l][3:0];
-+
-     always_ff @(posedge clk) begin
-       if (rst) begin
-         request_pointer[l] <= '0;
-@@ -171,7 +215,11 @@
-       end else begin
-         request_pointer[l] <= request_pointer[l] + 5'(request[l]);
-         response_pointer[l] <= response_pointer[l] + 5'(response[l]);
--        fetch_pointer[l] <= fetch_pointer[l] + 5'(granted[l]);
-+        if (rewind[l]) begin
-+          fetch_pointer[l] <= retire_pointer[l];
-+        end else begin
-+          fetch_pointer[l] <= fetch_pointer[l] + 5'(granted[l] | reread_issue[l]);
-+        end
-         retire_pointer[l] <= retire_pointer[l] + 5'(landing_to_buffer[l]);
-       end
-     end
-@@ -180,10 +228,10 @@
-       if (request[l]) begin
+   assign next_offset_next = next_offset + 9'(dir_taken);
+@@ -181,9 +209,9 @@
          entry_offset[l][request_pointer[l][3:0]] <= next_offset[7:0];
        end
--      if (response[l]) begin
+       if (response[l]) begin
 -        entry_hit[l][response_pointer[l][3:0]] <= dir_rsp_hit;
 -        entry_slot[l][response_pointer[l][3:0]] <= dir_rsp_slot;
 -        entry_index[l][response_pointer[l][3:0]] <= dir_rsp_index;
-+      if (entry_write[l]) begin
-+        entry_hit[l][entry_write_index[l]] <= entry_data_hit;
-+        entry_slot[l][entry_write_index[l]] <= entry_data_slot;
-+        entry_index[l][entry_write_index[l]] <= entry_data_index;
++        entry_hit[l][response_pointer[l][3:0]] <= response_hit;
++        entry_slot[l][response_pointer[l][3:0]] <= response_slot;
++        entry_index[l][response_pointer[l][3:0]] <= response_index;
        end
      end
  
-@@ -240,10 +288,10 @@
-   always_comb begin
-     logic store_taken;
-     logic line_taken;
--    store_taken = ~store_free;
-+    store_taken = ~store_free | |reread;
+@@ -243,9 +271,10 @@
+     store_taken = ~store_free;
      line_taken = 1'b0;
      for (int l = 0; l < LANES; l++) begin
--      want[l] = (fetch_pointer[l] != response_pointer[l]) & codeword_found[l] & ~busy[l] & (~landing_valid[l] | landing_to_buffer[l]);
-+      want[l] = ~hold[l] & (fetch_pointer[l] != response_pointer[l]) & codeword_found[l] & ~busy[l] & (~landing_valid[l] | landing_to_buffer[l]);
-       want_store[l] = want[l] & entry_hit[l][fetch_pointer[l][3:0]];
-       want_line[l] = want[l] & ~entry_hit[l][fetch_pointer[l][3:0]];
++      head_hit[l] = entry_hit[l][fetch_pointer[l][3:0]] | (forward_head[l] & (bound_placed | forward));
+       want[l] = (fetch_pointer[l] != response_pointer[l]) & codeword_found[l] & ~busy[l] & (~landing_valid[l] | landing_to_buffer[l]);
+-      want_store[l] = want[l] & entry_hit[l][fetch_pointer[l][3:0]];
+-      want_line[l] = want[l] & ~entry_hit[l][fetch_pointer[l][3:0]];
++      want_store[l] = want[l] & head_hit[l];
++      want_line[l] = want[l] & ~head_hit[l];
        grant_store[l] = want_store[l] & ~store_taken;
-@@ -257,11 +305,13 @@
-   always_ff @(posedge clk) begin
-     if (rst) begin
-       store_rd_req <= 1'b0;
-+      store_again <= 1'b0;
-       line_req <= 1'b0;
-       release_req <= '0;
-     end else begin
-       if (store_free) begin
--        store_rd_req <= |grant_store;
-+        store_rd_req <= |grant_store | |reread;
-+        store_again <= |reread;
-       end
-       line_req <= |grant_line;
-       for (int l = 0; l < LANES; l++) begin
-@@ -272,7 +322,7 @@
- 
-   always_ff @(posedge clk) begin
-     for (int l = 0; l < LANES; l++) begin
--      if (grant_store[l]) begin
-+      if (grant_store[l] | reread_issue[l]) begin
-         store_rd_slot <= entry_slot[l][fetch_pointer[l][3:0]];
-         store_rd_index <= entry_index[l][fetch_pointer[l][3:0]];
-         store_lane <= LANES'(1) << l;
-@@ -313,15 +363,81 @@
-   end
- 
-   // page end, after the last read of every lane
--  assign ending = ({LANES{store_order_write & store_last}} & store_lane) | ({LANES{line_req & line_last}} & line_lane);
-+  // a second read of a forwarded line is not a lane's last read, and the end
-+  // waits while a line is compared or read again, because the slots that go
-+  // FREE at the end may be refilled from entry 0
-+  assign store_fetch = store_order_write & ~store_again;
-+  assign ending = ({LANES{store_fetch & store_last}} & store_lane) | ({LANES{line_req & line_last}} & line_lane);
-+  assign all_ended = &(lane_ended | ending) & ~late_candidate & ~|rewind & ~|again;
- 
-   always_ff @(posedge clk) begin
-     if (rst) begin
-       lane_ended <= '0;
-       merge_done <= 1'b0;
-     end else begin
--      merge_done <= &(lane_ended | ending);
--      lane_ended <= &(lane_ended | ending) ? '0 : lane_ended | ending;
-+      merge_done <= all_ended;
-+      lane_ended <= all_ended ? '0 : lane_ended | ending;
-+    end
-+  end
-+
-+  // late lines of the active page
-+  // a line bound for the write-back whose offset was read within the last
-+  // 16 entries of its lane is compared with its entry one cycle after the
-+  // placement decision, and its lane is held until the entry has the line's
-+  // store index, so the entry neither moves nor enters the encoder meanwhile
-+  assign late_distance = next_offset + {1'b1, ~line_offset};
-+  assign late_lane = line_offset[4];
-+
-+  assign late_position = line_offset[3:0] - retire_pointer[lane_of(late_lane)][3:0];
-+  assign late_count = request_pointer[lane_of(late_lane)] - retire_pointer[lane_of(late_lane)];
-+
-+  always_ff @(posedge clk) begin
-+    if (rst) begin
-+      late_candidate <= 1'b0;
-+      forward <= 1'b0;
-+      forward_write <= 1'b0;
-+    end else begin
-+      late_candidate <= line_bound & (late_distance[8:REUSE_BITS] == '0);
-+      forward <= late_candidate & ({1'b0, late_position} < late_count);
-+      forward_write <= forward;
-+    end
-+  end
-+
-+  always_ff @(posedge clk) begin
-+    forward_fetched <= (late_position == 4'd0) & (fetch_pointer[lane_of(late_lane)][0] != retire_pointer[lane_of(late_lane)][0]);
-+    forward_entry <= line_offset[4:0];
-+  end
-+
-+  for (genvar l = 0; l < LANES; l++) begin : g_hold
-+    assign hold[l] = ((late_candidate | forward) & (lane_of(late_lane) == l)) | (forward_write & (lane_of(forward_entry[4]) == l));
-+    assign rewind[l] = forward & forward_fetched & (lane_of(late_lane) == l);
-+  end
-+
-+  // an entry already fetched is read from the store again once the stale
-+  // copy has returned, ahead of any other store read, and that copy never
-+  // moves on to the encoder. The read bypasses the lane's fetch request and
-+  // leaves the codeword slots alone.
-+  always_comb begin
-+    logic earlier;
-+    earlier = 1'b0;
-+    for (int l = 0; l < LANES; l++) begin
-+      reread[l] = again[l] & ~busy[l] & ~hold[l];
-+      reread_issue[l] = reread[l] & store_free & ~earlier;
-+      earlier = earlier | reread[l];
-+    end
-+  end
-+
-+  always_ff @(posedge clk) begin
-+    if (rst) begin
-+      again <= '0;
-+    end else begin
-+      for (int l = 0; l < LANES; l++) begin
-+        if (rewind[l]) begin
-+          again[l] <= 1'b1;
-+        end else if (reread_issue[l]) begin
-+          again[l] <= 1'b0;
-+        end
-+      end
+       grant_line[l] = want_line[l] & ~line_taken;
+       store_taken = store_taken | want_store[l];
+@@ -325,6 +354,61 @@
      end
    end
  
-@@ -341,7 +457,7 @@
-     assign returned[l] = from_store | (line_valid & line_valid_lane[l]);
-     assign enc_valid[l] = buffer_words[l] != 4'd0;
-     assign shift[l] = enc_valid[l] & enc_ready[l];
--    assign landing_to_buffer[l] = landing_valid[l] & ((buffer_words[l] == 4'd0) | ((buffer_words[l] == 4'd1) & shift[l]));
-+    assign landing_to_buffer[l] = landing_valid[l] & ~busy[l] & ~again[l] & ~hold[l] & ((buffer_words[l] == 4'd0) | ((buffer_words[l] == 4'd1) & shift[l]));
- 
-     always_ff @(posedge clk) begin
-       if (rst) begin
-@@ -349,7 +465,7 @@
-         landing_valid[l] <= 1'b0;
-         buffer_words[l] <= '0;
-       end else begin
--        if (granted[l]) begin
-+        if (granted[l] | reread_issue[l]) begin
-           busy[l] <= 1'b1;
-         end else if (returned[l]) begin
-           busy[l] <= 1'b0;
++  // late lines of the write-back
++  // A line bound for the write-back whose word the merge read in the cycle
++  // after its acceptance takes that read's response. A line whose word was
++  // read earlier, and whose entry its lane has not yet fetched, waits in the
++  // held line register with the intake closed, and the lane fetches that entry
++  // from the store at the line's place. The decision falls in the cycle after
++  // the placement (bound_placed), and forward_head already acts in that cycle
++  // on a guess from the placement cycle (line_deciding), which bound_placed
++  // confirms. Lane order is codeword[3:1], then the line within the codeword.
++  // The terms follow the netlist change term for term, so that the changed
++  // netlist proves equal to this code.
++  assign late_lane = lane_of(line_offset[4]);
++  assign just_read = merge_stage & (stage_offset == line_offset);
++  assign offset_read = {1'b0, line_offset} < next_offset;
++  assign unfetched = page_waiting[late_lane] |
++                     ({1'b0, line_offset[7:5], line_offset[3:0]} >= {codeword_next[late_lane][4:1], fetch_pointer[late_lane][3:0]});
++  assign late = offset_read & unfetched;
++
++  always_ff @(posedge clk) begin
++    read_just <= just_read;
++    response_forward <= bound_placed & read_just;
++  end
++
++  assign response_hit = dir_rsp_hit | response_forward;
++  assign response_slot = response_forward ? place_slot : dir_rsp_slot;
++  assign response_index = response_forward ? place_index : dir_rsp_index;
++
++  // the held line's store read, from the cycle after its entry's grant until
++  // the store takes it; forward_head still names the granted entry then
++  always_comb begin
++    forward_select = forward_read;
++    for (int l = 0; l < LANES; l++) begin
++      forward_select = forward_select | (forward_head[l] & fetch_step[l]);
++    end
++  end
++
++  assign forward_next = (bound_placed & late & ~read_just) | (~rst & forward & ~(forward_select & store_rd_ack));
++
++  always_ff @(posedge clk) begin
++    forward <= forward_next;
++    forward_read <= ~rst & forward & forward_select & ~store_rd_ack;
++    for (int l = 0; l < LANES; l++) begin
++      forward_head[l] <= ((line_deciding & late & ~just_read) | forward_next) & (late_lane == l) &
++                         (fetch_pointer[late_lane][3:0] == line_offset[3:0]);
++      // the step of fetch_pointer[0], whose next state is 0 in reset
++      fetch_step[l] <= rst ? fetch_pointer[l][0] : granted[l];
++    end
++  end
++
++  // clear while forward or response_forward will be set, for the directory's
++  // line write in the next cycle
++  always_ff @(posedge clk) begin
++    line_kept <= ~(forward_next | (bound_placed & read_just));
++  end
++
+   // landing registers and line buffers
+   for (genvar l = 0; l < LANES; l++) begin : g_lane
+     logic         landing_clk;
 diff -ruN a/rtl/wbp_slot_tracker.sv b/rtl/wbp_slot_tracker.sv
 --- a/rtl/wbp_slot_tracker.sv
 +++ b/rtl/wbp_slot_tracker.sv
-@@ -12,6 +12,7 @@
+@@ -12,6 +12,8 @@
    input  logic [31:0] line_page,
    output logic [2:0]  place_slot,
    output logic [5:0]  place_index,
-+  output logic        line_bound,
++  output logic        line_deciding,
++  output logic        bound_placed,
  
    input  logic        count_inc,
    input  logic [2:0]  count_slot,
-@@ -242,11 +243,13 @@
-   end
- 
-   // only lines bound for a slot of the write-back hold its end
-+  assign line_bound = decide_valid & bound;
-+
-   always_ff @(posedge clk) begin
-     if (rst) begin
-       flight <= '0;
-     end else begin
--      flight <= {flight[1:0], decide_valid & bound};
-+      flight <= {flight[1:0], line_bound};
+@@ -250,6 +252,9 @@
      end
    end
  
++  assign line_deciding = decide_valid;
++  assign bound_placed = flight[0];
++
+   always_ff @(posedge clk) begin
+     if (decide_valid) begin
+       place_slot <= decide_slot;
 diff -ruN a/tb/wbp_tb.sv b/tb/wbp_tb.sv
 --- a/tb/wbp_tb.sv
 +++ b/tb/wbp_tb.sv
@@ -337,10 +333,10 @@ diff -ruN a/tb/wbp_tb.sv b/tb/wbp_tb.sv
      return "no bound";
    endfunction
  
-+  // Forwarding puts the cut of a line at its entry into the encoder, or at
-+  // the last directory read if that comes first. The cuts of one lane's
-+  // lines therefore never decrease along them, and the two lanes are not
-+  // ordered against each other.
++  // Forwarding puts the cut of a line at the merge's fetch of it, or at the
++  // last directory read if that comes first. The cuts of one lane's lines
++  // therefore never decrease along them, and the two lanes are not ordered
++  // against each other.
 +  function automatic int lane_before(int offset);
 +    return offset % 16 != 0 ? offset - 1 : offset - 17;
 +  endfunction
@@ -417,7 +413,7 @@ diff -ruN a/tb/wbp_tb.sv b/tb/wbp_tb.sv
        for (int o = 0; o < 256; o++)
          w.read_copy[o] = flash.exists({w.page, 8'(o)}) ? flash[{w.page, 8'(o)}] : 0;
        requested.push_back(w);
-@@ -1500,6 +1528,131 @@
+@@ -1500,6 +1528,132 @@
      drain("late hold");
    endtask
  
@@ -426,7 +422,8 @@ diff -ruN a/tb/wbp_tb.sv b/tb/wbp_tb.sv
 +  // their directory words until both come out late. The merge reads both
 +  // offsets before the page's first read-back beat, or before cw_ready rises
 +  // in the stalled rounds, so a line accepted after that is carried only if
-+  // it is forwarded.
++  // it is forwarded. In the stalled rounds lane 0 has fetched lines 0 and 1
++  // of codeword 6 when it stops, so the probes are lines 6 and 15.
 +  task automatic sweep_forward(bit stalled);
 +    int offsets [2];
 +    int lead [2];
@@ -451,7 +448,7 @@ diff -ruN a/tb/wbp_tb.sv b/tb/wbp_tb.sv
 +    if (stalled) begin
 +      where = "forward sweep with cw_ready low";
 +      marker_name = "cw_ready rose";
-+      offsets = '{8'h61, 8'h6F};
++      offsets = '{8'h66, 8'h6F};
 +      lead = '{0, 112};
 +      delay = 240;
 +      stall_end = 600;
@@ -549,7 +546,7 @@ diff -ruN a/tb/wbp_tb.sv b/tb/wbp_tb.sv
    task automatic run_late();
      logic [31:0] page;
      logic [31:0] other;
-@@ -1509,7 +1662,7 @@
+@@ -1509,7 +1663,7 @@
      logic [31:0] value;
      logic [31:0] status;
      int last_read;
@@ -558,7 +555,7 @@ diff -ruN a/tb/wbp_tb.sv b/tb/wbp_tb.sv
      quiet_partners(24);
      rb_stall = 15;
      rb_gap_most = 3;
-@@ -1549,6 +1702,8 @@
+@@ -1549,6 +1703,8 @@
      rb_stall = 0;
      sweep_reads(last_read);
      hold_at_last_read(last_read);

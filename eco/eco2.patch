@@ -10,6 +10,44 @@ diff -ruN a/rtl/wbp_output.sv b/rtl/wbp_output.sv
  
    logic [DEPTH-1:0][ENTRY_BITS-1:0] fifo_entry;
    logic [POINTER_BITS-1:0]          write_pointer;
+@@ -44,6 +44,7 @@
+   logic                             head_last;
+ 
+   logic [15:0][7:0]                 credit;
++  logic [15:0]                      covered;
+   logic [7:0]                       head_credit;
+   logic                             at_start;
+   logic                             credit_ok;
+@@ -100,8 +101,11 @@
+   assign beat_credit = load;
+ 
+   // release rule
++  // covered[d] is credit[d] >= RELEASE_CREDITS, updated with the counter, so that no
++  // compare lies on the clock gate's enable. A set flag implies a nonzero count, so the
++  // nonzero test of every beat stays as it was.
+   assign head_credit = credit[head_die];
+-  assign credit_ok = at_start ? (head_credit >= RELEASE_CREDITS) : (head_credit != 8'd0);
++  assign credit_ok = (head_credit != 8'd0) & (~at_start | covered[head_die]);
+   assign load = (fifo_count != '0) & credit_ok & (~cw_valid | cw_ready);
+ 
+   always_ff @(posedge clk) begin
+@@ -174,13 +178,16 @@
+   always_ff @(posedge clk) begin
+     if (rst) begin
+       credit <= '0;
++      covered <= '0;
+       st_cr_overflow <= 1'b0;
+     end else begin
+       for (int d = 0; d < 16; d++) begin
+         if (return_valid & (return_die == 4'(d))) begin
+           credit[d] <= return_sum[8] ? 8'hff : return_sum[7:0];
++          covered[d] <= return_sum >= 9'(RELEASE_CREDITS);
+         end else if (load & (head_die == 4'(d))) begin
+           credit[d] <= head_credit - 8'd1;
++          covered[d] <= head_credit > RELEASE_CREDITS;
+         end
+       end
+       if (return_valid & return_sum[8]) begin
 diff -ruN a/tb/wbp_tb.sv b/tb/wbp_tb.sv
 --- a/tb/wbp_tb.sv
 +++ b/tb/wbp_tb.sv

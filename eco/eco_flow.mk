@@ -1,10 +1,16 @@
 # functional ECO on the routed database
-# eco-flow synthesises the variant's tree, patches its start database from the two netlists,
-# extracts the result in a session of its own, times it and reports the cells added, removed,
-# moved and resized. eco1 starts from the routed base, eco2 from eco1's routed database, and
-# eco2only (the one-line credit change alone) from the base. ECO_BASE names the folder of the
-# routed base, so that the same targets run on another build of it.
+# eco-flow synthesises the variant's tree, patches its start database, extracts the result in a
+# session of its own, times it and reports the cells added, removed, moved and resized. eco1
+# starts from the routed base, eco2 from eco1's routed database, and eco2only (ECO 2 alone) from
+# the base. ECO_BASE names the folder of the routed base, so that the same targets run on
+# another build of it.
+# The netlist change of a variant is its script eco/NAME.tcl where that exists (NAME is eco2 for
+# eco2only), else the patch that the stage computes from the two netlists. ECO_PATCH names
+# another prepared patch. The patched RTL is synthesised either way, since the sign-off
+# configuration's equiv check proves the patched database against it.
 ECO_PATCHES_eco2only := eco/eco2.patch
+ECO_CHANGE = $(if $(filter eco2only,$(VARIANT)),eco2,$(VARIANT))
+ECO_PATCH ?= $(wildcard eco/$(ECO_CHANGE).tcl)
 ECO_BASE ?= $(OUT)
 ECO_BASE_DB ?= $(ECO_BASE)/8_3_eco.odb
 ECO_OUT = $(ECO_BUILD)/$(VARIANT)
@@ -33,8 +39,9 @@ define eco_report_steps
 endef
 
 eco-flow: eco-synth | $(ECO_START)
-	ECO_BASE_DB=$(ECO_START) ECO_NETLIST=$(ECO_OUT)/synth/1_synth.v ECO_PREFIX=$(VARIANT) \
-	  ECO_RESULT=$(ECO_OUT)/9_eco $(OPENROAD) flow/eco_patch.tcl 2>&1 | tee $(ECO_OUT)/9_eco.log
+	ECO_BASE_DB=$(ECO_START) ECO_NETLIST=$(ECO_OUT)/synth/1_synth.v ECO_PREFIX=$(ECO_CHANGE) \
+	  $(if $(ECO_PATCH),ECO_PATCH=$(ECO_PATCH)) ECO_RESULT=$(ECO_OUT)/9_eco \
+	  $(OPENROAD) flow/eco_patch.tcl 2>&1 | tee $(ECO_OUT)/9_eco.log
 	DATABASE=$(ECO_OUT)/9_eco.odb SPEF=$(ECO_OUT)/9_eco.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(ECO_OUT)/9_eco_extract.log
 	$(eco_report_steps)
 
@@ -68,10 +75,9 @@ eco-checks:
 	(cd $(ECO_TREE) && $(PYTHON) scripts/fourstate.py --out ../fourstate) || status=1; \
 	exit $$status
 
-# the whole stage and the sign-off command on one variant, run from its patched tree. Every step
-# runs, and the target fails if any of them failed. With RECORD=1 the sign-off command records the
-# variant's figures under its own name in a copy of runs/signoff.csv in the tree, and those rows
-# then replace the variant's rows in the project's runs/signoff.csv.
+# the whole stage and the sign-off command on one variant. Every step runs, and the target fails
+# if any of them failed. With RECORD=1 the sign-off command records the variant's figures under
+# its own name in runs/signoff.csv.
 eco-signoff-variant:
 	status=0; \
 	$(MAKE) --no-print-directory eco-flow || status=1; \
@@ -82,13 +88,8 @@ eco-signoff-variant:
 eco-signoff-rest:
 	status=0; \
 	$(MAKE) --no-print-directory eco-finish || status=1; \
-	mkdir -p $(ECO_TREE)/runs && cp runs/signoff.csv $(ECO_TREE)/runs/signoff.csv; \
-	(cd $(ECO_TREE) && signoff run signoff/$(VARIANT).toml -j $(SIGNOFF_THREADS) -D start=$(abspath $(ECO_START)) \
-	  --out $(abspath $(ECO_OUT))/signoff $(if $(RECORD),--record)) || status=1; \
-	if [ -n "$(RECORD)" ]; then \
-	  { grep -v "^wbp-$(VARIANT)," runs/signoff.csv; grep "^wbp-$(VARIANT)," $(ECO_TREE)/runs/signoff.csv; } > $(ECO_OUT)/signoff.csv \
-	    && cp $(ECO_OUT)/signoff.csv runs/signoff.csv || status=1; \
-	fi; \
+	signoff run signoff/$(VARIANT).toml -j $(SIGNOFF_THREADS) -D eco=$(ECO_OUT) -D start=$(ECO_START) \
+	  --out $(ECO_OUT)/signoff $(if $(RECORD),--record) || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 

@@ -346,12 +346,15 @@ close $stream
 puts "eco: [llength $added] cells added, $swapped rewired pins found swapped"
 
 # new loads of a base net move to the net of its repair buffer tree whose driver is nearest,
-# because the root of a buffered net (a reset, a select) has no drive to spare
+# because the root of a buffered net (a reset, a select) has no drive to spare. The patch's own
+# buffers are no part of that tree: taken as one, a new buffer was once tapped at its own output.
 proc buffer_tree {net} {
+  global prefix
   set nets [list $net]
   for {set k 0} {$k < [llength $nets]} {incr k} {
     foreach iterm [[lindex $nets $k] getITerms] {
       set inst [$iterm getInst]
+      if {[string match "${prefix}_*" [$inst getName]]} continue
       if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL" && [lsearch -exact $nets $output] < 0} {
@@ -376,7 +379,7 @@ proc retap {cells} {
       set distance ""
       foreach candidate [buffer_tree [source_net $net]] {
         foreach pin [$candidate getITerms] {
-          if {![$pin isOutputSignal]} continue
+          if {![$pin isOutputSignal] || [$pin getInst] eq $inst} continue
           lassign [[$pin getInst] getLocation] dx dy
           set d [expr {abs($dx - $x) + abs($dy - $y)}]
           if {$distance eq "" || $d < $distance} {
@@ -543,10 +546,29 @@ foreach mode {func scan} {
 }
 read_sdc constraints/wbp_func.sdc
 
-# slew and capacitance 20% inside their limits, over the whole design: it found 34 slew and 7
-# capacitance misses on run 12's patched database, on the new nets that take many loads
+# slew and capacitance 20% inside their limits, on the nets of the patch alone. Over the whole
+# design it found 34 slew and 7 capacitance misses on run 12's patched database, on the new nets
+# that take many loads, and on the rebuilt run 13 base it buffered 19 base nets (38 cells) with no
+# patch at all, which counted against the ECO's cell limit. Every other net is held meanwhile.
+set patch_nets $touched
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set patch_nets [[$iterm getNet] getName] 1
+    }
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $patch_nets [$net getName]]} continue
+  $net setDoNotTouch 1
+  lappend held_nets $net
+}
 set_thread_count 1
 repair_design -slew_margin 20 -cap_margin 20
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 
 unset_dont_use $hold_cell
 set held 0
