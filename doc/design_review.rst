@@ -3,12 +3,14 @@ Batik-WBP design review
 
 The plan was reviewed against the requirements before design work, in two
 rounds. Rows DR come from the first round and rows SR from the second.
-Rows BR come from bench runs on the RTL. The rows named after a Murphi
+Rows BR come from bench runs on the RTL. Rows E1 come from a review of
+ECO 1 on the RTL of variant ``eco1``. The rows named after a Murphi
 variant are the counterexamples of Batik-WBP protocol models, section
-Findings. Every fault was fixed in the specification. The covered-by
-column names the bench run (``tb/wbp_tb.sv`` with ``+test=`` and the name),
-Murphi model or flow check that must show the fix, and the status column
-gives the result on the design as it stands.
+Findings. Every fault outside rows E1 was fixed in the specification, and
+rows E1 are not fixed yet. The covered-by column names the bench run
+(``tb/wbp_tb.sv`` with ``+test=`` and the name), Murphi model or flow check
+that must show the fix, and the status column gives the result on the
+design as it stands.
 
 .. list-table::
    :header-rows: 1
@@ -306,12 +308,149 @@ gives the result on the design as it stands.
      - none. No port sequence reaches it, because of the lane queues
        given as the fix.
      - no test; the model's variant fails with its message
+   * - E1-1
+     - A held forward closes the intake for every page until the lane
+       reaches the line, and nothing bounds that wait by less than the
+       read latency. At a read latency of 4,000 cycles, on an idle block,
+       the merge reads offsets 0 to 31 as soon as the page is requested.
+       A line of offset 0x10 accepted 83 cycles after the request is held,
+       and the line offered behind it (offset 0x90) is accepted 4,075
+       cycles after the request, so ``in_ready`` stays low for some 3,990
+       cycles. In the base the first line is late, the page is flagged and
+       the intake never stops.
+     - major
+     - Hold only a line whose codeword is the lane's current one
+       (``codeword_next``) with its read-back data present
+       (``codeword_found``). Any other late line stays late as in the
+       base, with its field kept and the page flagged. The wait is then at
+       most the rest of one codeword, apart from a ``cw_ready`` stall, for
+       a few gates beside the existing compare. The
+       Batik-WBP interface, section Late-line forwarding, gives the bound
+       only as beat 4(*o* mod 16) of the codeword on ``cw_``, which does
+       not show this length.
+     - directed run forward_long (below), offsets 0x10 and 0x90 at a read
+       latency of 4,000 cycles
+     - open. The run passes the scoreboard, since the interface allows
+       the wait, and shows its length.
+   * - E1-2
+     - With ``LANES`` = 1 the eco1 RTL loses a line. Lane 0 then fetches
+       every codeword and ``codeword_next`` steps by one, but the late
+       test takes offset bit 4 as the lane and ``codeword_next[4:1]`` as
+       the lane's codeword pair. A line of offset 0x2B accepted 507 cycles
+       after the read request, while the lane fetches codeword 3 ahead of
+       line 11, is judged unfetched and held. ``forward_head`` then
+       matches entry 11 of codeword 3, so offset 0x3B leaves with the data
+       of 0x2B, and 0x2B, whose directory write was dropped, never reaches
+       flash.
+     - minor
+     - The eco1 RTL stops elaboration when ``LANES`` is not 2, since the
+       netlist change exists for two lanes only. A general form would
+       compare the offset with {``codeword_next``, ``fetch_pointer[3:0]``}
+       when ``LANES`` is 1.
+     - directed run forward_cases (below), sweep of offsets 0x2B and 0x4B
+       in one lane, on a copy of the eco1 tree with ``LANES`` = 1. The
+       bench runs only ``LANES`` = 2.
+     - open. The copy with ``LANES`` = 1 fails with 2 errors (codeword 3
+       line 11 of a write-back is neither the read-back nor a dirty copy,
+       and the line of 0x2B never reaches flash).
+   * - E1-3
+     - ``forward_read`` never sets, so the register and its next-state
+       gate serve no function. The store refuses a merge read only in the
+       cycle after an intake store write, and a forwarded read is offered
+       at *t* + 4 at the earliest (after a grant at *t* + 3 on the guess),
+       when the intake is already closed. A probe on the eco1 RTL counted
+       no cycle with ``forward_read`` set in run late (298 held forwards),
+       in run random with seed 1 (3) and in the directed run
+       forward_cases (424 to 429 at read latencies of 100 to 103 cycles).
+       A mutant of the register would survive every run, and its cells
+       count against the limit of 150.
+     - minor
+     - Remove ``forward_read``, its gate and its term in
+       ``forward_select``, and state in the specification, section ECO
+       provisions, that the store takes the forwarded read in the cycle
+       after its grant.
+     - none written. The counts come from probes in runs on a copy of the
+       eco1 tree.
+     - open
+   * - E1-4
+     - Take a line accepted at *t* at an offset that the merge has read,
+       whose lane grants the entry of that offset at *t* + 2. Such a line
+       is late as in the base if it belongs to the ACTIVE page, and is
+       not forwarded if it belongs to another. In both cases
+       ``forward_head`` is set at *t* + 3 on the guess, which does not
+       look at the page, and ``fetch_step`` shows the grant.
+       ``forward_select`` is then high at *t* + 3 with ``forward`` clear,
+       and the store read pending in that cycle carries ``place_slot`` and
+       ``place_index`` of the new line instead of the granted entry's
+       place. No wrong data follows only because the store takes no merge
+       read at *t* + 3, the cycle of the line's own store write, and the
+       read is taken at *t* + 4 with its own address. Run late shows the
+       case twice.
+     - minor
+     - The ``fetch_step`` term of ``forward_select`` acts only while
+       ``forward`` is set, which keeps the guessed grant at *t* + 3, whose
+       read comes at *t* + 4 with ``forward`` set. Without that gate the
+       specification, section ECO provisions, should state that the
+       forward relies on the line's store write holding the port at
+       *t* + 3.
+     - bench run late on variant eco1 with a probe on ``forward_select``,
+       ``forward``, ``store_rd_req`` and ``store_rd_ack`` (2 cycles, no
+       read taken in them). Nothing is seen at the ports.
+     - open
+   * - E1-5
+     - The forward window ends at the lane's fetch and at the last
+       directory read, not when the line enters its encoder. In the
+       directed run a line of offset 0xFA accepted 1,063 cycles after the
+       read request, after the last directory read and 12 cycles before
+       the end of the write-back, is left for the next write-back while
+       lane 1 has not yet fetched codeword 15. Under a ``cw_ready`` stall
+       the lines in a lane's landing register and line buffer are left in
+       the same way. Neither case flags the page.
+     - minor
+     - None within the cell limit. A replacement in the landing register
+       or line buffer needs a 512-bit path into them, and a line placed
+       after the last directory read belongs to a slot outside the
+       write-back. The specification, section ECO provisions, and the
+       Batik-WBP interface, section Late-line forwarding, state the window
+       as built.
+     - directed run forward_cases, sweep of offset 0xFA around the end of
+       the write-back, and bench run late, forward sweep with ``cw_ready``
+       low
+     - open, with the documents stating the window as built
+   * - E1-6
+     - Checked with no fault: a line in every intake cycle across the
+       window of offsets 0x10 and 0x1F and just outside it, one offset
+       rewritten back to back in the window, two late lines of one page in
+       both lanes (0x25 and 0x37) and in two codewords of one lane (0x2B
+       and 0x4B), a late line in each lane while lane 1 waits for codeword
+       1 from the read path, lines around the end of the write-back, a
+       core reset 0 to 5 cycles after ``forward`` sets (34 resets) and one
+       during a response forward, and an APB reset during a held forward
+       (50 resets). Write-back data, cuts, ``REWRITES`` and ``STATUS``
+       agree with the scoreboard in every round.
+     - none
+     - none needed
+     - directed run forward_cases at read latencies of 100 to 103 cycles,
+       and the twelve bench runs on variant eco1
+     - all pass. forward_cases fails, as it must, on a copy whose
+       ``forward_select`` ignores ``forward_head``.
 
 The status gives the last bench run of all twelve runs together on the
 design as it stands, with every run passing, and for the flow checks the
 result of ``make signoff`` in run 11 (commit 8d335d0). The Murphi models
 are run by ``make model``, outside the bench, and were run again after
 commit 3da1748 with both models passing and all nine variants failing.
+
+Rows E1 were checked on variant ``eco1`` as ``make eco-rtl`` builds it from
+the working tree, where ``make eco-bench VARIANT=eco1`` passed all twelve
+runs with ``bench_page_cycles`` at 1,072. The directed runs forward_cases
+and forward_long were written for the review in a copy of that tree's
+testbench. They set the read path's codeword order and probe internal
+signals, which the bench does not allow, so they are not kept in the
+repository. No line is forwarded in the sustained workload or the stream
+of whole pages, and each random run forwards at most three, so run late is
+the only bench run that exercises ECO 1 in depth (7 response forwards and
+298 held forwards).
 
 The same runs reach 99.8% of the RTL's lines and 99.6% of its branches. They
 catch 28 of 30 mutants drawn over all modules and 20 of 20 in control logic.
