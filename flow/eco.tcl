@@ -1,5 +1,6 @@
 source flow/config.tcl
 source flow/load.tcl
+source flow/reroute.tcl
 source flow/hold.tcl
 read_db $::env(ECO_START)
 source flow/vt.tcl
@@ -134,6 +135,9 @@ foreach net [$block getNets] {
   if {![dict exists $routed_nets $name] || [dict get $routed_nets $name] ne [net_pins $net]} {
     dict set touched $name $net
   }
+}
+foreach net [neighbour_nets $changed 3] {
+  dict set touched [$net getName] $net
 }
 set rewired 0
 dict for {name net} $touched {

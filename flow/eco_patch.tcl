@@ -1,5 +1,6 @@
 source flow/config.tcl
 source flow/load.tcl
+source flow/reroute.tcl
 set result $::env(ECO_RESULT)
 set prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco"}]
 set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
@@ -666,42 +667,12 @@ foreach inst $added {
   }
 }
 
-# neighbours of the new cells
-# on ECO 1's patch the router stopped with DRT-1231 (a pin without an access point) on the scan
-# input of a base flop beside the patch, whose net had kept its wires. Every signal net of a cell
-# within 2 um of a new or resized cell is routed again with the touched nets.
-set dbu [$block getDbUnitsPerMicron]
-set bin [expr {10 * $dbu}]
-set near [expr {2 * $dbu}]
-set bins {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend bins "[expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]" $inst
+# nets beside the new cells
+set beside [neighbour_nets $added 2]
+foreach net $beside {
+  touch $net
 }
-set neighbours 0
-foreach inst $added {
-  set box [$inst getBBox]
-  set column [expr {[$box xMin] / $bin}]
-  set row [expr {[$box yMin] / $bin}]
-  foreach dx {-1 0 1} {
-    foreach dy {-1 0 1} {
-      set key "[expr {$column + $dx}] [expr {$row + $dy}]"
-      if {![dict exists $bins $key]} continue
-      foreach other [dict get $bins $key] {
-        set near_box [$other getBBox]
-        if {[$near_box xMax] < [$box xMin] - $near || [$near_box xMin] > [$box xMax] + $near} continue
-        if {[$near_box yMax] < [$box yMin] - $near || [$near_box yMin] > [$box yMax] + $near} continue
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-          touch $net
-        }
-        incr neighbours
-      }
-    }
-  }
-}
-puts "eco: nets of $neighbours cells beside the patch rerouted too"
+puts "eco: [llength $beside] nets beside the patch routed again too"
 
 # reroute of the nets whose pins changed
 set rewired 0
