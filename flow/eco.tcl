@@ -111,6 +111,9 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+# new and resized cells keep a site clear on each side. Placed against a flop, a hold buffer had
+# left the flop's scan-enable pin without an access point for the router (DRT-1231).
+set_placement_padding -instances [get_cells [lmap inst $changed {$inst getName}]] -left 1 -right 1
 detailed_placement -max_displacement {200 40}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -136,7 +139,7 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
-foreach net [neighbour_nets $changed 3] {
+foreach net [neighbour_nets $changed 1] {
   dict set touched [$net getName] $net
 }
 set rewired 0
