@@ -36,6 +36,9 @@ E6   8bd9332   ECO 1 on run 12      stopped    stopped     stopped    n/a       
 13   27d263b   whole sign-off       -26.9      -0.409      +5.0       0         0      32,069
 13e  f1299a0   ECO 1 on run 13      -119.1     -13.81      +4.5       0         0      n/a
 13e  f1299a0   ECO 2 on 13e's eco1  -156.1     -31.27      +3.5       0         0      n/a
+T4   see T4    clock tree (trial)   -102.5     -6.119      +9.4       n/a       n/a    n/a
+14   2c60f02   global route         -27.0      -0.124      +7.0       0         n/a    n/a
+E7   03ebad7   ECO 1, unrepaired    -43.6      -1.744      -15.6      0         0      n/a
 ===  ========  ===================  =========  ==========  =========  ========  =====  =========
 
 Run 1 used the parent of 51b3e7a with the same flow. Records: run 1 (first placement), run 2 (credit and status paths), run 4
@@ -69,5 +72,14 @@ its own configuration. Record E6: the same stage on run 12's database,
 stopped by a crash in the patch's net repair. Record 13: the release run,
 whose base is run 12's layout to the byte, with both ECOs on it (13e,
 the ECO stage of commit f1299a0) and the hand-off of base and eco2.
+Record T4: a clock tree planned by region, built to the tree stage in
+four versions on run 13's placement and compared there with the builder's
+tree, with and without SLVT (the T4 row is its last version, after the
+tree stage's repair). Record 14: the fourth closure pass, with SLVT in the
+setup repairs; its row gives the repaired global route, and the record
+the repair stage. Record E7: ECO 1 as the netlist script, on the routed
+database of run 13's flow before its repair stage, so its whole-design
+figures are those of an unrepaired base (the patch's own paths meet
+setup and hold).
 runs/signoff.csv holds the figures that the sign-off command recorded
 from run 13 under the names wbp, wbp-eco1 and wbp-eco2.

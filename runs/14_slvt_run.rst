@@ -1,0 +1,55 @@
+Run 14: the base with SLVT in its setup repairs
+===============================================
+
+Run 14 is the fourth closure pass on the base. It keeps run 13's
+placement and the builder's clock tree (record T4 gives the reason) and
+opens SLVT to the setup repairs after the tree, at global route and on
+the routed database, with the hold repair and every other repair kept on
+LVT. It ran in a copy of the flow of commit 2c60f02; the tree stage's
+database is the one that trial T4 made with the same inputs (its builder
+and SLVT column), taken over so that the run started at the first global
+route. The repair stage was restarted from the routed database with
+commit aafccab (below).
+
+Tree and global route
+---------------------
+
+Against the reference rebuild of commit b7cbde2 (run 13's flow), at the
+slow corner on the stage's own parasitics:
+
+==============================  ===============  ===============
+figure                          run 13's flow    run 14
+==============================  ===============  ===============
+tree, after repair: setup WNS   -3.5 ps          -3.5 ps
+tree, after repair: setup TNS   -0.004 ns        -0.005 ns
+tree: hold cells                7,693            7,694
+tree: SLVT swaps                none             33
+global route, before repair     -56.3 ps         -53.3 ps
+global route, TNS before        -4.11 ns         -3.66 ns
+global route, after repair      -30.1 ps         -27.0 ps
+global route, TNS after         -0.324 ns        -0.124 ns
+global route: hold              +6.8 ps          +7.0 ps
+global route: SLVT swaps        none             134
+detailed route                  no violation     no violation
+==============================  ===============  ===============
+
+The setup repair at global route reached +10.2 ps (its 10 ps target) with
+134 SLVT swaps and 30 cells sized up, and the hold repair after it took
+the worst path back to -27.0 ps, as in run 13's flow (+2.0 to -30.1 ps).
+The hold repair also left ``u_intake.line_data[92]`` at -16.2 ps of hold
+in functional mode before its shift-mode pass.
+
+Repair stage
+------------
+
+The first repair round read -35.9 ps of setup and -10.0 ps of hold on
+the routed database (the flow's extraction), swapped 25 cells to SLVT,
+added 301 and 8 hold cells, and then stopped in the router::
+
+    [ERROR DRT-1231] Pin lane\[0\].u_bch_lane.state\[229\]$_DFF_P_/SE does not have access point
+    Error: eco.tcl, 151 DRT-1231
+
+The pin's net had kept its wires, and a new cell stood beside it. The
+repair and ECO stages now route again the signal nets of every cell
+within 3 um (2 um in the ECO stage) of a new or resized cell, and the
+stage was run again from the routed database.

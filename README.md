@@ -24,6 +24,17 @@ base database is byte for byte run 12's, and so are its figures.
 | eco2 (both ECOs) | SIGNOFF OPEN, 26 passed | setup -156.1 ps; the base's port registers; 16 cells added, within the limit |
 | base, release bars (`--release`) | SIGNOFF FAIL, 27 passed | slack and clocks, since a release allows nothing open |
 
+Since release 1.0, the flow opens SLVT to its setup repairs, the
+project has a clock-tree report, both ECOs are written as netlist scripts
+for the netlist that exists, and ECO 1 has an independent review. Run 14
+takes the base through the flow again with SLVT (record
+runs/14_slvt_run.rst); its results are given there and under Status.
+Trial T4 (runs/T4_region_tree.rst) planned a clock tree by region and was
+not taken into the flow, and trial E7 (runs/E7_netlist_eco1.rst) ran the
+new ECO 1 on a routed base: 121 cells added against 150, none moved, and
++29.3 ps of setup through its cells. The release figures above and below
+stay those of run 13 until a later run signs off.
+
 ![run 13's layout (the same as run 12's): cell density in 2 um tiles, macros grey; store macros along the north edge with the intake above their channels, read-back macros south-west, staging on the east edge](runs/layout_final.png)
 
 ## Targets and results
@@ -138,7 +149,40 @@ Closed:
   database, and the eco2 hand-off (`make eco-handoff`)
 - ECO 2's cell count: 16 added on eco1, none moved or resized
 
+- SLVT in the setup repairs after the tree, at global route and on the
+  routed database, with the views, reports, GDS and scan-shift models
+  reading the SLVT cells (commit 92d6b09); the specification's Clocking
+  section says which cells may take SLVT and derives the tree's insertion
+  delay from the floorplan
+- the project's clock-tree report (`make clock-tree-report`, with its
+  failing case): insertion delay, spread and stages of registers and
+  macros, tree cells by master, port registers against the mean arrival,
+  and the common point and uncommon delay of the ten worst setup paths,
+  at each corner
+- ECO 1 and ECO 2 as netlist scripts (eco/eco1.tcl, eco/eco2.tcl) with
+  design notes in the specification's ECO provisions and patched RTL to
+  match; both benches pass 16 of 16, and the equiv check passes on trial
+  databases; ECO 1 added 121 cells and moved none on a routed base
+  (trial E7); the ECO configurations run from the project's root, so the
+  lock check compares the locked limits
+- an independent review of ECO 1 (design review rows E1-1 to E1-6)
+
 Open (signoff/pending has each row):
+
+- run 14 (record 14): the repair stage on the routed database stopped
+  twice in the router (DRT-1231, a flop's scan-enable pin without an
+  access point beside a new cell), and its third attempt, with a site
+  kept clear beside new cells, is the one the record reports
+- the ECO chain has not been run on a base with SLVT, and ECO 2's script
+  has not yet run on a routed database; record E7's ECO 1 ran on a base
+  before its repair stage
+- ECO 1 review rows E1-1 (a held forward can close the intake for about
+  3,990 cycles at a read latency of 4,000), E1-2 (one lane), E1-3
+  (``forward_read`` never sets), E1-4 and E1-5 are open
+- the region tree of trial T4 cut the hold cells from 7,693 to 603 but
+  missed setup on the intake inputs by 102.5 ps at the tree stage; a tree
+  much shorter than the builder's needs a faster route to the north
+  channels
 
 - base setup: -26.9 ps at 47 endpoints in runs 12 and 13, -0.3 ps at one
   in run 11, the best of three closure passes (runs 10 to 12). The derate
@@ -149,13 +193,15 @@ Open (signoff/pending has each row):
 - one clock-tree repeater at 130.1 ps of input slew (project's
   clock-slew script), at the end of a 56 um wire between two BUFx16f;
   it needs a repeater halfway, not a larger driver
-- ECO 1: 2,008 cells added against 150, and setup -119.1 ps on the
+- ECO 1 in run 13's ECO stage: 2,008 cells added against 150 (the netlist
+  script of trial E7 adds 121), and setup -119.1 ps on the
   landing buffers' shift control; ECO 2: setup on the output clock gate's
   enable (-156.1 ps on the flow's extraction). Both revisions keep the
   base's misses, so neither can sign off before the base does
-- the sign-off command's lock check has no lock beside an ECO's patched
-  tree and reports N/A there; the ECO configurations include the same
-  limits file as the base
+- in run 13 the sign-off command's lock check had no lock beside an ECO's
+  patched tree and reported N/A there; the ECO configurations now run from
+  the project's root (the lock check passed there on eco2's design and
+  bench), but no whole ECO sign-off has run that way yet
 - a stream of whole pages keeps the page period only at short read
   latencies, since the store holds two whole pages (review row BR-2)
 - the release is not signed off: the sign-off command's release run on
@@ -183,6 +229,7 @@ four-state reset check, and the scan shift simulation.
 | `make handoff-excerpts HANDOFF_DIR=... EXCERPT_OUT=...` | heads of a hand-off's reports and its file sizes, for runs/ |
 | `make eco-signoff` | ECO 1 on the routed base and ECO 2 on eco1's routed database (started as soon as that is written), each patched, routed, filled, reported against the cell limits, signed off with its own configuration and checked by the scan shift and four-state simulations (`RECORD=1` records each under its name; `ECO_BASE=` names another build of the base) |
 | `make eco-handoff` | the eco2 hand-off in build/handoff/eco2 |
+| `make clock-tree-report` | the clock-tree report of the final layout at both corners (`make clock-tree-report-fails` shows it stop on a design without a tree) |
 | `make reports` | timing reports of the final layout for each mode and corner (build/wbp/reports) |
 | `make eco-bench VARIANT=eco1` | the whole bench on a variant (eco1, or eco2 with both ECOs) |
 | `make eco-flow VARIANT=eco2only` | ECO 2 alone on the routed base |
