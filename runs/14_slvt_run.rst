@@ -8,8 +8,7 @@ the routed database, with the hold repair and every other repair kept on
 LVT. It ran in a copy of the flow of commit 2c60f02; the tree stage's
 database is the one that trial T4 made with the same inputs (its builder
 and SLVT column), taken over so that the run started at the first global
-route. The repair stage was restarted from the routed database with
-commit aafccab (below).
+route. The repair stage stopped in the router three times (below).
 
 Tree and global route
 ---------------------
@@ -49,7 +48,36 @@ added 301 and 8 hold cells, and then stopped in the router::
     [ERROR DRT-1231] Pin lane\[0\].u_bch_lane.state\[229\]$_DFF_P_/SE does not have access point
     Error: eco.tcl, 151 DRT-1231
 
-The pin's net had kept its wires, and a new cell stood beside it. The
-repair and ECO stages now route again the signal nets of every cell
-within 3 um (2 um in the ECO stage) of a new or resized cell, and the
-stage was run again from the routed database.
+The stage was run twice more from the routed database, each time with
+the same repair (25 SLVT swaps, 309 hold cells, 348 new or resized cells
+in all) and a wider reroute:
+
+=======  ===============================================  ==============  =========================================
+attempt  reroute                                          nets touched    router
+=======  ===============================================  ==============  =========================================
+1        nets whose pins changed (commit 2c60f02)         678             DRT-1231, ``lane[0].u_bch_lane.state[229]/SE``
+2        and the nets of cells within 3 um of a new or    24,368          DRT-1231, ``u_slot_tracker.idle[4][15]/SE``
+         resized cell (commit aafccab)
+3        a site kept clear beside each new or resized     9,902           DRT-1231, ``lane[0].u_bch_lane.state[229]/SE``
+         cell, and the nets of cells within 1 um
+         (commit 89edd3e)
+=======  ===============================================  ==============  =========================================
+
+Each time the router stopped within two minutes of its first iteration,
+on the scan-enable pin of a flop, so neither the wires of the cells beside
+the new ones nor the spacing of the new cells reached the cause. The
+likely cause, not confirmed, is the hold repair in shift mode: with
+``scan_en`` left free it times the scan-enable pins, and a hold cell on a
+scan-enable net puts that net's pins up for routing among the wires that
+stay. The full route found access for the same pins with no wire in
+place. The next step is to look at the touched nets of a pin that fails,
+in a session stopped before the router, and either keep the scan-enable
+nets out of this stage's hold repair or route again every wire near
+those pins.
+
+Run 14 was stopped there, so it has no repaired database, final layout
+or sign-off run. The base's figures stay those of run 13, and its rows in
+signoff/pending stand.
+
+Not run: the repair stage to its end, fill, GDS, the sign-off command,
+the project's checks on a final layout of run 14, and the ECOs on it.
