@@ -116,7 +116,7 @@ route: $(OUT)/8_route.odb
 
 # repair on the routed database against its extracted parasitics, and reroute of the touched nets
 $(STAMPS)/eco.sig: $(STAMPS)/route.sig FORCE
-	$(call signature,,$< flow/eco.tcl flow/extract.tcl flow/clock_balance.tcl flow/hold.tcl flow/vt.tcl flow/reroute.tcl $(FLOW_COMMON) constraints/wbp_func.sdc constraints/wbp_scan.sdc)
+	$(call signature,,$< flow/eco.tcl flow/extract.tcl flow/clock_balance.tcl flow/hold.tcl flow/vt.tcl $(FLOW_COMMON) constraints/wbp_func.sdc constraints/wbp_scan.sdc)
 
 # two rounds, each against the parasitics of the wires that the round before it left
 $(OUT)/8_3_eco.odb: $(STAMPS)/eco.sig | $(OUT)/8_route.odb

@@ -1,6 +1,5 @@
 source flow/config.tcl
 source flow/load.tcl
-source flow/reroute.tcl
 source flow/hold.tcl
 read_db $::env(ECO_START)
 source flow/vt.tcl
@@ -111,9 +110,6 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-# new and resized cells keep a site clear on each side. Placed against a flop, a hold buffer had
-# left the flop's scan-enable pin without an access point for the router (DRT-1231).
-set_placement_padding -instances [get_cells [lmap inst $changed {$inst getName}]] -left 1 -right 1
 detailed_placement -max_displacement {200 40}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -138,9 +134,6 @@ foreach net [$block getNets] {
   if {![dict exists $routed_nets $name] || [dict get $routed_nets $name] ne [net_pins $net]} {
     dict set touched $name $net
   }
-}
-foreach net [neighbour_nets $changed 1] {
-  dict set touched [$net getName] $net
 }
 set rewired 0
 dict for {name net} $touched {
