@@ -566,12 +566,15 @@ leave inside. The builder's tree has about 480 ps at the slow corner and
 registers late. Meeting the port-register target with a shorter tree
 needs a faster route to the north channels than repeaters every 35 um.
 
-Cells are LVT, and the clock gates RVT. The setup repairs after the tree,
-after global routing and on the routed database may swap a logic cell on
-a failing or near-failing path to its SLVT twin. Flip-flops, clock gates,
-clock buffers and hold delay cells never take SLVT, so the tree's delay
-and the hold margins do not depend on the swaps. The floorplan check holds
-the SLVT share to 25% of the cells.
+Cells are LVT, and the clock gates RVT. Only logic cells on a failing or
+near-failing setup path may take SLVT, in the setup repairs after the
+tree, after global routing and on the routed database. Flip-flops, clock
+gates, clock buffers and hold delay cells never take SLVT, so the tree's
+delay and the hold margins do not depend on the swaps. The floorplan
+check holds the SLVT share to 25% of the cells. The flow has the swaps
+but keeps them off (``slvt_setup_repair`` in its SLVT settings), because
+the routed-database repair of run 14, the one run with them on, did not
+route.
 
 Power
 -----

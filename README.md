@@ -24,11 +24,13 @@ base database is byte for byte run 12's, and so are its figures.
 | eco2 (both ECOs) | SIGNOFF OPEN, 26 passed | setup -156.1 ps; the base's port registers; 16 cells added, within the limit |
 | base, release bars (`--release`) | SIGNOFF FAIL, 27 passed | slack and clocks, since a release allows nothing open |
 
-Since release 1.0, the flow opens SLVT to its setup repairs, the
-project has a clock-tree report, both ECOs are written as netlist scripts
-for the netlist that exists, and ECO 1 has an independent review. Run 14
-takes the base through the flow again with SLVT (record
-runs/14_slvt_run.rst); its results are given there and under Status.
+Since release 1.0, the project has a clock-tree report, both ECOs are
+written as netlist scripts for the netlist that exists, and ECO 1 has an
+independent review. Run 14 took the base through the flow again with
+SLVT open to the setup repairs (record runs/14_slvt_run.rst): -27.0 ps
+at global route against -30.1 ps with run 13's flow, but its repair stage
+on the routed database stopped in the router three times, so it has no
+sign-off figure, and the swaps are off in the flow again.
 Trial T4 (runs/T4_region_tree.rst) planned a clock tree by region and was
 not taken into the flow, and trial E7 (runs/E7_netlist_eco1.rst) ran the
 new ECO 1 on a routed base: 121 cells added against 150, none moved, and
@@ -149,11 +151,13 @@ Closed:
   database, and the eco2 hand-off (`make eco-handoff`)
 - ECO 2's cell count: 16 added on eco1, none moved or resized
 
-- SLVT in the setup repairs after the tree, at global route and on the
-  routed database, with the views, reports, GDS and scan-shift models
-  reading the SLVT cells (commit 92d6b09); the specification's Clocking
-  section says which cells may take SLVT and derives the tree's insertion
-  delay from the floorplan
+- SLVT swaps for the setup repairs after the tree, at global route and
+  on the routed database, with the views, reports, GDS and scan-shift
+  models reading the SLVT cells; the specification's Clocking section says
+  which cells may take SLVT and derives the tree's insertion delay from
+  the floorplan. The swaps are off in the flow (commit e166df6), since run
+  14's repair stage, the one run with them on, did not route; with them
+  off the flow is run 13's
 - the project's clock-tree report (`make clock-tree-report`, with its
   failing case): insertion delay, spread and stages of registers and
   macros, tree cells by master, port registers against the mean arrival,
@@ -169,10 +173,10 @@ Closed:
 
 Open (signoff/pending has each row):
 
-- run 14 (record 14): the repair stage on the routed database stopped
-  twice in the router (DRT-1231, a flop's scan-enable pin without an
-  access point beside a new cell), and its third attempt, with a site
-  kept clear beside new cells, is the one the record reports
+- run 14 (record 14): the repair stage on the routed database stopped in
+  the router three times (DRT-1231, a flop's scan-enable pin without an
+  access point), with 678, 24,368 and 9,902 nets rerouted; the cause is
+  not found, and the SLVT swaps stay off until it is
 - the ECO chain has not been run on a base with SLVT, and ECO 2's script
   has not yet run on a routed database; record E7's ECO 1 ran on a base
   before its repair stage
