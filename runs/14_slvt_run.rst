@@ -77,7 +77,13 @@ those pins.
 
 Run 14 was stopped there, so it has no repaired database, final layout
 or sign-off run. The base's figures stay those of run 13, and its rows in
-signoff/pending stand.
+signoff/pending stand. The flow keeps the swaps but has them off (commit
+e166df6), with the repair stage as in run 13, so that ``make signoff``
+builds run 13's layout again. At the tree stage that flow gave run 13's
+figures on the same placement (setup -3.52 ps, TNS -3.52 ps, hold
++9.22 ps, 7,692 and 1 hold cells); its database differs from the
+reference's in its bytes, since it holds the SLVT library. The later
+stages were not run with it.
 
 Not run: the repair stage to its end, fill, GDS, the sign-off command,
 the project's checks on a final layout of run 14, and the ECOs on it.
