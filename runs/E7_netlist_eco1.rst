@@ -1,5 +1,5 @@
-Trial E7: ECO 1 as a netlist script
-===================================
+Trial E7: both ECOs as netlist scripts
+======================================
 
 Trial E7 ran ECO 1 as it now stands, the script eco/eco1.tcl on the
 netlist that exists (Batik-WBP specification, section ECO provisions), on
@@ -51,6 +51,35 @@ the unrepaired base's (``lane[1].u_bch_lane.out_first`` to ``state[186]``
 for setup, shift paths for hold). Timing is the flow's extraction and
 timer, not the sign-off command's.
 
-Not run: the sign-off configuration of eco1, the scan shift and
-four-state checks on this database, ECO 2 on it, and both ECOs on a
-repaired base. The review rows E1-1 to E1-5 are open against this patch.
+ECO 2 on eco1
+-------------
+
+``make eco-flow VARIANT=eco2`` then ran eco/eco2.tcl on E7's eco1
+database (commit e166df6)::
+
+    eco2: load beat_credit, credit test _053921_, its inverse _085824_
+    eco2: 103 gates and 17 flops to add, 120 new nets
+    eco_report: 120 cells added, 2 removed, 0 resized, 0 moved, of 72049 placed cells; 780 nets rerouted
+
+The 16 flags joined chain 18 beside the credit registers of their dies.
+The stage stepped patch cells up in six rounds (21, 6, 4, 4, 7 and 3
+cells), no endpoint of the patch missed hold, and the router finished
+with no violation. On the flow's extraction, before and after ECO 2:
+
+=========================================  =========  =========  ==========
+endpoint (slow corner)                     eco1       eco2       limit
+=========================================  =========  =========  ==========
+enable of ``u_output.u_cw_gate.u_icg``     +28.8 ps   +22.5 ps   met
+``u_output.credit[19]`` D                  +30.9 ps   -5.2 ps    met, miss
+hold through the patch's cells                        +49.5 ps   met
+cells added, removed, moved or resized                120, 2, 0  150, 1%
+=========================================  =========  =========  ==========
+
+The clock gate's enable keeps its depth, against -156.1 ps in run 13's
+ECO stage. The credit counters' D inputs lose 36 ps, since the patch taps
+the head die's inverted credit bits and the return sum, which feed them;
+five counters miss by up to 5.2 ps.
+
+Not run: the sign-off configurations of eco1 and eco2, the scan shift
+and four-state checks on these databases, and both ECOs on a repaired
+base. The review rows E1-1 to E1-5 are open against ECO 1's patch.

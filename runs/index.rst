@@ -39,6 +39,7 @@ E6   8bd9332   ECO 1 on run 12      stopped    stopped     stopped    n/a       
 T4   see T4    clock tree (trial)   -102.5     -6.119      +9.4       n/a       n/a    n/a
 14   2c60f02   global route         -27.0      -0.124      +7.0       0         n/a    n/a
 E7   03ebad7   ECO 1, unrepaired    -43.6      -1.744      -15.6      0         0      n/a
+E7   e166df6   ECO 2 on E7's eco1   -43.6      -1.769      -15.6      0         0      n/a
 ===  ========  ===================  =========  ==========  =========  ========  =====  =========
 
 Run 1 used the parent of 51b3e7a with the same flow. Records: run 1 (first placement), run 2 (credit and status paths), run 4
@@ -77,9 +78,10 @@ four versions on run 13's placement and compared there with the builder's
 tree, with and without SLVT (the T4 row is its last version, after the
 tree stage's repair). Record 14: the fourth closure pass, with SLVT in the
 setup repairs; its row gives the repaired global route, and the record
-the repair stage. Record E7: ECO 1 as the netlist script, on the routed
-database of run 13's flow before its repair stage, so its whole-design
-figures are those of an unrepaired base (the patch's own paths meet
-setup and hold).
+the repair stage. Record E7: both ECOs as netlist scripts, ECO 1 on the
+routed database of run 13's flow before its repair stage and ECO 2 on
+that eco1, so their whole-design figures are those of an unrepaired base
+(ECO 1's own paths meet setup and hold; ECO 2's miss by 5.2 ps on the
+credit counters).
 runs/signoff.csv holds the figures that the sign-off command recorded
 from run 13 under the names wbp, wbp-eco1 and wbp-eco2.

@@ -32,9 +32,11 @@ at global route against -30.1 ps with run 13's flow, but its repair stage
 on the routed database stopped in the router three times, so it has no
 sign-off figure, and the swaps are off in the flow again.
 Trial T4 (runs/T4_region_tree.rst) planned a clock tree by region and was
-not taken into the flow, and trial E7 (runs/E7_netlist_eco1.rst) ran the
-new ECO 1 on a routed base: 121 cells added against 150, none moved, and
-+29.3 ps of setup through its cells. The release figures above and below
+not taken into the flow, and trial E7 (runs/E7_netlist_eco1.rst) ran
+both new ECOs on a routed base: ECO 1 added 121 cells against 150, moved
+none and kept +29.3 ps of setup through its cells; ECO 2 added 120,
+removed 2, kept the output clock gate's enable at +22.5 ps and missed by
+5.2 ps on the credit counters. The release figures above and below
 stay those of run 13 until a later run signs off.
 
 ![run 13's layout (the same as run 12's): cell density in 2 um tiles, macros grey; store macros along the north edge with the intake above their channels, read-back macros south-west, staging on the east edge](runs/layout_final.png)
@@ -177,9 +179,9 @@ Open (signoff/pending has each row):
   the router three times (DRT-1231, a flop's scan-enable pin without an
   access point), with 678, 24,368 and 9,902 nets rerouted; the cause is
   not found, and the SLVT swaps stay off until it is
-- the ECO chain has not been run on a base with SLVT, and ECO 2's script
-  has not yet run on a routed database; record E7's ECO 1 ran on a base
-  before its repair stage
+- the ECO chain has not been run with its sign-off on any base since the
+  netlist scripts; trial E7 ran both on a base before its repair stage,
+  and ECO 2 misses setup there by 5.2 ps on the credit counters' D inputs
 - ECO 1 review rows E1-1 (a held forward can close the intake for about
   3,990 cycles at a read latency of 4,000), E1-2 (one lane), E1-3
   (``forward_read`` never sets), E1-4 and E1-5 are open
