@@ -64,16 +64,23 @@ attempt  reroute                                          nets touched    router
 =======  ===============================================  ==============  =========================================
 
 Each time the router stopped within two minutes of its first iteration,
-on the scan-enable pin of a flop, so neither the wires of the cells beside
-the new ones nor the spacing of the new cells reached the cause. The
-likely cause, not confirmed, is the hold repair in shift mode: with
-``scan_en`` left free it times the scan-enable pins, and a hold cell on a
-scan-enable net puts that net's pins up for routing among the wires that
-stay. The full route found access for the same pins with no wire in
-place. The next step is to look at the touched nets of a pin that fails,
-in a session stopped before the router, and either keep the scan-enable
-nets out of this stage's hold repair or route again every wire near
-those pins.
+on the scan-enable pin of a flop. A probe session ran the third
+attempt's repair on the same routed database and stopped before the
+router. Both failing pins' nets (``scan_enable_16_6_net`` and
+``scan_enable_14_13_net``, 33 pins each, driven by a BUFx4f of the
+scan-enable tree) were neither touched nor changed, their flops were not
+resized, and no new or resized cell stood within 3 um of them::
+
+    probe: lane\[0\].u_bch_lane.state\[229\]$_DFF_P_/SE net scan_enable_16_6_net touched 0 pins before 33 now 33 inst changed 0
+    probe: u_slot_tracker.idle\[4\]\[15\]$_SDFFCE_PN0P_/SE net scan_enable_14_13_net touched 0 pins before 33 now 33 inst changed 0
+
+So the router fails on a pin of a net that it was not asked to route,
+and neither a wider reroute nor the spacing of the new cells reaches it.
+The tool notes report the same (an ECO's detailed route stopping with
+DRT-1231 on nets that were not touched, cured by removing those nets'
+wires too). The next step is a stage that reads the pin from the
+router's message and routes that net again, or removes every wire near
+the failing pins; neither was tried.
 
 Run 14 was stopped there, so it has no repaired database, final layout
 or sign-off run. The base's figures stay those of run 13, and its rows in

@@ -177,8 +177,9 @@ Open (signoff/pending has each row):
 
 - run 14 (record 14): the repair stage on the routed database stopped in
   the router three times (DRT-1231, a flop's scan-enable pin without an
-  access point), with 678, 24,368 and 9,902 nets rerouted; the cause is
-  not found, and the SLVT swaps stay off until it is
+  access point), with 678, 24,368 and 9,902 nets rerouted; the failing
+  pins' scan-enable nets were not among those to route, and the SLVT
+  swaps stay off until the stage routes
 - the ECO chain has not been run with its sign-off on any base since the
   netlist scripts; trial E7 ran both on a base before its repair stage,
   and ECO 2 misses setup there by 5.2 ps on the credit counters' D inputs
