@@ -116,15 +116,18 @@ route: $(OUT)/8_route.odb
 
 # repair on the routed database against its extracted parasitics, and reroute of the touched nets
 $(STAMPS)/eco.sig: $(STAMPS)/route.sig FORCE
-	$(call signature,,$< flow/eco.tcl flow/extract.tcl flow/clock_balance.tcl flow/hold.tcl flow/vt.tcl $(FLOW_COMMON) constraints/wbp_func.sdc constraints/wbp_scan.sdc)
+	$(call signature,,$< flow/eco.tcl flow/reroute.tcl flow/extract.tcl flow/clock_balance.tcl flow/hold.tcl flow/vt.tcl $(FLOW_COMMON) constraints/wbp_func.sdc constraints/wbp_scan.sdc)
 
-# two rounds, each against the parasitics of the wires that the round before it left
+# two rounds, each against the parasitics of the wires that the round before it left. Each round
+# removes every wire after its global route and routes from the global routes again, since the
+# incremental route stopped with DRT-1231 on pins of nets that it had not been asked to route
+# (runs 14 and 15, with SLVT cells in the design).
 $(OUT)/8_3_eco.odb: $(STAMPS)/eco.sig | $(OUT)/8_route.odb
 	DATABASE=$(OUT)/8_route.odb SPEF=$(OUT)/8_route.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/8_extract_1.log
-	ECO_START=$(OUT)/8_route.odb ECO_SPEF=$(OUT)/8_route.spef ECO_RESULT=$(OUT)/8_3_eco_1 \
+	ECO_START=$(OUT)/8_route.odb ECO_SPEF=$(OUT)/8_route.spef ECO_RESULT=$(OUT)/8_3_eco_1 ECO_REROUTE_ALL=1 \
 	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/8_eco_1.log
 	DATABASE=$(OUT)/8_3_eco_1.odb SPEF=$(OUT)/8_3_eco_1.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/8_extract_2.log
-	ECO_START=$(OUT)/8_3_eco_1.odb ECO_SPEF=$(OUT)/8_3_eco_1.spef ECO_RESULT=$(OUT)/8_3_eco \
+	ECO_START=$(OUT)/8_3_eco_1.odb ECO_SPEF=$(OUT)/8_3_eco_1.spef ECO_RESULT=$(OUT)/8_3_eco ECO_REROUTE_ALL=1 \
 	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/8_eco_2.log
 
 eco: $(OUT)/8_3_eco.odb

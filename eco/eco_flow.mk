@@ -41,7 +41,7 @@ endef
 eco-flow: eco-synth | $(ECO_START)
 	ECO_BASE_DB=$(ECO_START) ECO_NETLIST=$(ECO_OUT)/synth/1_synth.v ECO_PREFIX=$(ECO_CHANGE) \
 	  $(if $(ECO_PATCH),ECO_PATCH=$(ECO_PATCH)) ECO_RESULT=$(ECO_OUT)/9_eco \
-	  $(OPENROAD) flow/eco_patch.tcl 2>&1 | tee $(ECO_OUT)/9_eco.log
+	  OPENROAD="$(OPENROAD)" flow/route_again.sh $(ECO_OUT)/9_eco.log flow/eco_patch.tcl
 	DATABASE=$(ECO_OUT)/9_eco.odb SPEF=$(ECO_OUT)/9_eco.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(ECO_OUT)/9_eco_extract.log
 	$(eco_report_steps)
 

@@ -1,6 +1,7 @@
 source flow/config.tcl
 source flow/load.tcl
 source flow/hold.tcl
+source flow/reroute.tcl
 read_db $::env(ECO_START)
 source flow/vt.tcl
 set_dont_use $dont_use
@@ -135,6 +136,20 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+# the scan-enable nets of the flops are routed again with the touched nets. The incremental route
+# of run 14 stopped three times with DRT-1231 (a pin without an access point) on a flop's
+# scan-enable pin whose net the stage had neither touched nor changed.
+set enable_nets 0
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm SE]
+  if {$iterm eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} continue
+  set net [$iterm getNet]
+  if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+    dict set touched [$net getName] $net
+    incr enable_nets
+  }
+}
+puts "eco: $enable_nets scan-enable nets routed again"
 set rewired 0
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -146,7 +161,9 @@ dict for {name net} $touched {
 puts "eco: [llength $changed] new or resized cells, [dict size $touched] nets touched, $rewired wires removed"
 global_route -end_incremental
 
-# detailed route of the touched nets
+remove_wires_for_reroute
+
+# detailed route
 set_thread_count [expr {2 * $threads}]
 detailed_route -output_drc $::env(ECO_RESULT)_drc.rpt -droute_end_iter $droute_iterations -verbose 1
 set_thread_count $threads

@@ -687,6 +687,7 @@ dict for {name -} $touched {
 }
 puts "eco: [dict size $touched] nets touched, $rewired wires removed, [expr {[clock seconds] - $start}] s"
 global_route -end_incremental
+remove_wires_for_reroute
 
 set_thread_count [expr {2 * $threads}]
 detailed_route -output_drc ${result}_drc.rpt -droute_end_iter $droute_iterations -verbose 1

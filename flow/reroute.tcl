@@ -38,3 +38,24 @@ proc neighbour_nets {cells distance_um} {
   }
   return [dict values $nets]
 }
+
+# with ECO_REROUTE_ALL set, every signal and clock wire goes after the incremental global route,
+# and the router starts from the global routes as in the first detailed route. The incremental
+# route stopped with DRT-1231 on pins of nets that it had not been asked to route in runs 14 and
+# 15 (a flop's scan enable, then its scan input), with the wires of every other net in place;
+# flow/route_again.sh runs a stage again this way after such a stop.
+proc remove_wires_for_reroute {} {
+  if {![info exists ::env(ECO_REROUTE_ALL)] || !$::env(ECO_REROUTE_ALL)} {
+    return
+  }
+  set removed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+  }
+  puts "reroute: every wire removed ($removed nets), routed again from the global routes"
+}

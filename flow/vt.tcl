@@ -28,16 +28,8 @@ lappend fill_cells FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 set slvt_dont_use {*_ASAP7_75t_SL}
 set slvt_repair_dont_use {HB*_ASAP7_75t_SL *x1p*_ASAP7_75t_SL *xp*_ASAP7_75t_SL}
 
-# the swaps stay off until the repair stage routes with them. In run 14 the routed-database repair
-# stopped in the router three times (DRT-1231 on a flop's scan-enable pin), and with them off the
-# flow is run 13's, which routes.
-set slvt_setup_repair 0
-
 proc allow_slvt {} {
-  global slvt_dont_use slvt_repair_dont_use slvt_setup_repair
-  if {!$slvt_setup_repair} {
-    return
-  }
+  global slvt_dont_use slvt_repair_dont_use
   unset_dont_use [get_lib_cells $slvt_dont_use]
   set_dont_use [get_lib_cells $slvt_repair_dont_use]
 }
