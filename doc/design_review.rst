@@ -6,8 +6,9 @@ rounds. Rows DR come from the first round and rows SR from the second.
 Rows BR come from bench runs on the RTL. Rows E1 come from a review of
 ECO 1 on the RTL of variant ``eco1``. The rows named after a Murphi
 variant are the counterexamples of Batik-WBP protocol models, section
-Findings. Every fault outside rows E1 was fixed in the specification, and
-rows E1 are not fixed yet. The covered-by column names the bench run
+Findings. Every fault outside rows E1 was fixed in the specification.
+Rows E1-1 to E1-4 are fixed in ECO 1, E1-5 is open and E1-6 found no
+fault. The covered-by column names the bench run
 (``tb/wbp_tb.sv`` with ``+test=`` and the name), Murphi model or flow check
 that must show the fix, and the status column gives the result on the
 design as it stands.
@@ -319,19 +320,29 @@ design as it stands.
        cycles. In the base the first line is late, the page is flagged and
        the intake never stops.
      - major
-     - Hold only a line whose codeword is the lane's current one
-       (``codeword_next``) with its read-back data present
-       (``codeword_found``). Any other late line stays late as in the
-       base, with its field kept and the page flagged. The wait is then at
-       most the rest of one codeword, apart from a ``cw_ready`` stall, for
-       a few gates beside the existing compare. The
-       Batik-WBP interface, section Late-line forwarding, gives the bound
-       only as beat 4(*o* mod 16) of the codeword on ``cw_``, which does
-       not show this length.
+     - A line is held only while its codeword is the lane's current one
+       (``codeword_next[4:1]``) with the codeword's read-back present
+       (``codeword_found``) and its entry not yet fetched, and only if it
+       was late at the guess in the placement cycle as well
+       (``late_guessed``), since ``codeword_found`` can rise in the cycle
+       of the decision. Any other late line stays late as in the base,
+       with its field kept and the page flagged. The ``page_waiting`` term
+       is gone. The wait is at most the rest of one codeword, apart from a
+       ``cw_ready`` stall, and the Batik-WBP interface, section Late-line
+       forwarding, states the window and the bound.
      - directed run forward_long (below), offsets 0x10 and 0x90 at a read
-       latency of 4,000 cycles
-     - open. The run passes the scoreboard, since the interface allows
-       the wait, and shows its length.
+       latency of 4,000 cycles, and bench run late, forward sweep, where a
+       copy accepted after the first read-back beat and up to the last
+       read-back beat of its codeword must be late
+     - closed. In forward_long the line of 0x10 accepted 83 cycles after
+       the request is late and flags the page, and 0x90 is accepted 87
+       cycles after the request (4,075 before the fix). ``in_ready`` stays
+       low for at most 3 cycles in a row while a line is offered (3,991
+       before). The forward sweep fails on the RTL before the fix: offset
+       0x1F is carried when accepted 126 cycles after the request, before
+       the last read-back beat of codeword 1 at 168. The fix adds 3 cells,
+       2 in the compare and ``late_guessed`` with its gate in place of an
+       inverter.
    * - E1-2
      - With ``LANES`` = 1 the eco1 RTL loses a line. Lane 0 then fetches
        every codeword and ``codeword_next`` steps by one, but the late
@@ -344,15 +355,19 @@ design as it stands.
        flash.
      - minor
      - The eco1 RTL stops elaboration when ``LANES`` is not 2, since the
-       netlist change exists for two lanes only. A general form would
-       compare the offset with {``codeword_next``, ``fetch_pointer[3:0]``}
-       when ``LANES`` is 1.
-     - directed run forward_cases (below), sweep of offsets 0x2B and 0x4B
-       in one lane, on a copy of the eco1 tree with ``LANES`` = 1. The
-       bench runs only ``LANES`` = 2.
-     - open. The copy with ``LANES`` = 1 fails with 2 errors (codeword 3
-       line 11 of a write-back is neither the read-back nor a dirty copy,
-       and the line of 0x2B never reaches flash).
+       netlist change exists for two lanes only. A generate branch of
+       ``wbp_merge`` gives an ``$error`` and instantiates a module that
+       does not exist, because Verilator with ``-Wno-fatal`` reports an
+       ``$error`` only as a warning.
+     - a copy of the eco1 tree with ``LANES`` = 1, through the synthesis
+       script (Yosys with read_slang), the sign-off command's design and
+       bench checks (Verilator) and the four-state reset check (Yosys
+       elaboration for Icarus). The bench runs only ``LANES`` = 2.
+     - closed. On the copy with ``LANES`` = 1, Yosys stops on the
+       ``$error`` and the unknown module, Verilator on the unknown module,
+       and the four-state check before Icarus, as Yosys cannot elaborate
+       the RTL. With ``LANES`` = 2 the synthesis, the twelve bench runs and
+       the four-state check pass.
    * - E1-3
      - ``forward_read`` never sets, so the register and its next-state
        gate serve no function. The store refuses a merge read only in the
@@ -365,13 +380,17 @@ design as it stands.
        A mutant of the register would survive every run, and its cells
        count against the limit of 150.
      - minor
-     - Remove ``forward_read``, its gate and its term in
-       ``forward_select``, and state in the specification, section ECO
-       provisions, that the store takes the forwarded read in the cycle
-       after its grant.
-     - none written. The counts come from probes in runs on a copy of the
-       eco1 tree.
-     - open
+     - ``forward_read``, its flip-flop, its gate and its term in
+       ``forward_select`` are removed, and the specification, section ECO
+       provisions, states that the store takes the forwarded read in the
+       cycle after its grant.
+     - the twelve bench runs on variant eco1, in which a held forward
+       that missed its read would keep the intake closed, and the directed
+       run forward_cases at read latencies of 100 to 103 cycles
+     - closed. ECO 1 has one flip-flop and one gate fewer for it, and adds
+       120 cells with all four fixes (9 flip-flops and 111 gates). Every
+       held forward ends with its read, 230 in run late and 207 to 213 in
+       forward_cases, counted by a probe on a copy of the eco1 tree.
    * - E1-4
      - Take a line accepted at *t* at an offset that the merge has read,
        whose lane grants the entry of that offset at *t* + 2. Such a line
@@ -394,9 +413,13 @@ design as it stands.
        forward relies on the line's store write holding the port at
        *t* + 3.
      - bench run late on variant eco1 with a probe on ``forward_select``,
-       ``forward``, ``store_rd_req`` and ``store_rd_ack`` (2 cycles, no
-       read taken in them). Nothing is seen at the ports.
-     - open
+       ``forward``, ``store_rd_req`` and ``store_rd_ack``. Nothing is seen
+       at the ports.
+     - closed. ``forward_select`` is ``forward`` & |(``forward_head`` &
+       ``fetch_step``), a NOR2 with the output of ``forward`` in the
+       netlist. The probe counts no cycle with ``forward_select`` high and
+       ``forward`` clear while a store read is pending (2 cycles on the RTL
+       before the fix).
    * - E1-5
      - The forward window ends at the lane's fetch and at the last
        directory read, not when the line enters its encoder. In the
@@ -450,7 +473,16 @@ signals, which the bench does not allow, so they are not kept in the
 repository. No line is forwarded in the sustained workload or the stream
 of whole pages, and each random run forwards at most three, so run late is
 the only bench run that exercises ECO 1 in depth (7 response forwards and
-298 held forwards).
+298 held forwards). The fixes of rows E1-1 to E1-4 were checked in the same
+way on the fixed tree. ``make eco-bench VARIANT=eco1`` passes all twelve
+runs with ``bench_page_cycles`` at 1,072, and run late makes 9 response
+forwards and 230 held forwards, the longest of them 333 cycles under a
+``cw_ready`` stall. forward_cases passes at read latencies of 100 to 103
+cycles, with no held forward longer than 116 cycles. On a routed trial
+database of the base, the netlist script adds 122 cells, two of them wire
+buffers of the ECO stage, and removes and moves none, and the sign-off
+command's equiv check proves the result equal to the synthesised eco1
+RTL.
 
 The same runs reach 99.8% of the RTL's lines and 99.6% of its branches. They
 catch 28 of 30 mutants drawn over all modules and 20 of 20 in control logic.

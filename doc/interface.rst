@@ -531,37 +531,53 @@ Late-line forwarding
 ~~~~~~~~~~~~~~~~~~~~
 
 In ``eco1`` and ``eco2`` a line that takes a slot of the write-back after
-the merge has read its directory word is forwarded into the merge, as long
-as the merge has not yet fetched its copy of that line, that is, issued the
-read of the line from the store or the read-back buffer. The write-back
-carries the forwarded line, its field is left cleared, and it does not
-flag the page for rewrite. A line that takes a new slot after the last
-directory read is never forwarded and waits for the next write-back, as in
-the base.
+the merge has read its directory word is forwarded into the merge when the
+merge is working on the line's codeword, with the codeword's read-back
+present, and has not yet fetched its copy of that line, that is, issued
+the read of the line from the store or the read-back buffer. The write-back
+carries the forwarded line, its field is left cleared, and it does not flag
+the page for rewrite. A late line that is not forwarded stays late as in
+the base, with its field kept and the page flagged. A line that takes a new
+slot after the last directory read is never forwarded and waits for the
+next write-back, as in the base.
+
+Codeword *k* of *W* opens to forwarding in a cycle *g* at least three
+cycles after its last read-back beat and after the merge has fetched line
+15 of codeword *k* − 2 (for *k* < 2, of the page merged before). *g* lies
+no later than the latest of three cycles: 16 cycles after the last
+read-back beat, the cycle in which that line 15 is first offered on
+``cw_``, and two cycles after the merge's first directory read of *W*. A
+copy of a line of codeword *k* accepted after the merge's read of its word
+and at *t* ≤ *g* − 3 is left, so a copy accepted up to the last read-back
+beat of its codeword is never forwarded.
 
 The cut of *W* at offset *o* is then a cycle *c* with the same meaning as
-before. A copy accepted at *t* ≤ *c* − 3 is carried, and a copy accepted
-at *t* ≥ *c* − 2 is left for a later write-back. *c* is the cycle in which
-the merge fetches line *o*, or the cycle *m* of the last directory read if
-that comes first (*m* + 2 when the page has an OPEN slot with room). It
-still lies between *r* and *U*, but the cuts no longer increase with the
-offset across codewords. Lane 0 fetches the even codewords and lane 1 the
-odd ones, each in line order. Along the lines of one lane, in which line 15
-of codeword *k* is followed by line 0 of codeword *k* + 2, the cuts never
-decrease, and the cuts of the two lanes are not ordered against each
-other. While ``cw_ready`` holds the output, the lines that a lane has
-already fetched wait in its landing register and line buffer and are not
-forwarded, and the lines behind them stay open to forwarding until the
-lane moves on. A forwarded line is not late, so the rule for the rewrite
-flag holds unchanged for the lines that are.
+before for copies accepted at *t* ≥ *g* − 2. A copy accepted at
+*t* ≤ *c* − 3 is carried, and a copy accepted at *t* ≥ *c* − 2 is left for
+a later write-back. *c* is the cycle in which the merge fetches line *o*,
+or the cycle *m* of the last directory read if that comes first (*m* + 2
+when the page has an OPEN slot with room). It still lies between *r* and
+*U*, but the cuts no longer increase with the offset across codewords.
+Lane 0 fetches the even codewords and lane 1 the odd ones, each in line
+order. Along the lines of one lane, in which line 15 of codeword *k* is
+followed by line 0 of codeword *k* + 2, the cuts never decrease, and the
+cuts of the two lanes are not ordered against each other. While
+``cw_ready`` holds the output, the lines that a lane has already fetched
+wait in its landing register and line buffer and are not forwarded, and
+the lines behind them in the same codeword stay open to forwarding until
+the lane moves on. A forwarded line is not late, so the rule for the
+rewrite flag holds unchanged for the lines that are.
 
 A line accepted at *t* whose word the merge read at *t* + 1 is forwarded
 with no effect on the intake. A forwarded line whose word was read earlier
 holds the intake until the merge has read it from the store: ``in_ready``
 is low in every intake cycle from *t* + 4 until then, which is before beat
-4(*o* mod 16) of its codeword is first offered on ``cw_``. A second late line therefore never meets a forward in
-progress, and a line that is not forwarded leaves the intake as in the
-base.
+4(*o* mod 16) of its codeword is first offered on ``cw_``. Since the merge
+is then already working on that codeword with its read-back present, the
+wait is at most the time it takes to fetch the rest of the codeword,
+unless ``cw_ready`` holds the output. A second late line therefore never
+meets a forward in progress, and a line that is not forwarded leaves the
+intake as in the base.
 
 Credits before a codeword
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -313,8 +313,9 @@ When a write-back ends with a late line in one of its slots, the page is
 flagged for rewrite. The flag sets a sticky status bit and counts in the
 ``REWRITES`` register, and the late lines leave with the page's next
 write-back. ECO 1 carries a late line into its write-back while the
-line's lane has not yet fetched its queue entry, and a line already
-fetched still flags the page (section ECO provisions).
+line's lane works on the line's codeword, with the codeword's read-back
+present, and has not yet fetched the line's queue entry. Any other late
+line still flags the page (section ECO provisions).
 
 Ordering
 ~~~~~~~~
@@ -714,12 +715,16 @@ ECO provisions
 --------------
 
 ECO 1 carries a late line in the write-back it came late for, as long as
-its lane has not yet fetched the line's queue entry. It is written for the
-netlist that exists: it keeps the next-state function of every register
-array, in particular the 320 registers of ``entry_hit``, ``entry_slot`` and
+its lane works on the line's codeword with the codeword's read-back present
+and has not yet fetched the line's queue entry. The intake therefore waits
+for a late line at most while the lane fetches the rest of one codeword,
+unless ``cw_ready`` holds the output. It is written for the netlist that
+exists: it keeps the next-state function of every register array, in
+particular the 320 registers of ``entry_hit``, ``entry_slot`` and
 ``entry_index``, whose write decode synthesis folds into every entry, and
 it cuts in only at register outputs and inputs and at the one net of each
-lane that reads ``entry_hit`` at the fetch pointer.
+lane that reads ``entry_hit`` at the fetch pointer. The change exists for
+``LANES`` = 2 only, and the eco1 RTL stops elaboration for any other value.
 
 A line accepted in cycle *t* has its offset in the intake's line register
 from *t* + 1, is placed at *t* + 2 (``decide_valid``), is known to be bound
@@ -728,9 +733,11 @@ place in ``place_slot`` and ``place_index`` from *t* + 3 to *t* + 6. ECO 1
 decides at *t* + 3, from registers alone. No merge read falls in *t* + 2,
 so ``next_offset`` then still counts the reads up to *t* + 1, and the line
 is late exactly when its offset *o* lies below ``next_offset``. Its entry
-is entry *o*\[3:0] of lane *o*\[4]. The lane has not fetched it while
-``page_waiting`` is set, or while its fetch position {``codeword_next[4:1]``,
-``fetch_pointer[3:0]``} is at or below {0, *o*\[7:5], *o*\[3:0]}.
+is entry *o*\[3:0] of lane *o*\[4]. The line can be forwarded while the
+lane is on its codeword (``codeword_next[4:1]`` equals {0, *o*\[7:5]}),
+the codeword's read-back is present (``codeword_found``) and
+``fetch_pointer[3:0]`` is at or below *o*\[3:0]. Any other late line stays
+late as in the base, with its field kept and the page flagged.
 
 A late line takes one of two paths:
 
@@ -741,21 +748,27 @@ A late line takes one of two paths:
   response's hit, slot and index are replaced by 1, ``place_slot`` and
   ``place_index``, so the entry is written as if the directory had held
   the line. Nothing waits.
-* Held forward. When the merge read the word earlier and the lane has not
-  fetched the entry by *t* + 3, ``forward`` is set from *t* + 4, and the
-  line waits in the intake's line register, since ``in_ready`` stays low
-  from the intake cycle *t* + 4 until the line has been read from the
-  store. ``line_addr``, ``place_slot`` and ``place_index`` therefore hold
-  the line. While the lane's fetch pointer is at the line's entry
-  (``forward_head``), the lane reads the entry as a hit, so its fetch goes
-  to the store port. ``forward_head`` already acts at *t* + 3, on a guess
-  made at *t* + 2 from ``decide_valid`` that ``flight[0]`` confirms at
-  *t* + 3, so a grant in that cycle is forwarded too. In the cycle after
-  the grant, ``fetch_step`` shows the step of ``fetch_pointer[0]`` while
-  ``forward_head`` still names the entry, and from then until
-  ``store_rd_ack`` takes the read (``forward_read``), the store read gets
-  the line's place instead of ``store_rd_slot`` and ``store_rd_index``
-  (``forward_select``).
+* Held forward. When the merge read the word earlier and the line can be
+  forwarded at *t* + 2 and at *t* + 3, ``forward`` is set from *t* + 4,
+  and the line waits in the intake's line register, since ``in_ready``
+  stays low from the intake cycle *t* + 4 until the line has been read
+  from the store. ``line_addr``, ``place_slot`` and ``place_index``
+  therefore hold the line. While the lane's fetch pointer is at the line's
+  entry (``forward_head``), the lane reads the entry as a hit, so its fetch
+  goes to the store port. ``forward_head`` already acts at *t* + 3, on a
+  guess made at *t* + 2 from ``decide_valid`` that ``flight[0]`` confirms
+  at *t* + 3, so a grant in that cycle is forwarded too. The guess is kept
+  in ``late_guessed``, and a line is held only if the guess found it late.
+  ``codeword_found`` can rise at *t* + 3, and the lane can then fetch line
+  0 of the codeword from the read-back buffer in that cycle, before
+  ``forward_head`` acts. In the cycle after the grant, while ``forward``
+  is set, ``fetch_step`` shows the step of ``fetch_pointer[0]`` and
+  ``forward_head`` still names the entry, and the store read gets the
+  line's place instead of ``store_rd_slot`` and ``store_rd_index``
+  (``forward_select``). The store takes the forwarded read in that cycle.
+  It refuses a merge read only in the cycle of an intake store write, the
+  line's own falls at *t* + 3, and the intake takes no other line while
+  ``forward`` is set.
 
 In both paths the line's directory write at *t* + 4 is dropped: ``op2[0]``
 reads 0 while ``line_kept`` is clear, which it is while ``forward`` or
@@ -799,6 +812,8 @@ clock:
      - meaning
    * - ``read_just``
      - at *t* + 3, the merge read the line's word in *t* + 1
+   * - ``late_guessed``
+     - at *t* + 3, the line was late at *t* + 2 with no read in *t* + 1
    * - ``response_forward``
      - at *t* + 4, that line's response is at the line queue
    * - ``forward``
@@ -809,8 +824,6 @@ clock:
        each grant
    * - ``fetch_step[1:0]``
      - the lane granted a fetch in the cycle before
-   * - ``forward_read``
-     - the held line's store read waits for ``store_rd_ack``
    * - ``line_kept``
      - the line write in the directory's last stage stands
 
@@ -822,9 +835,10 @@ clock:
      - cells
    * - offset bits and lane select
      - 9
-   * - not yet fetched, in each lane (7-bit carry chain), and the late
-       lane's result
-     - 19
+   * - line's codeword with its read-back present and entry not yet
+       fetched, in each lane (3-bit compare with ``codeword_next``, 4-bit
+       carry chain), and the late lane's result
+     - 21
    * - fetch pointer at the line's entry, in each lane
      - 12
    * - read (8-bit carry chain) and late
@@ -838,13 +852,13 @@ clock:
    * - held forward, ``forward_head`` and ``line_kept`` inputs
      - 10
    * - store read select and address
-     - 15
+     - 14
    * - hit overrides, ``in_ready``, ``op2[0]``
      - 6
    * - flip-flops
      - 9
    * - total
-     - 119
+     - 120
 
 Buffers that the ECO stage adds for slew and capacitance count against the
 limit of 150 as well. No base cell is sized or moved by the change itself.
@@ -874,25 +888,32 @@ a line of the write-back accepted at *t* ends as follows:
      - carried by the directory read, as in the base
    * - *m* = *t* + 1
      - response forward, carried, no wait
-   * - *m* ≤ *t* − 1 and *f* ≥ *t* + 3
+   * - *m* ≤ *t* − 1, *g* ≤ *t* + 2 and *f* ≥ *t* + 3
      - held forward, carried, ``in_ready`` low from *t* + 4 until the
-       store read, one cycle or more after *f*
+       store read, in the cycle after *f*
+   * - *m* ≤ *t* − 1 and *g* ≥ *t* + 3
+     - late as in the base, no wait
    * - *f* ≤ *t* + 2
      - late as in the base, no wait
 
-A copy accepted at *t* ≤ *f* − 3 is therefore carried and one accepted at
-*t* ≥ *f* − 2 is left, since *f* ≥ *m* + 4. Two late lines of one codeword
-never need two held forwards. While one is held the intake takes no line,
-so the second is accepted after the first's store read at the earliest and
-is carried if its own entry is still unfetched, as it is whenever it lies
-behind the first in the lane. A response forward holds nothing, and a line
-accepted in the next intake cycle takes its own path. A late line during a
-``cw_ready`` stall finds its lane stopped with a full landing register and
-line buffer. Lines already fetched into them are late, and a later line is
-held until the stall ends and the lane reaches it, with ``in_ready`` low
-for that time. A core reset in mid-forward clears all nine new registers
-within its first two cycles, and drops the held line with every other line
-in the block.
+Here *g* is the first cycle in which ``codeword_found`` is set for the
+line's codeword, at least three cycles after its last read-back beat and
+after the lane's fetch of line 15 of the codeword before it in the lane.
+After the merge's read of its word, a copy accepted at
+*g* − 2 ≤ *t* ≤ *f* − 3 is therefore carried and any other is left. Line 0
+of a codeword for which the lane waits is fetched in cycle *g* and is
+never held. Two late lines of one codeword never need two held forwards.
+While one is held the intake takes no line, so the second is accepted
+after the first's store read at the earliest and is carried if its own
+entry is still unfetched, as it is whenever it lies behind the first in
+the codeword. A response forward holds nothing, and a line accepted in the
+next intake cycle takes its own path. A late line during a ``cw_ready``
+stall finds its lane stopped with a full landing register and line buffer.
+Lines already fetched into them are late, and a later line of the codeword
+the lane stopped on is held until the stall ends and the lane reaches it,
+with ``in_ready`` low for that time. A core reset in mid-forward clears all
+nine new registers within its first two cycles, and drops the held line
+with every other line in the block.
 
 ECO 2 releases a codeword only when its die holds 67 credits. The compare
 is taken off the enable of the output register's clock gate

@@ -183,7 +183,22 @@ diff -ruN a/rtl/wbp_merge.sv b/rtl/wbp_merge.sv
    output logic [LANES-1:0][2:0]  look_seq,
    output logic [LANES-1:0][3:0]  look_cw,
    input  logic [LANES-1:0]       look_hit,
-@@ -120,6 +131,23 @@
+@@ -51,6 +62,14 @@
+ 
+   localparam int QUEUE = 16;
+ 
++  // The netlist change of ECO 1 exists for two lanes only. The instance of a
++  // module that does not exist stops every tool, since verilator -Wno-fatal
++  // reports $error only as a warning.
++  if (LANES != 2) begin : g_two_lanes
++    $error("wbp_merge: ECO 1 is built for LANES = 2, not %0d", LANES);
++    wbp_merge_two_lanes_only u_two_lanes_only ();
++  end
++
+   // lane 0 takes the even codewords, lane 1 the odd ones
+   function automatic int lane_of(logic odd_codeword);
+     return (LANES == 2) ? int'(odd_codeword) : 0;
+@@ -120,6 +139,24 @@
    logic [LANES-1:0]             lane_ended;
    logic [LANES-1:0]             ending;
  
@@ -191,6 +206,8 @@ diff -ruN a/rtl/wbp_merge.sv b/rtl/wbp_merge.sv
 +  int                           late_lane;
 +  logic                         just_read;
 +  logic                         read_just;
++  logic                         late_guess;
++  logic                         late_guessed;
 +  logic                         response_forward;
 +  logic                         response_hit;
 +  logic [2:0]                   response_slot;
@@ -201,13 +218,12 @@ diff -ruN a/rtl/wbp_merge.sv b/rtl/wbp_merge.sv
 +  logic                         forward;
 +  logic [LANES-1:0]             forward_head;
 +  logic [LANES-1:0]             fetch_step;
-+  logic                         forward_read;
 +  logic [LANES-1:0]             head_hit;
 +
    // directory walk
    assign dir_taken = dir_req & dir_ack;
    assign next_offset_next = next_offset + 9'(dir_taken);
-@@ -181,9 +209,9 @@
+@@ -181,9 +218,9 @@
          entry_offset[l][request_pointer[l][3:0]] <= next_offset[7:0];
        end
        if (response[l]) begin
@@ -220,7 +236,7 @@ diff -ruN a/rtl/wbp_merge.sv b/rtl/wbp_merge.sv
        end
      end
  
-@@ -243,9 +271,10 @@
+@@ -243,9 +280,10 @@
      store_taken = ~store_free;
      line_taken = 1'b0;
      for (int l = 0; l < LANES; l++) begin
@@ -233,30 +249,34 @@ diff -ruN a/rtl/wbp_merge.sv b/rtl/wbp_merge.sv
        grant_store[l] = want_store[l] & ~store_taken;
        grant_line[l] = want_line[l] & ~line_taken;
        store_taken = store_taken | want_store[l];
-@@ -325,6 +354,61 @@
+@@ -325,6 +363,64 @@
      end
    end
  
 +  // late lines of the write-back
 +  // A line bound for the write-back whose word the merge read in the cycle
 +  // after its acceptance takes that read's response. A line whose word was
-+  // read earlier, and whose entry its lane has not yet fetched, waits in the
-+  // held line register with the intake closed, and the lane fetches that entry
-+  // from the store at the line's place. The decision falls in the cycle after
-+  // the placement (bound_placed), and forward_head already acts in that cycle
-+  // on a guess from the placement cycle (line_deciding), which bound_placed
-+  // confirms. Lane order is codeword[3:1], then the line within the codeword.
-+  // The terms follow the netlist change term for term, so that the changed
-+  // netlist proves equal to this code.
++  // read earlier waits in the held line register with the intake closed, if
++  // its lane is on the line's codeword with that codeword's read-back present
++  // (codeword_found) and has not yet fetched the line's entry. The lane then
++  // fetches that entry from the store at the line's place. Any other late line
++  // stays late, so the intake waits at most for the rest of one codeword,
++  // apart from a cw_ready stall. The decision falls in the cycle after the
++  // placement (bound_placed), and forward_head already acts in that cycle on a
++  // guess from the placement cycle (line_deciding), which bound_placed
++  // confirms. The terms follow the netlist change term for term, so that the
++  // changed netlist proves equal to this code.
 +  assign late_lane = lane_of(line_offset[4]);
 +  assign just_read = merge_stage & (stage_offset == line_offset);
 +  assign offset_read = {1'b0, line_offset} < next_offset;
-+  assign unfetched = page_waiting[late_lane] |
-+                     ({1'b0, line_offset[7:5], line_offset[3:0]} >= {codeword_next[late_lane][4:1], fetch_pointer[late_lane][3:0]});
++  assign unfetched = (codeword_next[late_lane][4:1] == {1'b0, line_offset[7:5]}) & codeword_found[late_lane] &
++                     (line_offset[3:0] >= fetch_pointer[late_lane][3:0]);
 +  assign late = offset_read & unfetched;
++  assign late_guess = line_deciding & late & ~just_read;
 +
 +  always_ff @(posedge clk) begin
 +    read_just <= just_read;
++    late_guessed <= late_guess;
 +    response_forward <= bound_placed & read_just;
 +  end
 +
@@ -264,22 +284,21 @@ diff -ruN a/rtl/wbp_merge.sv b/rtl/wbp_merge.sv
 +  assign response_slot = response_forward ? place_slot : dir_rsp_slot;
 +  assign response_index = response_forward ? place_index : dir_rsp_index;
 +
-+  // the held line's store read, from the cycle after its entry's grant until
-+  // the store takes it; forward_head still names the granted entry then
-+  always_comb begin
-+    forward_select = forward_read;
-+    for (int l = 0; l < LANES; l++) begin
-+      forward_select = forward_select | (forward_head[l] & fetch_step[l]);
-+    end
-+  end
++  // the held line's store read, in the cycle after its entry's grant while
++  // forward_head still names the entry. The store takes it in that cycle,
++  // since the intake is closed and has made no store write since the line's
++  // own.
++  assign forward_select = forward & |(forward_head & fetch_step);
 +
-+  assign forward_next = (bound_placed & late & ~read_just) | (~rst & forward & ~(forward_select & store_rd_ack));
++  // A line is held only if it was late in the placement cycle as well. When
++  // codeword_found rises in the cycle after, the lane can fetch the line from
++  // the read-back buffer in that cycle, before forward_head acts.
++  assign forward_next = (bound_placed & late & late_guessed) | (~rst & forward & ~(forward_select & store_rd_ack));
 +
 +  always_ff @(posedge clk) begin
 +    forward <= forward_next;
-+    forward_read <= ~rst & forward & forward_select & ~store_rd_ack;
 +    for (int l = 0; l < LANES; l++) begin
-+      forward_head[l] <= ((line_deciding & late & ~just_read) | forward_next) & (late_lane == l) &
++      forward_head[l] <= (late_guess | forward_next) & (late_lane == l) &
 +                         (fetch_pointer[late_lane][3:0] == line_offset[3:0]);
 +      // the step of fetch_pointer[0], whose next state is 0 in reset
 +      fetch_step[l] <= rst ? fetch_pointer[l][0] : granted[l];
@@ -320,7 +339,15 @@ diff -ruN a/rtl/wbp_slot_tracker.sv b/rtl/wbp_slot_tracker.sv
 diff -ruN a/tb/wbp_tb.sv b/tb/wbp_tb.sv
 --- a/tb/wbp_tb.sv
 +++ b/tb/wbp_tb.sv
-@@ -365,6 +365,8 @@
+@@ -237,6 +237,7 @@
+   request_t request_log [$];
+ 
+   longint chain_low = 0;
++  longint lane_done [2] = '{0, 0};
+   longint page_ends [$];
+   longint writebacks_ended = 0;
+   longint lines_accepted = 0;
+@@ -365,8 +366,11 @@
        rq_ready <= $urandom_range(99) >= rq_stall;
  
        if (rb_valid && rb_ready) begin
@@ -328,8 +355,11 @@ diff -ruN a/tb/wbp_tb.sv b/tb/wbp_tb.sv
 +          reads[0].first_beat = cycle;
          read_beat++;
          if (read_beat == 32) begin
++          reads[0].read_done[read_order[read_position]] = cycle;
            read_beat = 0;
-@@ -484,35 +486,58 @@
+           read_position++;
+         end
+@@ -484,40 +488,76 @@
      return "no bound";
    endfunction
  
@@ -396,7 +426,44 @@ diff -ruN a/tb/wbp_tb.sv b/tb/wbp_tb.sv
                         w.page, w.number, o, low[o], low_from[o], low_reason(w, low_from[o]), high[o], high_from[o], high_reason(w, high_from[o])));
          return;
        end
-@@ -608,6 +633,8 @@
+   endfunction
+ 
++  // A late line is forwarded only while its lane is on the line's codeword
++  // with the codeword's read-back present, so a copy left before then bounds
++  // no cut. A lane takes up codeword k after line 15 of codeword k - 2, or of
++  // the page before for k < 2, and the read-back buffer holds a codeword at
++  // most 16 cycles after its last beat.
++  function automatic longint codeword_open(writeback w, int k);
++    longint after_read;
++    longint after_lane;
++    after_read = w.read_done[k] + 16;
++    after_lane = k >= 2 ? w.offered_at[16 * (k - 2) + 15] : w.lane_free[k];
++    return after_read > after_lane ? after_read : after_lane;
++  endfunction
++
+   function automatic void resolve_line(writeback w, int offset, logic [511:0] line, longint offered);
+     logic [39:0] address;
+     logic [511:0] read_copy;
+@@ -564,9 +604,16 @@
+                        pending[address][chosen + 1].accepted));
+       total_late++;
+       w.left_at[offset] = pending[address][chosen + 1].accepted;
+-      if (w.left_at[offset] + 2 < w.cut_high[offset])
+-        w.cut_high[offset] = w.left_at[offset] + 2;
++      for (int j = chosen + 1; j < count; j++)
++        if (pending[address][j].accepted + 2 >= codeword_open(w, offset / 16)) begin
++          w.left_at[offset] = pending[address][j].accepted;
++          if (w.left_at[offset] + 2 < w.cut_high[offset])
++            w.cut_high[offset] = w.left_at[offset] + 2;
++          break;
++        end
+     end
++    if (offset % 16 == 15 && offset >= 224)
++      lane_done[offset / 16 % 2] = offered;
+     for (int j = 0; j <= chosen; j++) begin
+       void'(pending[address].pop_front());
+       pending_lines--;
+@@ -608,6 +655,8 @@
      chain_low = w.last_low + 2;
      if (requested.size() > 0 && requested[0].cut_low[0] < chain_low)
        requested[0].cut_low[0] = chain_low;
@@ -405,7 +472,24 @@ diff -ruN a/tb/wbp_tb.sv b/tb/wbp_tb.sv
    endfunction
  
    function automatic void codeword_done(writeback w);
-@@ -827,6 +854,7 @@
+@@ -618,6 +667,8 @@
+     int parity_bytes = 48;
+     int lines = 16;
+     k = w.codewords;
++    if (k == 0)
++      w.lane_free = lane_done;
+     for (int b = 0; b < 64; b++)
+       message[128*b +: 128] = beats[b];
+     parity = {beats[66], beats[65], beats[64]};
+@@ -659,6 +710,7 @@
+     requested.delete();
+     issue = null;
+     chain_low = 0;
++    lane_done = '{0, 0};
+     writebacks_ended = 0;
+     lines_accepted = 0;
+     requests_since_reset = 0;
+@@ -827,6 +879,7 @@
        w.accepted = cycle;
        w.due = cycle + read_latency;
        w.cut_low[0] = cycle + 1 > chain_low ? cycle + 1 : chain_low;
@@ -413,22 +497,29 @@ diff -ruN a/tb/wbp_tb.sv b/tb/wbp_tb.sv
        for (int o = 0; o < 256; o++)
          w.read_copy[o] = flash.exists({w.page, 8'(o)}) ? flash[{w.page, 8'(o)}] : 0;
        requested.push_back(w);
-@@ -1500,6 +1528,132 @@
+@@ -1500,6 +1553,149 @@
      drain("late hold");
    endtask
  
 +  // Lines of the ACTIVE page are offered at two offsets of one codeword, one
 +  // probe each a round, in every intake cycle from before the merge reads
-+  // their directory words until both come out late. The merge reads both
-+  // offsets before the page's first read-back beat, or before cw_ready rises
-+  // in the stalled rounds, so a line accepted after that is carried only if
-+  // it is forwarded. In the stalled rounds lane 0 has fetched lines 0 and 1
-+  // of codeword 6 when it stops, so the probes are lines 6 and 15.
++  // their directory words until both come out late after the forward window.
++  // The merge reads both offsets before the page's first read-back beat, or
++  // before cw_ready rises in the stalled rounds, so a line accepted after
++  // that is carried only if it is forwarded. A probe accepted before its
++  // codeword's read-back is present is late, up to the last read-back beat at
++  // least, so lates before the first forward of an offset that needs forwards
++  // are counted apart. Line 0 of
++  // codeword 1 needs none, since lane 1 fetches it as soon as the codeword is
++  // present. In the stalled rounds lane 0 has fetched lines 0 and 1 of
++  // codeword 6 when it stops, so the probes are lines 6 and 15.
 +  task automatic sweep_forward(bit stalled);
 +    int offsets [2];
 +    int lead [2];
++    int needed [2];
 +    int carried [2];
 +    int late [2];
++    int early [2];
 +    int carried_last [2];
 +    int late_first [2];
 +    int forwarded [2];
@@ -450,6 +541,7 @@ diff -ruN a/tb/wbp_tb.sv b/tb/wbp_tb.sv
 +      marker_name = "cw_ready rose";
 +      offsets = '{8'h66, 8'h6F};
 +      lead = '{0, 112};
++      needed = '{4, 4};
 +      delay = 240;
 +      stall_end = 600;
 +      quiet_partners(24);
@@ -458,6 +550,7 @@ diff -ruN a/tb/wbp_tb.sv b/tb/wbp_tb.sv
 +      marker_name = "the first read-back beat";
 +      offsets = '{8'h10, 8'h1F};
 +      lead = '{0, 120};
++      needed = '{0, 4};
 +      delay = 0;
 +      stall_end = 0;
 +      quiet_partners(100);
@@ -465,6 +558,7 @@ diff -ruN a/tb/wbp_tb.sv b/tb/wbp_tb.sv
 +    foreach (offsets[i]) begin
 +      carried[i] = 0;
 +      late[i] = 0;
++      early[i] = 0;
 +      carried_last[i] = -1;
 +      late_first[i] = -1;
 +      forwarded[i] = 0;
@@ -517,13 +611,20 @@ diff -ruN a/tb/wbp_tb.sv b/tb/wbp_tb.sv
 +          carried_last[i] = position;
 +          if (accepted_of[serial[i]] > marker)
 +            forwarded[i]++;
++          if (accepted_of[serial[i]] > marker && accepted_of[serial[i]] <= w.read_done[offsets[i] / 16])
++            fail($sformatf("%s: offset %h carried when accepted %0d cycles after the request, before the last read-back beat of its codeword at %0d",
++                           where, offsets[i], position, w.read_done[offsets[i] / 16] - w.accepted));
 +          if (late_first[i] >= 0 && position > late_first[i] + 8)
 +            fail($sformatf("%s: offset %h carried when accepted %0d cycles after the request, late at %0d", where, offsets[i], position, late_first[i]));
 +        end else begin
-+          late[i]++;
 +          left = 1;
-+          if (late_first[i] < 0)
-+            late_first[i] = position;
++          if (accepted_of[serial[i]] <= marker || needed[i] > 0 && forwarded[i] == 0) begin
++            early[i]++;
++          end else begin
++            late[i]++;
++            if (late_first[i] < 0)
++              late_first[i] = position;
++          end
 +        end
 +      end
 +      if (!left && rewrites_after != rewrites_before)
@@ -533,9 +634,9 @@ diff -ruN a/tb/wbp_tb.sv b/tb/wbp_tb.sv
 +    end
 +
 +    for (int i = 0; i < 2; i++) begin
-+      note($sformatf("%s: offset %h carried up to %0d cycles after the request and late from %0d, %0d of %0d probes carried, %0d of them accepted after %s",
-+                     where, offsets[i], carried_last[i], late_first[i], carried[i], carried[i] + late[i], forwarded[i], marker_name));
-+      if (forwarded[i] < 4)
++      note($sformatf("%s: offset %h carried up to %0d cycles after the request and late from %0d, %0d of %0d probes carried, %0d of them accepted after %s, %0d late before the first forward",
++                     where, offsets[i], carried_last[i], late_first[i], carried[i], carried[i] + late[i] + early[i], forwarded[i], marker_name, early[i]));
++      if (forwarded[i] < needed[i])
 +        fail($sformatf("%s: only %0d lines of offset %h carried when accepted after %s, by which time the merge had read its directory word",
 +                       where, forwarded[i], offsets[i], marker_name));
 +    end
@@ -546,7 +647,7 @@ diff -ruN a/tb/wbp_tb.sv b/tb/wbp_tb.sv
    task automatic run_late();
      logic [31:0] page;
      logic [31:0] other;
-@@ -1509,7 +1663,7 @@
+@@ -1509,7 +1705,7 @@
      logic [31:0] value;
      logic [31:0] status;
      int last_read;
@@ -555,7 +656,7 @@ diff -ruN a/tb/wbp_tb.sv b/tb/wbp_tb.sv
      quiet_partners(24);
      rb_stall = 15;
      rb_gap_most = 3;
-@@ -1549,6 +1703,8 @@
+@@ -1549,6 +1745,8 @@
      rb_stall = 0;
      sweep_reads(last_read);
      hold_at_last_read(last_read);
@@ -567,21 +668,33 @@ diff -ruN a/tb/wbp_tb.sv b/tb/wbp_tb.sv
 diff -ruN a/tb/wbp_tb_pkg.sv b/tb/wbp_tb_pkg.sv
 --- a/tb/wbp_tb_pkg.sv
 +++ b/tb/wbp_tb_pkg.sv
-@@ -128,6 +128,8 @@
+@@ -128,6 +128,10 @@
      longint taken_at [256];
      longint left_at [256];
      longint offered_at [256];
 +    longint read_low;
 +    longint first_beat;
++    longint read_done [16];
++    longint lane_free [2];
      longint last_low;
      longint last_high;
      int codewords;
-@@ -139,6 +141,8 @@
+@@ -139,6 +143,9 @@
        this.issued = issued;
        accepted = -1;
        due = -1;
 +      read_low = 0;
 +      first_beat = -1;
++      lane_free = '{0, 0};
        last_low = 0;
        last_high = 0;
        codewords = 0;
+@@ -151,6 +158,8 @@
+         left_at[o] = -1;
+         offered_at[o] = -1;
+       end
++      for (int k = 0; k < 16; k++)
++        read_done[k] = -1;
+     endfunction
+   endclass
+ 

@@ -233,7 +233,7 @@ set place_index_n [inverted_bits u_slot_tracker.place_index 0 6]
 foreach lane_index {0 1} {
   set fetch_n($lane_index) [inverted_bits u_merge.fetch_pointer [expr {5 * $lane_index}] 4]
   set codeword_n($lane_index) [inverted_bits u_merge.codeword_next [expr {5 * $lane_index + 1}] 4]
-  set waiting_n($lane_index) [base [q_net [register u_merge.page_waiting $lane_index]]]
+  set found_n($lane_index) [base [q_net [register u_merge.codeword_found $lane_index]]]
 }
 set op1_n [inverted_bits u_directory.op1 0 2]
 # synthesis merges decide_valid with the intake's read_stage, whose next state is the same
@@ -260,19 +260,23 @@ for {set bit 0} {$bit < 8} {incr bit} {
 set lane $offset_bit(4)
 set lane_n [gate lane_n INVx1 A $lane]
 
-# not yet fetched, in each lane: {line[7:5], line[3:0]} >= {codeword_next[3:1], fetch_pointer[3:0]}
-# by the carry of a + ~b + 1, unless the lane has run past the page or not yet started it. Both
-# lanes are compared and the late lane is chosen last, since the line register's clock comes
-# late from its gate.
-set ahead [list $offset_bit(0) $offset_bit(1) $offset_bit(2) $offset_bit(3) $offset_bit(5) $offset_bit(6) $offset_bit(7)]
+# not yet fetched, in each lane: the lane is on the line's codeword with its read-back present
+# (codeword_next[4:1] equal to {0, line[7:5]}, codeword_found) and line[3:0] >= fetch_pointer[3:0],
+# by the carry of a + ~b + 1. Both lanes are compared and the late lane is chosen last, since the
+# line register's clock comes late from its gate.
 foreach lane_index {0 1} {
-  set behind [concat $fetch_n($lane_index) [lrange $codeword_n($lane_index) 0 2]]
-  set carry [gate ahead_${lane_index}_0 OR2x2 A [lindex $ahead 0] B [lindex $behind 0]]
-  for {set bit 1} {$bit < 7} {incr bit} {
-    set carry [gate ahead_${lane_index}_$bit MAJx2 A [lindex $ahead $bit] B [lindex $behind $bit] C $carry]
+  set carry [gate ahead_${lane_index}_0 OR2x2 A $offset_bit(0) B [lindex $fetch_n($lane_index) 0]]
+  for {set bit 1} {$bit < 4} {incr bit} {
+    set carry [gate ahead_${lane_index}_$bit MAJx2 A $offset_bit($bit) B [lindex $fetch_n($lane_index) $bit] C $carry]
   }
-  set passed [gate passed_$lane_index NAND2x1 A [lindex $codeword_n($lane_index) 3] B $carry]
-  set unfetched_in($lane_index) [gate unfetched_$lane_index NAND2x1 A $waiting_n($lane_index) B $passed]
+  for {set bit 0} {$bit < 3} {incr bit} {
+    set codeword_same($bit) [gate codeword_${lane_index}_$bit XNOR2x1 A [lindex $codeword_n($lane_index) $bit] \
+      B [lindex $line_n [expr {$bit + 5}]]]
+  }
+  set on_codeword [gate on_codeword_$lane_index AND4x1 A $codeword_same(0) B $codeword_same(1) C $codeword_same(2) \
+    D [lindex $codeword_n($lane_index) 3]]
+  set passed [gate passed_$lane_index NAND2x1 A $on_codeword B $carry]
+  set unfetched_in($lane_index) [gate unfetched_$lane_index NOR2x1 A $passed B $found_n($lane_index)]
 
   # the lane's fetch pointer at the line's entry
   for {set bit 0} {$bit < 4} {incr bit} {
@@ -304,9 +308,13 @@ flop u_merge.read_just [new read_just_n] $just_read $neighbours
 # the decision falls in the cycle after the placement (flight[0]), when the merge read of the
 # line's word, if it came in the cycle after acceptance, is in the directory's last stage.
 # forward_head already acts in that cycle on a guess from the placement cycle (decide_valid).
-set placed [gate placed INVx1 A $placed_n]
-set bound_held [gate bound_held AND2x2 A $placed B [new read_just_n]]
+# A line is held only if the guess found it late as well (late_guessed), since codeword_found may
+# rise in the cycle of the decision and the lane may then fetch the line from the read-back buffer
+# before forward_head acts.
 set guess [gate guess NOR2x1 A $deciding_n B $just_read]
+set late_guess [gate late_guess AND2x2 A $late B $guess]
+flop u_merge.late_guessed [new late_guessed_n] $late_guess $neighbours
+set bound_held [gate bound_held NOR2x1 A $placed_n B [new late_guessed_n]]
 set head_ok [gate head_ok OR2x2 A $guess B $bound_held]
 
 # response forward
@@ -346,22 +354,19 @@ foreach lane_index {0 1} {
   gate head_next_$lane_index AND2x2 A $head_set B $here($lane_index)
 }
 
-# the forwarded entry's store read, from its grant until taken
+# the forwarded entry's store read, in the cycle after its grant while forward is set
 # a grant steps fetch_pointer[0]: fetch_step takes the step from the D pin of that register, so
 # that the select of the store read address comes from flip-flops alone. forward_head still
-# names the granted entry in the cycle after the grant.
+# names the granted entry in the cycle after the grant, and the store takes the read then.
 foreach lane_index {0 1} {
   flop [format {u_merge.forward_head\[%d\]} $lane_index] [new head_${lane_index}_n] [new head_next_$lane_index] $neighbours
   set fetch_d [base [d_net [register u_merge.fetch_pointer [expr {5 * $lane_index}]]]]
   gate fetch_step_next_$lane_index XNOR2x1 A $fetch_d B [lindex $fetch_n($lane_index) 0]
   flop [format {u_merge.fetch_step\[%d\]} $lane_index] [new fetch_step_${lane_index}_n] [new fetch_step_next_$lane_index] $neighbours
 }
-set read_forward_n [new forward_read_n]
 set not_granted [gate not_granted OA22x2 A1 [new head_0_n] A2 [new fetch_step_0_n] B1 [new head_1_n] B2 [new fetch_step_1_n]]
-set select [gate select NAND2x1 A $not_granted B $read_forward_n]
-gate select_n AND2x2 A $not_granted B $read_forward_n
-gate forward_read_next AND3x1 A $select B $ack_n C $kept
-flop u_merge.forward_read $read_forward_n [new forward_read_next] $neighbours
+set select [gate select NOR2x1 A $forward_n B $not_granted]
+gate select_n OR2x2 A $forward_n B $not_granted
 
 # store read address
 foreach {name count} {store_rd_slot 3 store_rd_index 6} {
