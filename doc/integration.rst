@@ -189,11 +189,10 @@ ECOs. They share the outline, pins, power grid, keep-out, macros and
 clock tree, so the abstract and the chip's wiring to the block are the
 same for both. They differ in behaviour only as the interface's section
 on the ECO variants states: in ``eco2`` a dirty line accepted after the
-merge has read its directory word, but before that line enters an
-encoder, is forwarded into the merge, and a codeword is released to a die
-only when its credits cover all 67 beats. The timing models differ on paths
-through the patched logic, such as the credit test on the enable of the
-output's clock gate in ``eco2``. Neither revision is signed off, so the views carry the
-misses that the block's status lists: in ``eco2`` the setup misses of the
-patched logic as well as the base's (record 13 of the runs gives the
-figures of both).
+merge has read its directory word is forwarded into the merge while its
+lane works on the line's codeword with the codeword's read-back present
+and has not yet fetched the line's queue entry, and a codeword is released
+to a die only when its credits cover all 67 beats. The timing models
+differ on paths through the patched logic, such as the per-die credit
+flags that feed the output's clock gate in ``eco2``. Neither revision is
+signed off, so the views carry the misses that the block's status lists.

@@ -570,12 +570,11 @@ needs a faster route to the north channels than repeaters every 35 um.
 Cells are LVT, and the clock gates RVT. Only logic cells on a failing or
 near-failing setup path may take SLVT, in the setup repairs after the
 tree, after global routing and on the routed database. Flip-flops, clock
-gates, clock buffers and hold delay cells never take SLVT, so the tree's
-delay and the hold margins do not depend on the swaps. The floorplan
-check holds the SLVT share to 25% of the cells. The flow has the swaps
-but keeps them off (``slvt_setup_repair`` in its SLVT settings), because
-the routed-database repair of run 14, the one run with them on, did not
-route.
+gates, clock buffers and the HB delay cells of the hold repair never take
+SLVT, so the tree's delay does not depend on the swaps. A buffer that the
+hold repair inserted may still be swapped by a later setup repair. The
+floorplan check holds the SLVT share to 25% of the cells; run 15 has 178
+SLVT cells of 72,212.
 
 Power
 -----

@@ -40,6 +40,9 @@ T4   see T4    clock tree (trial)   -102.5     -6.119      +9.4       n/a       
 14   2c60f02   global route         -27.0      -0.124      +7.0       0         n/a    n/a
 E7   03ebad7   ECO 1, unrepaired    -43.6      -1.744      -15.6      0         0      n/a
 E7   e166df6   ECO 2 on E7's eco1   -43.6      -1.769      -15.6      0         0      n/a
+15   b8e94d9   whole sign-off       -67.1      -0.067      +5.9       0         0      n/a
+15e  4497be8   ECO 1 on run 15      -67.8      -0.068      +6.1       0         0      n/a
+15e  4497be8   ECO 2 on 15e's eco1  -72.1      -0.348      +7.6       0         0      n/a
 ===  ========  ===================  =========  ==========  =========  ========  =====  =========
 
 Run 1 used the parent of 51b3e7a with the same flow. Records: run 1 (first placement), run 2 (credit and status paths), run 4
@@ -82,6 +85,9 @@ the repair stage. Record E7: both ECOs as netlist scripts, ECO 1 on the
 routed database of run 13's flow before its repair stage and ECO 2 on
 that eco1, so their whole-design figures are those of an unrepaired base
 (ECO 1's own paths meet setup and hold; ECO 2's miss by 5.2 ps on the
-credit counters).
+credit counters). Record 15: run 14 carried to the end, with a repair
+stage that routes each round from the global routes, and the base's
+sign-off run and checks on its final layout; 15e: both ECOs as netlist scripts on it, each
+with its sign-off run.
 runs/signoff.csv holds the figures that the sign-off command recorded
-from run 13 under the names wbp, wbp-eco1 and wbp-eco2.
+from run 15 under the name wbp and from run 15e under wbp-eco1 (eco2's rows are still run 13's).

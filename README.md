@@ -9,37 +9,33 @@ the codewords to 16 flash dies under per-die credits. It is one flat block
 in ASAP7 with 16 SRAM macros, timed at the slow corner (SS, 0.63 V, 100 C)
 with a core clock of 888 ps (1.125 GHz).
 
-Release 1.0 is the commit that brings this README and the release note
-doc/release.rst. **No revision is signed off.** Run 13 built the base
-with `make signoff RECORD=1` from a clean checkout and took both ECOs
-through the ECO stage (commit f1299a0), their own sign-off
-configurations and the project's checks on that base; record
-runs/13_release_run.rst says how its steps were run. Run 13's routed
-base database is byte for byte run 12's, and so are its figures.
+Releases 1.1 (the base) and 1.2 (the ECOs on it) are the commit that
+brings this README and their section of the release note doc/release.rst. **No revision is signed off.** Run 15
+(record runs/15_full_reroute_run.rst, commit b8e94d9) built the base
+with SLVT open to its setup repairs and a repair stage that routes every
+round from the global routes, ran the sign-off command with `--record`
+and the project's checks on its final layout, and took both ECOs, as
+netlist scripts, through the ECO stage on that base (run 15e). The base's
+stages up to the detailed route are run 14's, taken over with their
+signatures, and the later steps were run one by one with the commands of
+`make signoff`.
 
-| revision | sign-off verdict (run 13) | open |
+| revision | sign-off verdict | open |
 |---|---|---|
-| base | SIGNOFF OPEN, 26 passed | setup -26.9 ps at 47 endpoints; 7 intake port registers up to 100.4 ps from the mean clock arrival; one tree repeater at 130.1 ps in the project's clock-slew script |
-| eco1 | SIGNOFF OPEN, 26 passed | 2,008 cells added against 150 (project's cell report); setup -119.1 ps; the base's port registers |
-| eco2 (both ECOs) | SIGNOFF OPEN, 26 passed | setup -156.1 ps; the base's port registers; 16 cells added, within the limit |
-| base, release bars (`--release`) | SIGNOFF FAIL, 27 passed | slack and clocks, since a release allows nothing open |
+| base (run 15) | SIGNOFF OPEN, 26 passed | setup -67.1 ps at one endpoint (an intake input); 7 intake port registers up to 118.7 ps from the mean clock arrival; one register clock pin at 61.1 ps (typical corner); one tree repeater at 165.1 ps in the project's clock-slew script |
+| eco1 (run 15e) | SIGNOFF FAIL, 26 passed | electrical: 4 pins of a base net up to 322.8 ps of slew after the ECO stage's full reroute; the base's setup and clock misses; 122 cells added, within the limit |
+| eco2 (both ECOs, run 15e) | sign-off run not finished at this commit | setup -14.4 ps through its own cells on the credit counters' D inputs (flow's extraction); the base's setup and clock misses; 120 cells added and 2 removed, within the limits |
 
-Since release 1.0, the project has a clock-tree report, both ECOs are
-written as netlist scripts for the netlist that exists, and ECO 1 has an
-independent review. Run 14 took the base through the flow again with
-SLVT open to the setup repairs (record runs/14_slvt_run.rst): -27.0 ps
-at global route against -30.1 ps with run 13's flow, but its repair stage
-on the routed database stopped in the router three times, so it has no
-sign-off figure, and the swaps are off in the flow again.
-Trial T4 (runs/T4_region_tree.rst) planned a clock tree by region and was
-not taken into the flow, and trial E7 (runs/E7_netlist_eco1.rst) ran
-both new ECOs on a routed base: ECO 1 added 121 cells against 150, moved
-none and kept +29.3 ps of setup through its cells; ECO 2 added 120,
-removed 2, kept the output clock gate's enable at +22.5 ps and missed by
-5.2 ps on the credit counters. The release figures above and below
-stay those of run 13 until a later run signs off.
+Release 1.0 (run 13) left the base at -26.9 ps of setup at 47 endpoints.
+Run 15 misses at one endpoint, `in_data[92]` to `u_intake.line_data[92]`,
+whose register is clocked 119 ps after the mean behind a 56 um clock wire
+into the BUFx24 `wire9073`, and whose input carries a hold chain longer
+than fast-corner hold needs (+44.4 ps of hold left). The repeater at the
+middle of that wire and a hold chain trimmed to its need are the next
+steps. Trial T4 (runs/T4_region_tree.rst) planned a clock tree by region
+and was not taken into the flow.
 
-![run 13's layout (the same as run 12's): cell density in 2 um tiles, macros grey; store macros along the north edge with the intake above their channels, read-back macros south-west, staging on the east edge](runs/layout_final.png)
+![run 15's layout: cell density in 2 um tiles, macros grey; store macros along the north edge with the intake above their channels, read-back macros south-west, staging on the east edge](runs/layout_final.png)
 
 ## Targets and results
 
@@ -48,23 +44,37 @@ runs/signoff.csv and a record of each run that decided something).
 
 | target | required | measured | source |
 |---|---|---|---|
-| throughput, sustained workload and whole pages | at most 1,072 cycles a page | 1,072 in both streams | bench, run 13 |
+| throughput, sustained workload and whole pages | at most 1,072 cycles a page | 1,072 in both streams | bench, run 15 |
 | core clock, placed, slow corner | 888 ps, worst slack no worse than -44 ps at placement | worst +12.4 ps, total 0 | run 13 |
-| core clock, signed off | 888 ps with extracted parasitics, all corners | setup -26.9 ps at the slow corner, 47 endpoints (run 11: -0.3 ps, one endpoint) | run 13, **miss** |
-| hold | met at every corner | +5.0 ps (fast corner) | run 13 |
+| core clock, signed off | 888 ps with extracted parasitics, all corners | setup -67.1 ps at the slow corner, one endpoint of 25,027, TNS -0.067 ns (run 13: -26.9 ps at 47; run 11: -0.3 ps at one) | run 15, **miss** |
+| hold | met at every corner | +5.9 ps | run 15 |
 | cells | about 48,000 | 57,997 after synthesis (LANES = 2) | run 13 |
 | outline | fixed at RTL freeze, at most 65,556 um2 | 65,556 um2 (280.368 x 233.820 um) | run 13 |
 | utilization | 46% at the start | 46.01% at the floorplan | run 13 |
-| SLVT cells | at most 25% | 0% (LVT, RVT clock gates) | run 13 |
-| scan chains | at most 500 flops each | 26 chains of 80 to 454 flops, all shifted on the final netlist | run 13 |
-| keep-out, pin sides, macro rows | as the floorplan section states | floorplan check passes on the final database | run 13 |
-| routing, DRC, LVS | clean | no router marker; drc and lvs pass | run 13 |
-| static IR drop | at most 3% a rail | 2.03% (14.2 mV) at 184.3 mW | run 13 |
-| slew | Liberty limits (320 ps) | no pin over | run 13 |
-| clock-path slew | at most 60 ps | register and macro pins within 60 ps (52.5 ps at sign-off); one tree repeater at 130.1 ps (project's script) | run 13, **miss** |
-| port registers | within 44.4 ps of the mean arrival | 7 of 1,810 over, worst 100.4 ps after the mean (slow corner) | run 13, **miss** |
-| mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | run 13 |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | run 13 |
+| SLVT cells | at most 25% | 178 of 72,212 cells (0.25%), logic cells of the setup repairs | run 15 |
+| scan chains | at most 500 flops each | 26 chains of 80 to 454 flops, all shifted on the final netlist | run 15 |
+| keep-out, pin sides, macro rows | as the floorplan section states | floorplan check passes on the final database | run 15 |
+| routing, DRC, LVS | clean | no router marker; drc and lvs pass | run 15 |
+| static IR drop | at most 3% a rail | 2.03% (14.2 mV) at 184.4 mW, 2.16 mW of it leakage | run 15 |
+| slew | Liberty limits (320 ps) | no pin over | run 15 |
+| clock-path slew | at most 60 ps | one register clock pin at 61.1 ps at sign-off (typical corner); tree repeater `wire9073` at 165.1 ps (project's script) | run 15, **miss** |
+| port registers | within 44.4 ps of the mean arrival | 7 of 1,810 over, worst 118.7 ps after the mean (slow corner), 96.0 ps (fast) | run 15, **miss** |
+| mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | run 15 |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | run 15 |
+
+The project's clock-tree report (`make clock-tree-report`) on run 15's
+final layout, without OCV derates:
+
+| figure | slow corner | fast corner |
+|---|---|---|
+| register insertion delay, mean | 462.8 ps | 274.1 ps |
+| register insertion delay, minimum to maximum | 434.2 to 581.8 ps | 257.7 to 370.9 ps |
+| register spread | 147.6 ps | 113.2 ps |
+| macro insertion delay, mean (spread) | 429.3 ps (41.0 ps) | 255.1 ps (35.9 ps) |
+| stages from the clock port | 14 to 22 | 14 to 22 |
+| tree cells | 3,395 buffers and 122 clock gates | the same |
+| port registers over 44.4 ps from the mean | 7, worst 119.0 ps | 7, worst 96.8 ps |
+| worst setup path at the corner, uncommon clock delay (launch, capture) | 358.3 and 414.3 ps | 263.7 and 235.0 ps |
 
 The cell count is 20% over the plan's estimate. The two BCH lanes take
 about 17,400 cells each, most of them the XOR trees of the parity update,
@@ -72,35 +82,36 @@ and no logic was added or removed to reach a figure.
 
 ## Revisions
 
-Both revisions of run 13, each on its own routed database, with the
-figures of its sign-off run (setup and hold at the slow and fast corners
-on the sign-off command's extraction) and of the project's cell report.
+Both revisions of run 15e (record runs/15e_netlist_ecos.rst), each on its
+own routed database, with the figures of its sign-off run and of the
+project's cell report.
 
 | target | required | eco1 | eco2 (both ECOs) |
 |---|---|---|---|
-| start database | base, then eco1 | run 13's base, routed | run 13's eco1, routed |
-| bench on the patched RTL | every run passes | 16 of 16 | 16 of 16 |
-| equivalence to the patched RTL | proved | equiv passes | equiv passes |
-| cells added | at most 150 | 2,008, **miss** | 16 |
-| cells moved or resized | at most 1% | 4 resized, 2 moved (0.01%) | 0 |
-| macros, grid, clock tree, placement | unchanged | frozen passes | frozen passes |
-| setup, slow corner | met | -119.1 ps at 435 endpoints, **miss** | -156.1 ps at 576 endpoints, **miss** |
-| hold | met | +4.5 ps | +3.5 ps |
-| port registers' clock arrival | within 44.4 ps of the mean | the base's 7 registers, up to 101.5 ps, **miss** | the base's 7 registers, up to 101.4 ps, **miss** |
-| static IR drop | at most 3% a rail | 2.03% (14.2 mV) at 184.4 mW | 2.03% (14.2 mV) at 184.4 mW |
-| scan shift, four-state | pass | pass (26 chains) | pass (26 chains) |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (26 passed; open: slack, clocks) | SIGNOFF OPEN (26 passed; open: slack, clocks) |
+| start database | base, then eco1 | run 15's base, routed | run 15e's eco1, routed |
+| bench on the patched RTL | every run passes | 16 of 16 | every run passes (`make eco-bench VARIANT=eco2`) |
+| equivalence to the patched RTL | proved | equiv passes | sign-off run not finished at this commit |
+| cells added | at most 150 | 122 | 120 (2 removed) |
+| cells moved or resized | at most 1% | 0 | 0 |
+| macros, grid, clock tree, placement | unchanged | frozen passes | sign-off run not finished at this commit |
+| setup through the patch's cells, slow corner (flow's extraction) | met | +36.3 ps | -14.4 ps at `u_output.credit[98]`, **miss** |
+| setup, slow corner | met | -67.8 ps at the base's endpoint, **miss** | -72.1 ps at the base's endpoint (flow's extraction), **miss**; sign-off run not finished at this commit |
+| hold | met | +6.1 ps | +7.6 ps (flow's extraction) |
+| slew | Liberty limits (320 ps) | 4 pins at the slow corner, up to 322.8 ps, on the base net `net5364` after the reroute, **miss** | sign-off run not finished at this commit |
+| port registers' clock arrival | within 44.4 ps of the mean | the base's 7 registers, up to 118.8 ps, **miss** | sign-off run not finished at this commit |
+| static IR drop | at most 3% a rail | 2.03% (14.2 mV) at 184.4 mW | sign-off run not finished at this commit |
+| scan shift, four-state | pass | pass (26 chains) | sign-off run not finished at this commit |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (26 passed; failed: electrical; open: slack, clocks) | sign-off run not finished at this commit |
 
-ECO 1's count comes from the line queues' entry arrays: the base folds the
-write-port decode and data of each of their 320 registers into its input
-gate, the patch moves the index, enable and data at once, and no base net
-can stand for them, so each register takes a copy of its cone (record 13;
-record E4 has the analysis). ECO 2 adds 16 cells on eco1, against 495 in
-trial E5, since abc's counterexamples now join the simulation patterns
-when it refutes a replacement. Both revisions carry the base's setup and
-clock-arrival misses, and each adds its own setup miss: ECO 1 on the
-landing buffers' shift control (-119.1 ps), ECO 2 on the enable of the
-output's clock gate (-156.1 ps on the flow's extraction).
+Both ECOs are now scripts on the routed netlist (the specification's ECO
+provisions), and ECO 1 adds 122 cells against 2,008 in run 13. The
+incremental route of the ECO stage stopped with DRT-1231 on a base flop's
+scan enable that the patch had not touched, in both revisions, and the
+stage routed again with every wire removed. That reroute lengthened the
+base's 64-load net `net5364` (driven by the BUFx10 `place5364`), whose
+pins then read up to 322.8 ps of slew at the slow corner, 2.8 ps over the
+limit; the stage repairs slew on the patch's own nets only. Both
+revisions carry the base's setup and clock-arrival misses.
 
 ## RTL freeze
 
@@ -130,91 +141,72 @@ Closed:
 - constraints by mode; synthesis, floorplan, power grid, placement, scan,
   clock tree, global route with the tree balanced again on its
   parasitics, detailed route, the repair stage on the routed database
-  (two rounds), fill, GDS, SPEF, netlist and the hand-off of the base
-  (`make handoff`: GDS, routed database, netlist, abstract LEF, Liberty
-  and SPEF for the slow and fast corners, SDC of each mode, timing and IR
-  reports), all from `make signoff`
-- on run 13's final layout, the sign-off command's lock, design, bench,
+  (two rounds, each routed from the global routes), fill, GDS, SPEF,
+  netlist and the hand-off of the base (`make handoff`: GDS, routed
+  database, netlist, abstract LEF, Liberty and SPEF for the slow and fast
+  corners, SDC of each mode, timing and IR reports), all from
+  `make signoff`; run 15's excerpts are in runs/15_handoff_excerpts.txt
+- SLVT swaps in the setup repairs after the tree, at global route and on
+  the routed database (178 cells in run 15), with the views, reports,
+  GDS and scan-shift models reading the SLVT cells; the specification's
+  Clocking section says which cells may take SLVT
+- on run 15's final layout, the sign-off command's lock, design, bench,
   coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
   placement, macros, grid, routing, power, ir, drc, lvs, corners,
   parasitics, electrical, sdc, constrained, exceptions and goals checks;
   antenna, frozen, rebuilt, levels and faults have nothing to judge
-- the project's scan shift simulation through all 26 chains, four-state
-  reset simulation, and floorplan, utilization and SLVT check on the
-  final database (each with a failing case)
-- ECO 1 and ECO 2 as RTL and bench patches (eco/); the whole bench passes
-  on both variants (`make eco-bench VARIANT=eco1`, `VARIANT=eco2`)
-- the ECO stage on the routed base from make: ECO 1 on run 13's base and
-  ECO 2 on eco1, each patched, routed, filled, proved equivalent to its
-  patched RTL by the sign-off command, reported against the cell limits
-  by the project's cell report (with its failing case), signed off with
-  its own configuration and recorded under its own name in
-  runs/signoff.csv, with the scan shift and four-state checks on its
-  database, and the eco2 hand-off (`make eco-handoff`)
-- ECO 2's cell count: 16 added on eco1, none moved or resized
-
-- SLVT swaps for the setup repairs after the tree, at global route and
-  on the routed database, with the views, reports, GDS and scan-shift
-  models reading the SLVT cells; the specification's Clocking section says
-  which cells may take SLVT and derives the tree's insertion delay from
-  the floorplan. The swaps are off in the flow (commit e166df6), since run
-  14's repair stage, the one run with them on, did not route; with them
-  off the flow is run 13's
-- the project's clock-tree report (`make clock-tree-report`, with its
-  failing case): insertion delay, spread and stages of registers and
-  macros, tree cells by master, port registers against the mean arrival,
-  and the common point and uncommon delay of the ten worst setup paths,
-  at each corner
+- on run 15's final layout, the project's scan shift simulation through
+  all 26 chains, four-state reset simulation, floorplan, utilization and
+  SLVT check, and clock-tree report (each with a failing case)
 - ECO 1 and ECO 2 as netlist scripts (eco/eco1.tcl, eco/eco2.tcl) with
   design notes in the specification's ECO provisions and patched RTL to
-  match; both benches pass 16 of 16, and the equiv check passes on trial
-  databases; ECO 1 added 121 cells and moved none on a routed base
-  (trial E7); the ECO configurations run from the project's root, so the
-  lock check compares the locked limits
-- an independent review of ECO 1 (design review rows E1-1 to E1-6)
+  match; the whole bench passes on both variants
+  (`make eco-bench VARIANT=eco1`, `VARIANT=eco2`)
+- an independent review of ECO 1 (design review rows E1-1 to E1-6); rows
+  E1-1 to E1-4 are fixed in the RTL and the netlist script alike (a held
+  forward now closes the intake for at most 3 cycles in the review's
+  case at a read latency of 4,000, against 3,991)
+- the ECO chain on run 15's base (`make eco-signoff RECORD=1`): ECO 1
+  adds 122 cells and moves or resizes none, its own paths keep +36.3 ps
+  of setup and +31.4 ps of hold, equiv, frozen, scan shift and four-state
+  pass, and the sign-off run is recorded as wbp-eco1; ECO 2 adds 120 cells and removes 2 on eco1, and moves or resizes none
 
 Open (signoff/pending has each row):
 
-- run 14 (record 14): the repair stage on the routed database stopped in
-  the router three times (DRT-1231, a flop's scan-enable pin without an
-  access point), with 678, 24,368 and 9,902 nets rerouted; the failing
-  pins' scan-enable nets were not among those to route, and the SLVT
-  swaps stay off until the stage routes
-- the ECO chain has not been run with its sign-off on any base since the
-  netlist scripts; trial E7 ran both on a base before its repair stage,
-  and ECO 2 misses setup there by 5.2 ps on the credit counters' D inputs
-- ECO 1 review rows E1-1 (a held forward can close the intake for about
-  3,990 cycles at a read latency of 4,000), E1-2 (one lane), E1-3
-  (``forward_read`` never sets), E1-4 and E1-5 are open
+- base setup (run 15): -67.1 ps at one endpoint, `in_data[92]` to
+  `u_intake.line_data[92]`, whose register is clocked 119 ps after the
+  mean and whose input carries a hold chain longer than fast-corner hold
+  needs (+44.4 ps left). Best of four closure passes by worst slack:
+  run 11, -0.3 ps at one endpoint
+- seven intake port registers up to 118.7 ps after the mean clock
+  arrival, five of them behind the 56 um clock wire into `wire9073`, and
+  one register clock pin at 61.1 ps at the typical corner
+- the tree repeater `wire9073` at 165.1 ps of input slew in the project's
+  clock-slew script; it needs a repeater at the middle of its input wire,
+  not a larger driver. That repeater and a hold chain trimmed to its need
+  are the next steps on the base, and neither has been run
 - the region tree of trial T4 cut the hold cells from 7,693 to 603 but
   missed setup on the intake inputs by 102.5 ps at the tree stage; a tree
   much shorter than the builder's needs a faster route to the north
   channels
+- eco1's slew: the ECO stage's reroute with every wire removed, after the
+  incremental route stopped with DRT-1231 on a base flop's scan enable,
+  lengthened the base net `net5364`, whose pins read up to 322.8 ps at
+  the slow corner (limit 320); the stage repairs slew on the patch's nets
+  only. Why the router loses the access point of that untouched pin is
+  not known
+- ECO 2 misses setup by 14.4 ps (flow's extraction) on the credit
+  counters' D inputs (`u_output.credit[98]`), because its credit flags
+  tap the head die's credit bits and the return sum that feed those
+  counters; its sign-off run was not finished at this commit
 
-- base setup: -26.9 ps at 47 endpoints in runs 12 and 13, -0.3 ps at one
-  in run 11, the best of three closure passes (runs 10 to 12). The derate
-  on the tree's 320 ps of uncommon path costs about 32 ps on every path,
-  and the intake ports' setup and hold windows overlap (record 12)
-- seven intake port registers up to 100.4 ps after the mean clock
-  arrival (run 11: four, up to 93 ps before it)
-- one clock-tree repeater at 130.1 ps of input slew (project's
-  clock-slew script), at the end of a 56 um wire between two BUFx16f;
-  it needs a repeater halfway, not a larger driver
-- ECO 1 in run 13's ECO stage: 2,008 cells added against 150 (the netlist
-  script of trial E7 adds 121), and setup -119.1 ps on the
-  landing buffers' shift control; ECO 2: setup on the output clock gate's
-  enable (-156.1 ps on the flow's extraction). Both revisions keep the
-  base's misses, so neither can sign off before the base does
-- in run 13 the sign-off command's lock check had no lock beside an ECO's
-  patched tree and reported N/A there; the ECO configurations now run from
-  the project's root (the lock check passed there on eco2's design and
-  bench), but no whole ECO sign-off has run that way yet
 - a stream of whole pages keeps the page period only at short read
   latencies, since the store holds two whole pages (review row BR-2)
-- the release is not signed off: the sign-off command's release run on
-  run 13's layout (`signoff run signoff/wbp.toml --release`) ends SIGNOFF
-  FAIL, 27 checks passed, slack and clocks failed, since a release allows
-  nothing open
+- review row E1-5: the forward window ends at the lane's fetch, not when
+  the line enters its encoder; the documents state the window as built
+- the release is not signed off; the sign-off command's release run
+  (`--release`) was not run on run 15's layout, and with slack and
+  clocks open it cannot pass
 
 ## Use
 
