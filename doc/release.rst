@@ -30,7 +30,7 @@ revision                  sign-off run                        verdict
 base                      ``signoff/wbp.toml``, run 15        SIGNOFF OPEN: 26 passed; open: slack, clocks
 eco1                      ``signoff/eco1.toml``, run 15e      SIGNOFF FAIL: 26 passed; failed: electrical;
                                                               open: slack, clocks
-eco2                      ``signoff/eco2.toml``, run 15e      not finished at this commit
+eco2                      ``signoff/eco2.toml``, run 15e      SIGNOFF OPEN: 27 passed; open: slack, clocks
 ========================  ==================================  ===========================================
 
 A verdict of OPEN means that every failing check is on a row of
@@ -76,8 +76,8 @@ What is open
   misses.
 * ECO 2: 120 cells added and 2 removed, none moved or resized; setup
   -14.4 ps through its own cells on the credit counters' D inputs (flow's
-  extraction), besides eco1's misses. Its sign-off run was not finished
-  at this commit.
+  extraction; -64.3 ps at sign-off on the base's endpoint, 39
+  endpoints), besides the base's misses.
 * The ECO stage's incremental route stops with DRT-1231 on a base flop's
   scan enable that the patch does not touch, and the reroute of every
   net that follows changes base wires; the cause in the router is not

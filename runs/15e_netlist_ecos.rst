@@ -61,14 +61,11 @@ functional mode (ps):
 ==========================  =========  =========  =========
 figure                      base       eco1       eco2
 ==========================  =========  =========  =========
-setup, slow corner          -67.1      -67.8      -72.1 *
-setup, fast corner          +161.0     +161.2     n/a
-hold, slow corner           +14.7      +12.0      n/a
-hold, fast corner           +5.9       +6.1       +7.6 *
+setup, slow corner          -67.1      -67.8      -64.3
+setup, fast corner          +161.0     +161.2     +159.6
+hold, slow corner           +14.7      +12.0      +11.6
+hold, fast corner           +5.9       +6.1       +5.5
 ==========================  =========  =========  =========
-
-The figures marked * are the flow's extraction (eco2's sign-off run was
-not finished at this commit).
 
 Cells added, by master: 24 XNOR2x1, 18 AO22x2, 13 MAJx2, 11 INVx1,
 9 SDFHx1, 9 OR2x2, 9 AND2x2, 7 NOR2x1, 7 AND4x1, 3 NAND2x1, 3 AOI21x1,
@@ -106,8 +103,13 @@ The patch's own miss is on the credit counters' D inputs
 credit flags tap the head die's credit bits and the return sum, which
 feed the counters, as trial E7 showed (-5.2 ps there). The output clock
 gate's enable no longer carries the 67-beat test. runs/15e_eco2_cells.txt
-is the cell report. eco2's sign-off run was still running when this
-record was written.
+is the cell report. eco2's sign-off run ends::
+
+    SIGNOFF OPEN wbp-eco2 (not signed off): 27 passed; open: slack, clocks; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup misses at 39 endpoints: the base's ``in_data[92]`` (-64.3 ps)
+and 38 bits of the credit counters (worst ``credit[98]``, -14.4 ps),
+-0.331 ns in all. Electrical, equiv, frozen and bench pass. The scan shift through all 26 chains (chain 18 at 470 flops) and the four-state check pass.
 
 Against run 13's ECO stage
 --------------------------
@@ -128,7 +130,7 @@ The base's own miss (``in_data[92]`` to ``u_intake.line_data[92]``) stays
 the worst path of both revisions, so neither can sign off before the base
 does.
 
-Not run: the eco2 hand-off's timing views on this run, and eco2's sign-off run to its end; a
+Not run: the eco2 hand-off's timing views on this run; a
 whole ``make signoff`` from a clean checkout. Why the router loses the
 access point of ``u_slot_tracker.idle[4][15]/SE``, a pin that neither
 patch touches, was not found.

@@ -42,7 +42,7 @@ E7   03ebad7   ECO 1, unrepaired    -43.6      -1.744      -15.6      0         
 E7   e166df6   ECO 2 on E7's eco1   -43.6      -1.769      -15.6      0         0      n/a
 15   b8e94d9   whole sign-off       -67.1      -0.067      +5.9       0         0      n/a
 15e  4497be8   ECO 1 on run 15      -67.8      -0.068      +6.1       0         0      n/a
-15e  4497be8   ECO 2 on 15e's eco1  -72.1      -0.348      +7.6       0         0      n/a
+15e  4497be8   ECO 2 on 15e's eco1  -64.3      -0.331      +5.5       0         0      n/a
 ===  ========  ===================  =========  ==========  =========  ========  =====  =========
 
 Run 1 used the parent of 51b3e7a with the same flow. Records: run 1 (first placement), run 2 (credit and status paths), run 4
@@ -90,4 +90,4 @@ stage that routes each round from the global routes, and the base's
 sign-off run and checks on its final layout; 15e: both ECOs as netlist scripts on it, each
 with its sign-off run.
 runs/signoff.csv holds the figures that the sign-off command recorded
-from run 15 under the name wbp and from run 15e under wbp-eco1 (eco2's rows are still run 13's).
+from run 15 under the name wbp and from run 15e under wbp-eco1 and wbp-eco2.

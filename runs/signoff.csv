@@ -28,16 +28,16 @@ wbp-eco1,synth_cells,57935
 wbp-eco1,timed_endpoints,50550
 wbp-eco1,wire_length_um,846600
 wbp-eco2,bench_page_cycles,1072
-wbp-eco2,cell_area_um2,11368
+wbp-eco2,cell_area_um2,11349.2
 wbp-eco2,core_area_um2,63353
 wbp-eco2,die_area_um2,65555.6
 wbp-eco2,excepted_endpoints,356
 wbp-eco2,exceptions,18
-wbp-eco2,hold_slack_ns,0.003466
+wbp-eco2,hold_slack_ns,0.005478
 wbp-eco2,max_delays_ns,10.888
 wbp-eco2,period_ns,0.888
 wbp-eco2,power_mw,184.433
-wbp-eco2,setup_slack_ns,-0.156065
-wbp-eco2,synth_cells,58026
-wbp-eco2,timed_endpoints,50566
-wbp-eco2,wire_length_um,861618
+wbp-eco2,setup_slack_ns,-0.064259
+wbp-eco2,synth_cells,57974
+wbp-eco2,timed_endpoints,50618
+wbp-eco2,wire_length_um,848390

@@ -24,7 +24,7 @@ signatures, and the later steps were run one by one with the commands of
 |---|---|---|
 | base (run 15) | SIGNOFF OPEN, 26 passed | setup -67.1 ps at one endpoint (an intake input); 7 intake port registers up to 118.7 ps from the mean clock arrival; one register clock pin at 61.1 ps (typical corner); one tree repeater at 165.1 ps in the project's clock-slew script |
 | eco1 (run 15e) | SIGNOFF FAIL, 26 passed | electrical: 4 pins of a base net up to 322.8 ps of slew after the ECO stage's full reroute; the base's setup and clock misses; 122 cells added, within the limit |
-| eco2 (both ECOs, run 15e) | sign-off run not finished at this commit | setup -14.4 ps through its own cells on the credit counters' D inputs (flow's extraction); the base's setup and clock misses; 120 cells added and 2 removed, within the limits |
+| eco2 (both ECOs, run 15e) | SIGNOFF OPEN, 27 passed | setup -14.4 ps through its own cells on the credit counters' D inputs (39 endpoints miss, -64.3 ps worst at the base's endpoint); the base's setup and clock misses; 120 cells added and 2 removed, within the limits |
 
 Release 1.0 (run 13) left the base at -26.9 ps of setup at 47 endpoints.
 Run 15 misses at one endpoint, `in_data[92]` to `u_intake.line_data[92]`,
@@ -90,18 +90,18 @@ project's cell report.
 |---|---|---|---|
 | start database | base, then eco1 | run 15's base, routed | run 15e's eco1, routed |
 | bench on the patched RTL | every run passes | 16 of 16 | every run passes (`make eco-bench VARIANT=eco2`) |
-| equivalence to the patched RTL | proved | equiv passes | sign-off run not finished at this commit |
+| equivalence to the patched RTL | proved | equiv passes | equiv passes |
 | cells added | at most 150 | 122 | 120 (2 removed) |
 | cells moved or resized | at most 1% | 0 | 0 |
-| macros, grid, clock tree, placement | unchanged | frozen passes | sign-off run not finished at this commit |
+| macros, grid, clock tree, placement | unchanged | frozen passes | frozen passes |
 | setup through the patch's cells, slow corner (flow's extraction) | met | +36.3 ps | -14.4 ps at `u_output.credit[98]`, **miss** |
-| setup, slow corner | met | -67.8 ps at the base's endpoint, **miss** | -72.1 ps at the base's endpoint (flow's extraction), **miss**; sign-off run not finished at this commit |
-| hold | met | +6.1 ps | +7.6 ps (flow's extraction) |
-| slew | Liberty limits (320 ps) | 4 pins at the slow corner, up to 322.8 ps, on the base net `net5364` after the reroute, **miss** | sign-off run not finished at this commit |
-| port registers' clock arrival | within 44.4 ps of the mean | the base's 7 registers, up to 118.8 ps, **miss** | sign-off run not finished at this commit |
-| static IR drop | at most 3% a rail | 2.03% (14.2 mV) at 184.4 mW | sign-off run not finished at this commit |
-| scan shift, four-state | pass | pass (26 chains) | sign-off run not finished at this commit |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (26 passed; failed: electrical; open: slack, clocks) | sign-off run not finished at this commit |
+| setup, slow corner | met | -67.8 ps at the base's endpoint, **miss** | -64.3 ps at the base's endpoint, 39 endpoints, TNS -0.331 ns, **miss** |
+| hold | met | +6.1 ps | +5.5 ps |
+| slew | Liberty limits (320 ps) | 4 pins at the slow corner, up to 322.8 ps, on the base net `net5364` after the reroute, **miss** | no pin over |
+| port registers' clock arrival | within 44.4 ps of the mean | the base's 7 registers, up to 118.8 ps, **miss** | the base's 7 registers, **miss** |
+| static IR drop | at most 3% a rail | 2.03% (14.2 mV) at 184.4 mW | 2.03% (14.2 mV) at 184.4 mW |
+| scan shift, four-state | pass | pass (26 chains) | pass (26 chains) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (26 passed; failed: electrical; open: slack, clocks) | SIGNOFF OPEN (27 passed; open: slack, clocks) |
 
 Both ECOs are now scripts on the routed netlist (the specification's ECO
 provisions), and ECO 1 adds 122 cells against 2,008 in run 13. The
@@ -196,9 +196,9 @@ Open (signoff/pending has each row):
   only. Why the router loses the access point of that untouched pin is
   not known
 - ECO 2 misses setup by 14.4 ps (flow's extraction) on the credit
-  counters' D inputs (`u_output.credit[98]`), because its credit flags
-  tap the head die's credit bits and the return sum that feed those
-  counters; its sign-off run was not finished at this commit
+  counters' D inputs (`u_output.credit[98]`, 38 counter bits in all),
+  because its credit flags tap the head die's credit bits and the return
+  sum that feed those counters
 
 - a stream of whole pages keeps the page period only at short read
   latencies, since the store holds two whole pages (review row BR-2)
@@ -223,7 +223,7 @@ four-state reset check, and the scan shift simulation.
 | `make model` | the Murphi models (needs the Debian package rumur) |
 | `make model-test` | the reference model's self-test |
 | `make fourstate` | four-state reset simulation in Icarus |
-| `make signoff` | the whole flow to GDS, the hand-off views and timing reports, the sign-off command and the project's own checks on the final layout, then both ECOs with their sign-off and the eco2 hand-off; about 3 hours for the base and 2 more for the ECOs (`RECORD=1` writes runs/signoff.csv) |
+| `make signoff` | the whole flow to GDS, the hand-off views and timing reports, the sign-off command and the project's own checks on the final layout, then both ECOs with their sign-off and the eco2 hand-off; about 4 hours for the base and 3 more for the ECOs (`RECORD=1` writes runs/signoff.csv) |
 | `make handoff` | the base's hand-off views and reports in build/handoff/base |
 | `make handoff-excerpts HANDOFF_DIR=... EXCERPT_OUT=...` | heads of a hand-off's reports and its file sizes, for runs/ |
 | `make eco-signoff` | ECO 1 on the routed base and ECO 2 on eco1's routed database (started as soon as that is written), each patched, routed, filled, reported against the cell limits, signed off with its own configuration and checked by the scan shift and four-state simulations (`RECORD=1` records each under its name; `ECO_BASE=` names another build of the base) |
