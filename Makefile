@@ -12,7 +12,7 @@ OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_COMMON := flow/config.tcl flow/load.tcl
 
-.PHONY: all synth floorplan pdn place cts grt route eco finish views reports lanes1 ci picture check-floorplan check-floorplan-fails clean-flow FORCE
+.PHONY: all synth floorplan pdn place cts grt route eco port-clock trim finish views reports lanes1 ci picture check-floorplan check-floorplan-fails clean-flow FORCE
 .PHONY: clock-slew clock-slew-fails clock-tree-report clock-tree-report-fails signoff handoff handoff-excerpts
 
 all: place
@@ -132,11 +132,36 @@ $(OUT)/8_3_eco.odb: $(STAMPS)/eco.sig | $(OUT)/8_route.odb
 
 eco: $(OUT)/8_3_eco.odb
 
+# port-register clocks, slew margin and clock drivers on the repaired, routed database
+# (flow/port_clock.tcl says what it does), routed again from the global routes with every wire
+# removed, as the repair stage's rounds are
+$(STAMPS)/port_clock.sig: $(STAMPS)/eco.sig FORCE
+	$(call signature,,$< flow/port_clock.tcl flow/reroute.tcl flow/extract.tcl flow/clock_balance.tcl flow/vt.tcl $(FLOW_COMMON) constraints/wbp_func.sdc constraints/wbp_scan.sdc)
+
+$(OUT)/8_4_port_clock.odb: $(STAMPS)/port_clock.sig | $(OUT)/8_3_eco.odb
+	DATABASE=$(OUT)/8_3_eco.odb SPEF=$(OUT)/8_3_eco.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/8_extract_3.log
+	ECO_START=$(OUT)/8_3_eco.odb ECO_SPEF=$(OUT)/8_3_eco.spef ECO_RESULT=$(OUT)/8_4_port_clock ECO_REROUTE_ALL=1 \
+	  $(OPENROAD) flow/port_clock.tcl 2>&1 | tee $(LOGS)/8_port_clock.log
+
+port-clock: $(OUT)/8_4_port_clock.odb
+
+# hold cells out of the input paths that still miss setup (flow/trim_hold.tcl), routed
+# incrementally, and again after a DRT-1231 stop (flow/route_again.sh)
+$(STAMPS)/trim.sig: $(STAMPS)/port_clock.sig FORCE
+	$(call signature,,$< flow/trim_hold.tcl flow/reroute.tcl flow/reroute_pins.tcl flow/route_again.sh flow/extract.tcl flow/vt.tcl $(FLOW_COMMON) constraints/wbp_func.sdc constraints/wbp_scan.sdc)
+
+$(OUT)/8_5_trim.odb: $(STAMPS)/trim.sig | $(OUT)/8_4_port_clock.odb
+	DATABASE=$(OUT)/8_4_port_clock.odb SPEF=$(OUT)/8_4_port_clock.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/8_extract_4.log
+	ECO_START=$(OUT)/8_4_port_clock.odb ECO_SPEF=$(OUT)/8_4_port_clock.spef ECO_RESULT=$(OUT)/8_5_trim \
+	  OPENROAD="$(OPENROAD)" flow/route_again.sh $(LOGS)/8_trim.log flow/trim_hold.tcl
+
+trim: $(OUT)/8_5_trim.odb
+
 # fill, netlist and GDS
-$(STAMPS)/finish.sig: $(STAMPS)/eco.sig FORCE
+$(STAMPS)/finish.sig: $(STAMPS)/trim.sig FORCE
 	$(call signature,,$< flow/finish.tcl flow/gds.py flow/vt.tcl $(FLOW_COMMON) constraints/wbp_func.sdc)
 
-$(OUT)/final.odb: $(STAMPS)/finish.sig | $(OUT)/8_3_eco.odb
+$(OUT)/final.odb: $(STAMPS)/finish.sig | $(OUT)/8_5_trim.odb
 	OUT_DIR=$(OUT) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/9_finish.log
 	$${PYTHON_EXE:-$(PYTHON)} flow/gds.py $(OUT)/final.def $(OUT)/final.gds --picture $(OUT)/final.png 2>&1 | tee $(LOGS)/9_gds.log
 

@@ -567,6 +567,20 @@ leave inside. The builder's tree has about 480 ps at the slow corner and
 registers late. Meeting the port-register target with a shorter tree
 needs a faster route to the north channels than repeaters every 35 um.
 
+After the repair stage on the routed database, the port-clock stage
+moves each port register clocked more than 30 ps after the mean arrival
+of the port registers onto a leaf of a copy of its own clock gate
+(the copies share the enable and the test enable through buffers, which
+the stage checks) whose registers lie near the mean, within 40 um of the
+register. It then takes out the hold cells of the register's input path
+that the earlier clock no longer needs, gives delay cells to the hold
+endpoints of the paths that the register launches, removes the tree
+buffers left without loads, repairs slew with a 12% margin, steps up clock
+drivers whose loads see more than 45 ps, and routes again from the global
+routes. Run 16 moved ten intake port registers, among them the five behind
+the 56 um wire into ``wire9073`` of run 15, removed 18 hold cells and four
+tree buffers, and added 17 delay cells.
+
 Cells are LVT, and the clock gates RVT. Only logic cells on a failing or
 near-failing setup path may take SLVT, in the setup repairs after the
 tree, after global routing and on the routed database. Flip-flops, clock
@@ -1008,7 +1022,18 @@ The change cuts in at these nets of the base netlist:
   core reset (``u_core_reset_sync.q``).
 
 The replaced OA33 and AO33 are removed. No other base cell is moved or
-resized by the change itself.
+resized by the change itself. Both base gates take the head die's
+nonzero-credit term, the latest of their inputs, on B3, the slowest pin of
+their B product; the OA331 and AO331 take it on B1, the fastest, and the
+base's B1 input on B3 (the products are unchanged, so the function is).
+
+The ECO stage sizes only the patch's cells: each cell on a path through the
+patch within 25 ps of failing at the slow corner (placement parasitics)
+steps one drive up a round, and from the largest LVT drive to its SLVT
+twin, under the same bars as the base's setup repairs (Clocking section).
+The 25 ps cover the difference to the sign-off extraction seen on this
+change: with a 5 ps margin, ``u_output.credit[98]`` met by 8.8 ps on the
+flow's extraction and missed by 14.4 ps at sign-off.
 
 .. list-table:: Cells of the ECO 2 netlist change (masters before the ECO stage's sizing)
    :header-rows: 1

@@ -303,17 +303,28 @@ flop u_output.at_start [new at_start_n] $start_next $start_neighbours
 # the OA33 that feeds load becomes an OA331 with the release term as its third input, and the
 # AO33 that forms its inverse an AO331 with ~release as its third input, so the enable keeps its
 # depth. The replaced gates are left without loads, and the stage sweeps them.
+# Both base gates take the head die's credit term, the latest of their inputs (through an AND3,
+# or the NAND3 of its inverse), on B3, the slowest pin of the B group; the new gates take it on
+# B1, the fastest, and the base's B1 on B3 (run 15e: the counters' update through credit_ok_n
+# missed by 14.4 ps at sign-off with the base's order).
+set pin_order {A1 A1 A2 A2 A3 A3 B1 B3 B2 B2 B3 B1}
+foreach tested [list $credit_test $credit_test_n] {
+  set late [[[driver [root [dict get [input_nets $tested] B3]]] getInst] getMaster]
+  if {![regexp {^N?AND3x} [$late getName]]} {
+    error "eco2: B3 of [$tested getName] is driven by [$late getName], not the head die's credit term"
+  }
+}
 set test_inputs [input_nets $credit_test]
 set args {}
-foreach pin {A1 A2 A3 B1 B2 B3} {
-  lappend args $pin [base [dict get $test_inputs $pin]]
+foreach {pin from} $pin_order {
+  lappend args $pin [base [dict get $test_inputs $from]]
 }
 set credit_ok_new [gate credit_ok OA331x2 {*}$args C1 $release]
 lappend eco_sinks [list net [base $credit_ok] $credit_ok_new]
 set inverse_inputs [input_nets $credit_test_n]
 set args {}
-foreach pin {A1 A2 A3 B1 B2 B3} {
-  lappend args $pin [base [dict get $inverse_inputs $pin]]
+foreach {pin from} $pin_order {
+  lappend args $pin [base [dict get $inverse_inputs $from]]
 }
 set credit_ok_n [gate credit_ok_n AO331x2 {*}$args C $release_n]
 lappend eco_sinks [list net [base [[$credit_test_n findITerm Y] getNet]] $credit_ok_n]

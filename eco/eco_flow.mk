@@ -12,7 +12,7 @@ ECO_PATCHES_eco2only := eco/eco2.patch
 ECO_CHANGE = $(if $(filter eco2only,$(VARIANT)),eco2,$(VARIANT))
 ECO_PATCH ?= $(wildcard eco/$(ECO_CHANGE).tcl)
 ECO_BASE ?= $(OUT)
-ECO_BASE_DB ?= $(ECO_BASE)/8_3_eco.odb
+ECO_BASE_DB ?= $(ECO_BASE)/8_5_trim.odb
 ECO_OUT = $(ECO_BUILD)/$(VARIANT)
 ECO_START_eco1 = $(ECO_BASE_DB)
 ECO_START_eco2 = $(ECO_BUILD)/eco1/9_eco.odb
@@ -58,12 +58,13 @@ eco-report-fails: | $(ECO_BASE_DB)
 	@echo "eco-report rejects 2% of the cells moved"
 
 # fill, netlist, GDS and parasitics of the patched database, by the base's own finish stage, which
-# reads 8_3_eco.odb. The patched database reaches it through DEF (eco/rebuild_db.tcl says why).
+# reads the rebuilt database as FINISH_START. The patched database reaches it through DEF
+# (eco/rebuild_db.tcl says why).
 eco-finish:
 	ECO_DATABASE=$(ECO_OUT)/9_eco.odb ECO_DEF_OUT=$(ECO_OUT)/9_eco.def $(OPENROAD) eco/rebuild_db.tcl 2>&1 | tee $(ECO_OUT)/10_rebuild.log
 	rm -f $(ECO_OUT)/8_3_eco.odb
 	ECO_DEF=$(ECO_OUT)/9_eco.def ECO_REBUILT=$(ECO_OUT)/8_3_eco.odb $(OPENROAD) eco/rebuild_db.tcl 2>&1 | tee -a $(ECO_OUT)/10_rebuild.log
-	OUT_DIR=$(ECO_OUT) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_OUT)/10_finish.log
+	OUT_DIR=$(ECO_OUT) FINISH_START=$(ECO_OUT)/8_3_eco.odb $(OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_OUT)/10_finish.log
 	$${PYTHON_EXE:-$(PYTHON)} flow/gds.py $(ECO_OUT)/final.def $(ECO_OUT)/final.gds 2>&1 | tee $(ECO_OUT)/10_gds.log
 
 # scan shift through the chains of the final database, and four-state reset of the variant's RTL

@@ -1,6 +1,7 @@
 source flow/config.tcl
 source flow/load.tcl
 source flow/reroute.tcl
+source flow/reroute_pins.tcl
 set result $::env(ECO_RESULT)
 set prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco"}]
 set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
@@ -476,17 +477,31 @@ foreach lib [$db getLibs] {
   }
 }
 
+# one size up in LVT, and from the largest LVT size its SLVT twin, unless the repairs bar it
+# (flow/vt.tcl), as the base's setup repairs do
 proc bigger {master} {
-  global families
+  global families db slvt_repair_dont_use
   if {![regexp {^(.+)x(\d+)(f?)_ASAP7_75t_L$} $master -> family] || ![dict exists $families $family]} {
     return ""
   }
   set sizes [lmap size [lsort -real -index 0 [dict get $families $family]] {lindex $size 1}]
   set position [lsearch -exact $sizes $master]
-  if {$position < 0 || $position == [llength $sizes] - 1} {
+  if {$position < 0} {
     return ""
   }
-  return [lindex $sizes [expr {$position + 1}]]
+  if {$position < [llength $sizes] - 1} {
+    return [lindex $sizes [expr {$position + 1}]]
+  }
+  set twin [regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL}]
+  if {[$db findMaster $twin] eq "NULL"} {
+    return ""
+  }
+  foreach pattern $slvt_repair_dont_use {
+    if {[string match $pattern $twin]} {
+      return ""
+    }
+  }
+  return $twin
 }
 
 # base drivers that the buffering resizes count as the patch's for legalisation, but not here
@@ -503,7 +518,10 @@ proc patch_drivers {path_end} {
   return $found
 }
 
-set patch_margin 5
+# the margin covers the difference between the stage's placement parasitics and the sign-off
+# extraction: run 15e's ECO 2 met +8.8 ps at u_output.credit[98] by the flow's extraction and
+# missed by 14.4 ps at sign-off, through the patch's credit_ok_n
+set patch_margin 25
 for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
   set stepped {}
@@ -687,6 +705,7 @@ dict for {name -} $touched {
 }
 puts "eco: [dict size $touched] nets touched, $rewired wires removed, [expr {[clock seconds] - $start}] s"
 global_route -end_incremental
+remove_wires_of_pins
 remove_wires_for_reroute
 
 set_thread_count [expr {2 * $threads}]

@@ -2,7 +2,12 @@ source flow/config.tcl
 source flow/load.tcl
 set out_dir $::env(OUT_DIR)
 
-read_db $out_dir/8_3_eco.odb
+# the routed database of the last stage before it, or FINISH_START (an ECO's rebuilt database)
+if {[info exists ::env(FINISH_START)]} {
+  read_db $::env(FINISH_START)
+} else {
+  read_db $out_dir/8_5_trim.odb
+}
 source flow/vt.tcl
 set ::clock_tree_built 1
 read_sdc constraints/wbp_func.sdc
