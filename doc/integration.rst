@@ -106,15 +106,15 @@ Clock latency at the ports
 --------------------------
 
 The port budgets are met against the block's own clock tree. The mean
-clock arrival at the block's ``clk`` registers, from the ``clk`` pin, is
-448.5 ps at the slow corner, 332.7 ps at the typical and 266.8 ps at the
-fast corner, and ``pclk`` arrives at its registers after 64.8, 47.9 and
-38.1 ps (run 12). The chip's tree should deliver ``clk`` to the block's
-pin early by that latency against the partners' registers, as for any
-block with an internal tree. The intake's port registers do not all lie
-within the 44.4 ps that the budgets allow around the mean: in run 12
-seven of them are clocked up to 100.4 ps after it, which the block's
-status lists as open.
+clock arrival at the block's ``clk`` port registers, from the ``clk`` pin,
+is 452.4 ps at the slow corner, 335.9 ps at the typical and 269.6 ps at
+the fast corner, and ``pclk`` arrives at its registers after 64.4, 47.6
+and 37.9 ps (sign-off run of run 17). The chip's tree should deliver
+``clk`` to the block's pin early by that latency against the partners'
+registers, as for any block with an internal tree. Every port register
+lies within the 44.4 ps that the budgets allow around the mean: the
+latest, ``u_intake.line_data[27]``, is 28.1 ps after it at the slow
+corner and 30.6 ps at the fast corner.
 
 Hand-off views
 --------------
@@ -139,6 +139,14 @@ file                       content
 ``timing_*.rpt``           setup and hold for each mode and corner
 ``ir_report.txt``          static IR drop of the revision's sign-off run
 =========================  ==============================================
+
+The timing reports and the SPEF come from the flow's own extraction, the
+block's sign-off from the sign-off command's. On run 17 the two differ by
+a few picoseconds at the edges: the base's hand-off reports read setup
+-0.1 ps (``in_data[309]``) and hold -2.0 ps (``in_addr[28]``), sign-off
++1.9 ps and +6.3 ps; eco2's read -3.4 ps and +1.4 ps, sign-off +1.8 ps
+and +6.4 ps (run 17e). Chip-level timing on the hand-off SPEF should
+allow for that difference.
 
 Each timing model is written in a session with its corner alone, so the
 fast model carries the fast clock-to-output delays. The models are
@@ -194,5 +202,5 @@ lane works on the line's codeword with the codeword's read-back present
 and has not yet fetched the line's queue entry, and a codeword is released
 to a die only when its credits cover all 67 beats. The timing models
 differ on paths through the patched logic, such as the per-die credit
-flags that feed the output's clock gate in ``eco2``. Neither revision is
-signed off, so the views carry the misses that the block's status lists.
+flags that feed the output's clock gate in ``eco2``. Both revisions are
+signed off (runs 17 and 17e); the block's status lists what stays open.

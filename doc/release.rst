@@ -5,21 +5,22 @@ Releases 1.1 and 1.2
 --------------------
 
 Releases 1.1 (the base) and 1.2 (the two ECOs on it) are the commit that
-brings this section. The base is run 15 of the runs (record 15): SLVT in
-the setup repairs, the builder's clock tree, and a repair stage on the
-routed database that routes each round from the global routes. The ECOs
-are the netlist scripts of the specification's ECO provisions, run by
-the ECO stage on run 15's base (run 15e). **No revision is signed off.**
-The verdicts below are the sign-off command's, as it gave them.
+brings this section. The base is run 17 of the runs (record 16): run 15's
+stages up to the repair stage on the routed database, then the port-clock
+stage, which moves late port registers onto leaves of their own clock
+gate's copies and trims their hold cells, and the last-violation stage,
+which steps hold cells down on inputs still near a setup miss. The ECOs
+are the netlist scripts of the specification's ECO provisions, run by the
+ECO stage on run 17's base (run 17e). The verdicts below are the sign-off
+command's, as it gave them.
 
 What is delivered
 ~~~~~~~~~~~~~~~~~
 
-As in release 1.0, ``make handoff`` builds the base's hand-off in
-``build/handoff/base`` and ``make eco-handoff`` the eco2 hand-off in
-``build/handoff/eco2`` (section Hand-off views of the Batik-WBP
-integration notes). runs/15_handoff_excerpts.txt holds the heads of the
-base's hand-off reports. The eco2 hand-off was not rebuilt on run 15e.
+``make handoff`` builds the base's hand-off in ``build/handoff/base`` and
+``make eco-handoff`` the eco2 hand-off in ``build/handoff/eco2`` (section
+Hand-off views of the Batik-WBP integration notes). runs/17_handoff_excerpts.txt
+and runs/17e_eco2_handoff_excerpts.txt hold the heads of their reports.
 
 Verdicts
 ~~~~~~~~
@@ -27,17 +28,21 @@ Verdicts
 ========================  ==================================  ===========================================
 revision                  sign-off run                        verdict
 ========================  ==================================  ===========================================
-base                      ``signoff/wbp.toml``, run 15        SIGNOFF OPEN: 26 passed; open: slack, clocks
-eco1                      ``signoff/eco1.toml``, run 15e      SIGNOFF FAIL: 26 passed; failed: electrical;
-                                                              open: slack, clocks
-eco2                      ``signoff/eco2.toml``, run 15e      SIGNOFF OPEN: 27 passed; open: slack, clocks
+base                      ``signoff/wbp.toml``, run 17        SIGNOFF PASS: 28 passed
+base, release bars        ``signoff/wbp.toml --release``      SIGNOFF PASS: 29 passed
+eco1                      ``signoff/eco1.toml``, run 17e      SIGNOFF PASS: 29 passed
+eco2                      ``signoff/eco2.toml``, run 17e      SIGNOFF PASS: 29 passed
 ========================  ==================================  ===========================================
 
-A verdict of OPEN means that every failing check is on a row of
-signoff/pending. eco1 fails the electrical check, which had no row when
-it ran: four pins of the base net ``net5364`` read up to 322.8 ps of slew
-(limit 320 ps) after the ECO stage routed every net again. The row now
-stands in signoff/pending.
+Each ECO adds at most 150 cells (eco1 122, eco2 120 with 2 base gates
+removed) and moves or resizes none. The base meets setup by 1.9 ps and
+hold by 6.3 ps at sign-off, the ECOs by 1.9 and 4.8 ps (eco1) and 1.8 and
+6.4 ps (eco2); no port register lies more than 30.6 ps from the mean
+clock arrival. Scan shift through all 26 chains and the four-state reset
+check pass on each revision. The hand-off's own timing reports, on the
+flow's extraction, read the base at -0.1 ps of setup and -2.0 ps of hold
+and eco2 at -3.4 ps and +1.4 ps (section Hand-off views of the
+integration notes).
 
 What changed since release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -48,8 +53,7 @@ What changed since release 1.0
 * The repair stage on the routed database removes every wire after its
   global route in each round, since the incremental route stopped with
   DRT-1231 on pins of nets that it had not been asked to route once SLVT
-  cells were in the design. The ECO stage routes incrementally and, after
-  such a stop, again with every wire removed.
+  cells were in the design (run 15).
 * ECO 1 and ECO 2 are scripts on the routed netlist that find their nets
   by register and instance name. ECO 1 holds a late line only while its
   lane works on the line's codeword with the read-back present (design
@@ -58,34 +62,38 @@ What changed since release 1.0
 * The project's clock-tree report gives insertion delay, spread, stages,
   tree cells, port registers against the mean arrival and the uncommon
   clock delay of the worst setup paths at both corners.
+* The port-clock stage (run 16) moved ten intake port registers, five of
+  them from behind the 56 um wire into ``wire9073``, onto leaves of
+  copies of their clock gate near the mean arrival, took 18 hold cells
+  out of their inputs and gave 17 delay cells to the hold endpoints that
+  they launch. No port register is over 44.4 ps from the mean now (run
+  15: seven, up to 118.7 ps), and the register spread fell from 147.6 to
+  57.1 ps at the slow corner.
+* The last-violation stage (run 17) stepped 12 HB4 hold cells down to HB3
+  on intake inputs within 20 ps of setup, which took the base from
+  -2.3 ps at two endpoints (run 16) to +1.9 ps.
+* The base keeps a 12% slew margin, so that an ECO's reroute of base nets
+  stays within the 320 ps limit (ECO 1 of run 15e broke it by 2.8 ps).
+* After a DRT-1231 stop, the ECO stage and the last-violation stage run
+  again with the wires of the failing pins' nets removed as well, up to
+  twice, before they reroute every net.
+* ECO 2 takes the head die's credit term on the fastest pin of its new
+  credit-test gates, and the ECO stage sizes the patch's cells for a
+  25 ps margin, ending in their SLVT twins where the largest LVT size is
+  not enough.
 
 What is open
 ~~~~~~~~~~~~
 
-* Base: setup -67.1 ps at one endpoint (``in_data[92]`` to
-  ``u_intake.line_data[92]``), seven intake port registers up to
-  118.7 ps from the mean clock arrival, one register clock pin at 61.1 ps
-  at the typical corner, and the tree repeater ``wire9073`` at 165.1 ps
-  in the project's clock-slew script. All follow from one clock branch:
-  a 56 um wire into ``wire9073`` that clocks five of the seven port
-  registers late, whose inputs then carry hold chains. Record 15 gives
-  the diagnosis.
-* ECO 1: 122 cells added, none moved or resized, and its own paths meet
-  setup (+36.3 ps) and hold (+31.4 ps); the slew of the base net
-  ``net5364`` after the ECO stage's full reroute, besides the base's
-  misses.
-* ECO 2: 120 cells added and 2 removed, none moved or resized; setup
-  -14.4 ps through its own cells on the credit counters' D inputs (flow's
-  extraction; -64.3 ps at sign-off on the base's endpoint, 39
-  endpoints), besides the base's misses.
-* The ECO stage's incremental route stops with DRT-1231 on a base flop's
-  scan enable that the patch does not touch, and the reroute of every
-  net that follows changes base wires; the cause in the router is not
-  known.
+* The project's clock-slew script, which reads every corner and mode,
+  finds 67.0 ps at the slow corner on the input of the tree repeater
+  ``wire9050`` (68 um of wire from ``wire9052``) and 62.5 ps on one
+  register clock pin, against 60 ps; the sign-off command's clock-pin
+  slew, at the typical corner, passes at 59.8 ps.
+* The cause of DRT-1231 in the router is not known; routing the failing
+  pins' nets again gets past it.
 * A stream of whole pages keeps the page period only at short read
   latencies (review row BR-2).
-* The sign-off command's release run (``--release``) was not run on run
-  15's layout; with slack and clocks open it cannot pass.
 
 Differences between base and eco2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -579,7 +579,13 @@ buffers left without loads, repairs slew with a 12% margin, steps up clock
 drivers whose loads see more than 45 ps, and routes again from the global
 routes. Run 16 moved ten intake port registers, among them the five behind
 the 56 um wire into ``wire9073`` of run 15, removed 18 hold cells and four
-tree buffers, and added 17 delay cells.
+tree buffers, and added 17 delay cells. Its sign-off left two intake
+inputs 2.3 ps short, behind a leaf that the moves and a larger clock driver
+had made earlier. The last-violation stage that follows steps a hold cell
+one size down, or takes it out, on each register input still within
+20 ps of setup (flow's extraction), while the input keeps 20 ps of hold at
+the fast corner, and routes the changed nets incrementally; run 17 stepped
+12 HB4 cells down to HB3.
 
 Cells are LVT, and the clock gates RVT. Only logic cells on a failing or
 near-failing setup path may take SLVT, in the setup repairs after the
@@ -1033,7 +1039,9 @@ steps one drive up a round, and from the largest LVT drive to its SLVT
 twin, under the same bars as the base's setup repairs (Clocking section).
 The 25 ps cover the difference to the sign-off extraction seen on this
 change: with a 5 ps margin, ``u_output.credit[98]`` met by 8.8 ps on the
-flow's extraction and missed by 14.4 ps at sign-off.
+flow's extraction and missed by 14.4 ps at sign-off. In run 17e the
+stage stepped cells up in six rounds and 51 of the 120 ended in SLVT,
+among them the sixteen flag-update AO331 gates and both credit-test gates.
 
 .. list-table:: Cells of the ECO 2 netlist change (masters before the ECO stage's sizing)
    :header-rows: 1

@@ -43,6 +43,12 @@ E7   e166df6   ECO 2 on E7's eco1   -43.6      -1.769      -15.6      0         
 15   b8e94d9   whole sign-off       -67.1      -0.067      +5.9       0         0      n/a
 15e  4497be8   ECO 1 on run 15      -67.8      -0.068      +6.1       0         0      n/a
 15e  4497be8   ECO 2 on 15e's eco1  -64.3      -0.331      +5.5       0         0      n/a
+16   556972f   whole sign-off       -2.3       -0.0045     +6.3       0         0      32,068
+16e  556972f   ECO 1 on run 16      -2.5       -0.0049     +4.8       0         0      n/a
+16e  556972f   ECO 2 on 16e's eco1  -4.7       -0.0094     +5.5       0         0      n/a
+17   556972f   whole sign-off       +1.9       0           +6.3       0         0      32,068
+17e  556972f   ECO 1 on run 17      +1.9       0           +4.8       0         0      n/a
+17e  556972f   ECO 2 on 17e's eco1  +1.8       0           +6.4       0         0      n/a
 ===  ========  ===================  =========  ==========  =========  ========  =====  =========
 
 Run 1 used the parent of 51b3e7a with the same flow. Records: run 1 (first placement), run 2 (credit and status paths), run 4
@@ -88,6 +94,12 @@ that eco1, so their whole-design figures are those of an unrepaired base
 credit counters). Record 15: run 14 carried to the end, with a repair
 stage that routes each round from the global routes, and the base's
 sign-off run and checks on its final layout; 15e: both ECOs as netlist scripts on it, each
-with its sign-off run.
+with its sign-off run. Record 16 (runs/16_port_clock_run.rst): run 16
+adds the port-clock stage to run 15's repaired, routed database, run 17
+the last-violation stage to run 16's; 16e and 17e are the ECO chain on
+each, the same scripts (run 16e's eco2 with the patch's pin order fixed
+after its first start stopped on a script error). Runs 16 and 16e ran
+with run 15's pending rows, run 17 and 17e with the rows of this commit.
 runs/signoff.csv holds the figures that the sign-off command recorded
-from run 15 under the name wbp and from run 15e under wbp-eco1 and wbp-eco2.
+from run 17 under the name wbp and from run 17e under wbp-eco1 and
+wbp-eco2.
