@@ -31,7 +31,9 @@ revision                  sign-off run                        verdict
 base                      ``signoff/wbp.toml``, run 17        SIGNOFF PASS: 28 passed
 base, release bars        ``signoff/wbp.toml --release``      SIGNOFF PASS: 29 passed
 eco1                      ``signoff/eco1.toml``, run 17e      SIGNOFF PASS: 29 passed
+eco1, release bars        ``signoff/eco1.toml --release``     SIGNOFF PASS: 30 passed
 eco2                      ``signoff/eco2.toml``, run 17e      SIGNOFF PASS: 29 passed
+eco2, release bars        ``signoff/eco2.toml --release``     SIGNOFF PASS: 30 passed
 ========================  ==================================  ===========================================
 
 Each ECO adds at most 150 cells (eco1 122, eco2 120 with 2 base gates

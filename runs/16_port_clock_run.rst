@@ -193,6 +193,10 @@ run 17 eco2 signs off, with the credit counters at +6.9 ps
 (``u_output.credit[98]``).
 
 Both revisions are recorded in runs/signoff.csv (wbp-eco1, wbp-eco2).
+Their release bars, ``signoff run signoff/eco1.toml --release`` and
+``signoff/eco2.toml --release`` with the same ``-D eco`` and ``-D start``
+as the recorded runs and output folders of their own: **SIGNOFF PASS**,
+30 passed each.
 runs/17e_eco2_handoff_excerpts.txt holds the heads of the eco2 hand-off's
 reports (``make eco-handoff``); like the base's, they come from the flow's
 extraction.

@@ -145,9 +145,11 @@ Closed:
   passed), recorded as wbp in runs/signoff.csv: setup +1.9 ps, hold
   +6.3 ps, no port register over 44.4 ps from the mean (worst 30.6 ps),
   clock-pin slew 59.8 ps at the typical corner, IR drop 2.03%
-- the release bars on the base: `signoff run signoff/wbp.toml --release`
-  on run 17's layout ends SIGNOFF PASS, 29 passed (its record check
-  compares the run with runs/signoff.csv)
+- the release bars: `signoff run signoff/wbp.toml --release` on run 17's
+  layout ends SIGNOFF PASS, 29 passed, and the same with
+  signoff/eco1.toml and signoff/eco2.toml on run 17e's revisions SIGNOFF
+  PASS, 30 passed each (each release run's record check compares it with
+  runs/signoff.csv)
 - SLVT swaps in the setup repairs after the tree, at global route and on
   the routed database (176 cells in run 17), with the views, reports, GDS and
   scan-shift models reading the SLVT cells; the specification's Clocking
