@@ -26,10 +26,12 @@ all: place
 
 # a stage is redone when the content of its inputs changes. Each signature holds a hash of the
 # stage's scripts and of the signature before it, and is rewritten only when that hash moves.
+# The ECO chain's make runs beside the base's (make signoff), so each writes its own temporary
+# file and the move is atomic.
 define signature
 @mkdir -p $(STAMPS) $(LOGS)
-@{ echo "$(1)"; cat $(2); } | sha256sum | cut -d' ' -f1 > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@new=$@.new.$$$$; { echo "$(1)"; cat $(2); } | sha256sum | cut -d' ' -f1 > $$new; \
+  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # synthesis
@@ -132,11 +134,11 @@ $(OUT)/8_3_eco.odb: $(STAMPS)/eco.sig | $(OUT)/8_route.odb
 
 eco: $(OUT)/8_3_eco.odb
 
-# port-register clocks, slew margin and clock drivers on the repaired, routed database
-# (flow/port_clock.tcl says what it does), routed again from the global routes with every wire
-# removed, as the repair stage's rounds are
+# port-register clocks, slew margin, clock drivers and clock repeaters on the repaired, routed
+# database (flow/port_clock.tcl says what it does), routed again from the global routes with
+# every wire removed, as the repair stage's rounds are
 $(STAMPS)/port_clock.sig: $(STAMPS)/eco.sig FORCE
-	$(call signature,,$< flow/port_clock.tcl flow/reroute.tcl flow/extract.tcl flow/clock_balance.tcl flow/vt.tcl $(FLOW_COMMON) constraints/wbp_func.sdc constraints/wbp_scan.sdc)
+	$(call signature,,$< flow/port_clock.tcl flow/routed.tcl flow/reroute.tcl flow/extract.tcl flow/clock_balance.tcl flow/vt.tcl $(FLOW_COMMON) constraints/wbp_func.sdc constraints/wbp_scan.sdc)
 
 $(OUT)/8_4_port_clock.odb: $(STAMPS)/port_clock.sig | $(OUT)/8_3_eco.odb
 	DATABASE=$(OUT)/8_3_eco.odb SPEF=$(OUT)/8_3_eco.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/8_extract_3.log
@@ -145,10 +147,10 @@ $(OUT)/8_4_port_clock.odb: $(STAMPS)/port_clock.sig | $(OUT)/8_3_eco.odb
 
 port-clock: $(OUT)/8_4_port_clock.odb
 
-# hold cells out of the input paths that still miss setup (flow/trim_hold.tcl), routed
-# incrementally, and again after a DRT-1231 stop (flow/route_again.sh)
+# hold cells out of the input paths that still miss setup, and setup and hold repair to a margin
+# (flow/trim_hold.tcl), routed incrementally, and again after a DRT-1231 stop (flow/route_again.sh)
 $(STAMPS)/trim.sig: $(STAMPS)/port_clock.sig FORCE
-	$(call signature,,$< flow/trim_hold.tcl flow/reroute.tcl flow/reroute_pins.tcl flow/route_again.sh flow/extract.tcl flow/vt.tcl $(FLOW_COMMON) constraints/wbp_func.sdc constraints/wbp_scan.sdc)
+	$(call signature,,$< flow/trim_hold.tcl flow/routed.tcl flow/hold.tcl flow/reroute.tcl flow/reroute_pins.tcl flow/route_again.sh flow/extract.tcl flow/vt.tcl $(FLOW_COMMON) constraints/wbp_func.sdc constraints/wbp_scan.sdc)
 
 $(OUT)/8_5_trim.odb: $(STAMPS)/trim.sig | $(OUT)/8_4_port_clock.odb
 	DATABASE=$(OUT)/8_4_port_clock.odb SPEF=$(OUT)/8_4_port_clock.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/8_extract_4.log
@@ -199,13 +201,16 @@ SIGNOFF_OUT ?= build/signoff/wbp
 handoff: views reports
 	$(call handoff_copy,$(OUT),$(SIGNOFF_OUT),$(HANDOFF_ROOT)/base)
 
-# heads of a hand-off's reports and its file sizes, for runs/
+# heads of a hand-off's reports (each clock's worst paths in each mode and corner) and its file
+# sizes, for runs/
 # make handoff-excerpts HANDOFF_DIR=build/handoff/base EXCERPT_OUT=runs/NN_handoff_excerpts.txt EXCERPT_TITLE="..."
 HANDOFF_DIR ?= $(HANDOFF_ROOT)/base
 handoff-excerpts:
 	{ echo "$(EXCERPT_TITLE)"; echo; \
 	  for f in timing_func_fast.rpt timing_func_slow.rpt timing_scan_fast.rpt timing_scan_slow.rpt ir_report.txt; do \
-	    echo "== $$f"; head -n 23 $(HANDOFF_DIR)/$$f || exit 1; echo; done; \
+	    echo "== $$f"; test -s $(HANDOFF_DIR)/$$f || exit 1; \
+	    if [ $$f = ir_report.txt ]; then head -n 23 $(HANDOFF_DIR)/$$f; \
+	    else grep -q "^paths of every group" $(HANDOFF_DIR)/$$f || exit 1; sed '/^paths of every group/,$$d' $(HANDOFF_DIR)/$$f; fi; echo; done; \
 	  echo "== files (bytes)"; cd $(HANDOFF_DIR) && for f in *; do echo "$$(stat -c %s $$f) $$f"; done; } > $(EXCERPT_OUT)
 
 # timing reports of the final layout, one session for each mode and corner
@@ -269,19 +274,38 @@ check-floorplan-fails: $(OUT)/6_place.odb
 	@echo "check-floorplan rejects a third of the cells in SLVT"
 
 # sign-off
-# the whole flow to GDS and the hand-off views, then the sign-off command and the project's own
-# checks on the final layout, then both ECOs on the routed database, each with its sign-off, and
-# the hand-off of eco2. Every check runs, and the target fails if any of them failed.
-# RECORD=1 writes the run's figures to runs/signoff.csv.
+# The whole flow to the routed base, then two chains side by side: the base's fill, views,
+# reports, sign-off run and project checks, and both ECOs on the routed base, each with its
+# sign-off run, then the hand-off of eco2. Every check runs, and the target fails if any of them
+# failed. RECORD=1 writes the runs' figures to runs/signoff.csv.
+# Threads are pinned so that the chains share the 15 cores: the base's sign-off run takes 4 and
+# its OpenROAD sessions 4; the ECO stage takes 4, and 8 in detailed routing, beside eco1's
+# sign-off run at 3.
 RECORD ?=
-SIGNOFF_THREADS ?= 8
+SIGNOFF_THREADS ?= 4
+ECO_SIGNOFF_THREADS ?= 3
+SIGNOFF_BASE_CHECKS := clock-slew clock-tree-report clock-tree-report-fails scan-shift fourstate check-floorplan handoff
 signoff:
-	$(MAKE) --no-print-directory finish views reports
+	@echo "signoff: $$(date -u +%T) routed base"
+	$(MAKE) --no-print-directory trim
+	@echo "signoff: $$(date -u +%T) ECO chain and base sign-off start"
 	status=0; \
+	( s=0; $(MAKE) --no-print-directory eco-signoff SIGNOFF_THREADS=$(ECO_SIGNOFF_THREADS) || s=1; \
+	  echo "signoff: $$(date -u +%T) ECO chain ends"; echo $$s > $(LOGS)/eco_chain.status ) > $(LOGS)/eco_chain.log 2>&1 & \
+	$(MAKE) --no-print-directory finish views reports || status=1; \
+	echo "signoff: $$(date -u +%T) base sign-off run"; \
 	signoff run signoff/wbp.toml -j $(SIGNOFF_THREADS) --out build/signoff/wbp $(if $(RECORD),--record) || status=1; \
-	for check in clock-slew clock-tree-report clock-tree-report-fails scan-shift fourstate check-floorplan handoff eco-signoff eco-handoff; do \
+	for check in $(SIGNOFF_BASE_CHECKS); do \
+	  echo "signoff: $$(date -u +%T) $$check"; \
 	  $(MAKE) --no-print-directory $$check SCAN_DATABASE=$(OUT)/final.odb FLOORPLAN_DATABASE=$(OUT)/final.odb || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
+	echo "signoff: $$(date -u +%T) base done, waiting for the ECO chain"; \
+	wait; \
+	cat $(LOGS)/eco_chain.log; \
+	[ "$$(cat $(LOGS)/eco_chain.status 2>/dev/null)" = 0 ] || { echo "signoff: ECO chain failed"; status=1; }; \
+	echo "signoff: $$(date -u +%T) eco2 hand-off"; \
+	$(MAKE) --no-print-directory eco-handoff || { echo "signoff: eco-handoff failed"; status=1; }; \
+	echo "signoff: $$(date -u +%T) done, status $$status"; \
 	exit $$status
 
 # continuous integration

@@ -10,11 +10,11 @@ set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
 if {[info exists ::env(ECO_SPEF)]} {
   read_db ${result}.odb
   source flow/vt.tcl
-  set ::clock_tree_built 1
-  read_sdc constraints/wbp_func.sdc
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(ECO_SPEF)
   }
+  set ::clock_tree_built 1
+  read_sdc constraints/wbp_func.sdc
   report_worst_slack -max
   report_worst_slack -min
   report_tns
@@ -437,7 +437,10 @@ write_db ${result}_placed.odb
 # extraction. rsz::repair_setup_pin crashed in Rebuffer::rebufferPin on its second endpoint
 # unless the parasitics were estimated again before each call, and then it sized one cell an
 # endpoint, so setup and hold of the patched paths are repaired by this script's own loops.
+# The SDC is read again once the wires are estimated, so that its port budgets count from a
+# register chosen with them.
 estimate_parasitics -placement
+read_sdc constraints/wbp_func.sdc
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -fields {fanout capacitance slew} -digits 1

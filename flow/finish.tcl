@@ -9,8 +9,6 @@ if {[info exists ::env(FINISH_START)]} {
   read_db $out_dir/8_5_trim.odb
 }
 source flow/vt.tcl
-set ::clock_tree_built 1
-read_sdc constraints/wbp_func.sdc
 
 # fill
 filler_placement $fill_cells
@@ -31,6 +29,8 @@ write_spef $out_dir/final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $out_dir/final.spef
 }
+set ::clock_tree_built 1
+read_sdc constraints/wbp_func.sdc
 report_worst_slack -max
 report_worst_slack -min
 report_tns

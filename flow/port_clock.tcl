@@ -22,24 +22,17 @@
 source flow/config.tcl
 source flow/load.tcl
 source flow/reroute.tcl
+source flow/routed.tcl
 read_db $::env(ECO_START)
 source flow/vt.tcl
 set_dont_use $dont_use
 bar_slvt
-set ::clock_tree_built 1
-read_sdc constraints/wbp_func.sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source flow/clock_balance.tcl
-
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+read_routed_timing $::env(ECO_SPEF)
 
 # register targets, ps: the sign-off port-register target is 44.4 ps (5% of the period)
 set port_late 30.0
@@ -50,29 +43,8 @@ set leaf_load_limit 16
 set trim_setup_target 10.0
 set trim_hold_target [expr {$hold_margin + 10.0}]
 
-set routed {}
-foreach inst [$block getInsts] {
-  dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-}
-proc net_pins {net} {
-  return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
-}
-set routed_nets {}
-foreach net [$block getNets] {
-  dict set routed_nets [$net getName] [net_pins $net]
-}
+snapshot_routed
 
-proc pin_of {iterm} {
-  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-}
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
 # the net behind the buffers that drive a net
 proc unbuffered {net} {
   while {1} {
@@ -257,48 +229,32 @@ proc launch_fixes {shifts hold_fast hold_slow} {
   return $fixes
 }
 
-# the buffers of a register's input path with a single load each, from the data pin back
-proc input_chain {inst} {
-  set chain {}
-  set net [[$inst findITerm D] getNet]
-  while {[llength [$net getITerms]] == 2 && ![llength [$net getBTerms]]} {
-    set driver [net_driver $net]
-    if {$driver eq "NULL"} break
-    set cell [$driver getInst]
-    if {![regexp {^(BUF|HB)} [[$cell getMaster] getName]]} break
-    lappend chain $cell
-    set net [[$cell findITerm A] getNet]
-  }
-  return $chain
-}
-# a hold cell's delay at each corner, the smaller edge at the slow one (its setup gain) and the
-# larger at the fast one (its hold cost)
-proc arc_delay {cell} {
-  set in [get_pins [$cell getName]/A]
-  set out [get_pins [$cell getName]/Y]
-  set slow {}
-  set fast {}
-  foreach edge {rise fall} {
-    lappend slow [expr {[get_property $out arrival_max_$edge] - [get_property $in arrival_max_$edge]}]
-    lappend fast [expr {[get_property $out arrival_min_$edge] - [get_property $in arrival_min_$edge]}]
-  }
-  return [list [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::max {*}$fast]]
-}
-
 # plans, from the timing before any edit
 set moves {}
 set shifts {}
 set trims {}
 set skipped 0
 set moved_into {}
+# a port register whose clock pin sees more than clock_slew_target at the slow corner moves too,
+# to a leaf whose driver is within clock_wire_reach and whose arrival is within port_slew_window
+# of its own (run 17: 62.5 ps on u_intake.line_data[341], clocked across two store macros)
+set clock_slew_target 50.0
+set clock_wire_reach 25.0
+set port_slew_window 15.0
 set late {}
+set slow_pins {}
 foreach {name inst} $port_registers {
-  set slow [get_property [get_pins $name/CLK] arrival_max_rise]
-  if {$slow ne "" && $slow - $mean > $port_late} {
+  set clock_pin [get_pins $name/CLK]
+  set slow [get_property $clock_pin arrival_max_rise]
+  if {$slow eq ""} continue
+  if {$slow - $mean > $port_late} {
     lappend late $name
+  } elseif {[get_property $clock_pin slew_max] > $clock_slew_target} {
+    lappend late $name
+    dict set slow_pins $name 1
   }
 }
-puts "port_clock: [llength $late] port registers more than $port_late ps after the mean"
+puts "port_clock: [llength $late] port registers more than $port_late ps after the mean or over $clock_slew_target ps of clock slew"
 foreach name $late {
   set inst [dict get $port_registers $name]
   set clock_pin [get_pins $name/CLK]
@@ -313,11 +269,16 @@ foreach name $late {
     lassign $info leaf_slow leaf_fast loads driver leaf_key
     if {$leaf eq [$old_net getName] || $leaf_key ne $key || [lindex $key 0] eq "other"} continue
     if {$leaf_slow - $mean > $port_new_late || $mean - $leaf_slow > $port_new_early} continue
+    set reach $leaf_reach_um
+    if {[dict exists $slow_pins $name]} {
+      if {abs($leaf_slow - $slow) > $port_slew_window} continue
+      set reach $clock_wire_reach
+    }
     set extra [expr {[dict exists $moved_into $leaf] ? [dict get $moved_into $leaf] : 0}]
     if {$loads + $extra + 1 > $leaf_load_limit} continue
     lassign [$driver getLocation] dx dy
     set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($::dbu)}]
-    if {$distance > $leaf_reach_um || $distance >= $best_distance} continue
+    if {$distance > $reach || $distance >= $best_distance} continue
     set best $leaf
     set best_distance $distance
   }
@@ -340,7 +301,7 @@ foreach name $late {
   set setup [expr {[get_property $d_pin slack_max] - $shift_slow}]
   set hold [expr {[get_property $d_pin slack_min] + $shift_fast}]
   set removable {}
-  foreach cell [input_chain $inst] {
+  foreach cell [buffer_chain [$inst findITerm D]] {
     if {[string match hold* [$cell getName]]} {
       lappend removable [list $cell {*}[arc_delay $cell]]
     }
@@ -386,6 +347,115 @@ global_route -start_incremental
 # 1. slew margin and clock drivers
 repair_design -slew_margin 12 -cap_margin 5
 size_clock_drivers 45 1 none
+
+# repeaters on long clock wires
+# A tree cell that sees more than clock_slew_target at the slow corner and lies more than
+# clock_wire_reach from its driver is at the end of a wire that a larger driver can't mend (run
+# 17: 67.0 ps on a tree repeater 68 um from a BUFx24). Those loads get a repeater of their own
+# halfway along, or at the nearest place off the macros. Registers are left to the leaf moves.
+# The loads are read here, before any cell is inserted, and the repeaters go in after the leaf
+# moves and delay cells.
+set clock_repeater BUFx12f_ASAP7_75t_L
+proc pin_center {iterm} {
+  if {[$iterm getInst] eq "NULL"} {
+    return {}
+  }
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+# a repeater's place: of the points along the two L-shaped routes from the driver to the far
+# loads, the one outside the macros and blockages that splits the wire most evenly. The midpoint
+# often lies on a macro (run 17: the wire to wire9050 crosses two store macros).
+proc repeater_place {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set halo [expr {2 * [$block getDbUnitsPerMicron]}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    lappend boxes [$blockage getBBox]
+  }
+  set core [$block getCoreArea]
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set best {}
+  set best_split 1e18
+  foreach corner [list [list $x1 $y0] [list $x0 $y1]] {
+    lassign $corner cx cy
+    set first [expr {abs($cx - $x0) + abs($cy - $y0)}]
+    set rest [expr {$length - $first}]
+    for {set step 0} {$step <= 50} {incr step} {
+      set distance [expr {$length * $step / 50.0}]
+      if {$distance <= $first} {
+        set t [expr {$first > 0 ? $distance / $first : 0.0}]
+        set x [expr {round($x0 + ($cx - $x0) * $t)}]
+        set y [expr {round($y0 + ($cy - $y0) * $t)}]
+      } else {
+        set t [expr {$rest > 0 ? ($distance - $first) / $rest : 0.0}]
+        set x [expr {round($cx + ($x1 - $cx) * $t)}]
+        set y [expr {round($cy + ($y1 - $cy) * $t)}]
+      }
+      if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} continue
+      set blocked 0
+      foreach box $boxes {
+        if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
+          set blocked 1
+          break
+        }
+      }
+      if {$blocked} continue
+      set split [expr {max($distance, $length - $distance)}]
+      if {$split < $best_split} {
+        set best_split $split
+        set best [list $x $y]
+      }
+    }
+  }
+  return $best
+}
+
+set repeaters {}
+foreach output [get_pins -of_objects [get_cells *] -filter "direction == output"] {
+  if {![llength [get_property $output clocks]]} continue
+  set driver [sta::sta_to_db_pin $output]
+  set net [$driver getNet]
+  if {$net eq "NULL"} continue
+  lassign [pin_center $driver] x0 y0
+  set far {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set name [[$load getInst] getName]/[[$load getMTerm] getName]
+    if {[get_property [get_pins $name] is_register_clock]} continue
+    set slew [get_property [get_pins $name] slew_max]
+    lassign [pin_center $load] x y
+    set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
+    if {$slew > $clock_slew_target && $distance > $clock_wire_reach} {
+      lappend far $name
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      puts [format "port_clock: %s at %.1f ps, %.1f um from %s" $name $slew $distance [get_full_name $output]]
+    }
+  }
+  if {![llength $far]} continue
+  set place [repeater_place $x0 $y0 [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]]
+  if {![llength $place]} {
+    puts "port_clock: no place for a repeater on [$net getName]"
+    continue
+  }
+  lassign $place x y
+  puts [format "port_clock: repeater for %s at (%.1f, %.1f)" [$net getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  dict set repeaters [$net getName] [list $far [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+puts "port_clock: [dict size $repeaters] clock nets get a repeater"
 
 # 2. moves
 set old_drivers {}
@@ -454,55 +524,25 @@ dict for {pin cells} $fixes {
 set_dont_use [get_lib_cells $hold_cell]
 puts "port_clock: $held delay cells on [dict size $fixes] hold endpoints"
 
-# only new and resized cells are legalised, the rest are locked in place
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $routed $name]} {
-    lappend changed $inst
-    continue
+# 6. repeaters
+set repeated 0
+dict for {net plan} $repeaters {
+  lassign $plan loads x y
+  # each name is looked up on its own, since a list of them keeps the escaped brackets
+  set pins {}
+  foreach name $loads {
+    lappend pins {*}[get_pins -quiet $name]
   }
-  lassign [dict get $routed $name] master location status
-  if {[[$inst getMaster] getName] ne $master} {
-    lappend changed $inst
-    continue
-  }
-  if {$status in {PLACED LOCKED}} {
-    $inst setLocation {*}$location
-    $inst setPlacementStatus LOCKED
-  }
+  if {![llength $pins]} continue
+  insert_buffer -buffer_cell $clock_repeater -load_pins $pins -location [list $x $y] \
+    -buffer_name clock_repeater_$repeated -net_name clock_repeater_net_$repeated
+  incr repeated
 }
-detailed_placement -max_displacement {200 40}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $routed $name] && [lindex [dict get $routed $name] 2] eq "PLACED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
+puts "port_clock: $repeated clock repeaters"
 
-set touched {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial]} continue
-  if {![dict exists $routed_nets $name] || [dict get $routed_nets $name] ne [net_pins $net]} {
-    dict set touched $name $net
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "port_clock: [llength $changed] new or resized cells, [dict size $touched] nets touched"
+set changed [legalise_changed]
+lassign [remove_touched_wires $changed] touched removed
+puts "port_clock: [llength $changed] new or resized cells, $touched nets touched, $removed wires removed"
 global_route -end_incremental
 remove_wires_for_reroute
 

@@ -1,77 +1,34 @@
-# last-violation stage on the routed database: hold cells out of failing input paths
+# last-violation stage on the routed database
 #
-# Run 16 missed setup by 2.3 ps at sign-off on two intake port registers (u_intake.line_data[383]
-# and [344]), whose input paths carry hold cells from before the port-clock stage moved their
-# leaves' neighbours and stepped up a clock driver upstream. Against the extracted wires of the
-# port-clock stage, each register data pin whose setup slack at the slow corner is under
-# trim_setup_target loses hold cells (cells named hold* on the single-load chain that feeds it), or
-# has them one size down, while its hold slack at the fast corner, in both modes, stays at or
-# above trim_hold_target. A removed cell's loads move to its input net; a smaller cell keeps its
-# place. Only the nets on changed pins lose their wires, and the router routes them incrementally (flow/route_again.sh runs the stage again after a
+# Run 16 missed setup by 2.3 ps at sign-off on two intake port registers whose input paths carry
+# hold cells from before the port-clock stage moved their leaves' neighbours. A register data pin
+# under trim_setup_target loses hold cells from the single-load chain that feeds it, or has them
+# one size down, while its hold slack at the fast corner, in both modes, stays at trim_hold_target
+# or above. Setup and hold repair then take the last misses to closing_margin. The nets on
+# changed pins are routed incrementally (flow/route_again.sh runs the stage again after a
 # DRT-1231 stop, first with the failing pins' nets rerouted, then with every wire).
 source flow/config.tcl
 source flow/load.tcl
+source flow/hold.tcl
 source flow/reroute.tcl
 source flow/reroute_pins.tcl
+source flow/routed.tcl
 read_db $::env(ECO_START)
 source flow/vt.tcl
 set_dont_use $dont_use
 bar_slvt
-set ::clock_tree_built 1
-read_sdc constraints/wbp_func.sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+read_routed_timing $::env(ECO_SPEF)
+snapshot_routed
 
-# the flow's extraction read run 16's two misses 13 ps worse than sign-off did (-15.6 against
-# -2.3 ps), so the target keeps paths near zero in the list
 set trim_setup_target 20.0
 set trim_hold_target [expr {$hold_margin + 10.0}]
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
 # the hold cells on the single-load chain that feeds a data pin, from the pin back
 proc hold_chain {iterm} {
-  set chain {}
-  set net [$iterm getNet]
-  while {$net ne "NULL" && [llength [$net getITerms]] == 2 && ![llength [$net getBTerms]]} {
-    set driver [net_driver $net]
-    if {$driver eq "NULL"} break
-    set cell [$driver getInst]
-    if {![regexp {^(BUF|HB)} [[$cell getMaster] getName]]} break
-    if {[string match hold* [$cell getName]]} {
-      lappend chain $cell
-    }
-    set net [[$cell findITerm A] getNet]
-  }
-  return $chain
-}
-
-# a cell's delay: the smaller edge at the slow corner (its setup gain), the larger at the fast
-# one (its hold cost)
-proc arc_delay {cell} {
-  set in [get_pins [$cell getName]/A]
-  set out [get_pins [$cell getName]/Y]
-  set slow {}
-  set fast {}
-  foreach edge {rise fall} {
-    lappend slow [expr {[get_property $out arrival_max_$edge] - [get_property $in arrival_max_$edge]}]
-    lappend fast [expr {[get_property $out arrival_min_$edge] - [get_property $in arrival_min_$edge]}]
-  }
-  return [list [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::max {*}$fast]]
+  return [lmap cell [buffer_chain $iterm] {expr {[string match hold* [$cell getName]] ? $cell : [continue]}}]
 }
 
 # failing and near-failing register data pins, read out before any other query
@@ -180,7 +137,6 @@ dict for {name plan} $plans {
 }
 
 global_route -start_incremental
-set touched {}
 foreach cell $removals {
   set input [[$cell findITerm A] getNet]
   set output [[$cell findITerm Y] getNet]
@@ -192,26 +148,29 @@ foreach cell $removals {
   }
   odb::dbInst_destroy $cell
   odb::dbNet_destroy $output
-  dict set touched [$input getName] $input
 }
 set hold_cells_allowed [get_lib_cells HB*xp67_ASAP7_75t_L]
 unset_dont_use $hold_cells_allowed
 dict for {cell_name master} $downsizes {
-  set cell [$block findInst $cell_name]
   replace_cell [get_cells $cell_name] $master
-  foreach pin {A Y} {
-    set net [[$cell findITerm $pin] getNet]
-    dict set touched [$net getName] $net
-  }
 }
 set_dont_use $hold_cells_allowed
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "trim: [llength $removals] hold cells removed, [dict size $downsizes] one size down, [dict size $touched] nets routed again"
+puts "trim: [llength $removals] hold cells removed, [dict size $downsizes] one size down"
+
+# last setup and hold misses
+# The two-corner reading of this session differs from sign-off's, one corner at a time, by up to
+# 2.4 ps on port paths (its port budgets count from one register for both corners), so setup and
+# hold repair aim 5 ps past zero. Setup repair sizes cells and may take SLVT twins, and inserts no
+# buffer.
+set closing_margin 5.0
+allow_slvt
+repair_timing -setup -setup_margin $closing_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal
+bar_slvt
+repair_hold_both_modes $closing_margin
+
+set changed [legalise_changed]
+lassign [remove_touched_wires $changed] touched removed
+puts "trim: [llength $changed] new or resized cells, $touched nets touched, $removed wires removed"
 global_route -end_incremental
 remove_wires_of_pins
 remove_wires_for_reroute

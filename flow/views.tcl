@@ -27,9 +27,9 @@ foreach line [split $text "\n"] {
   }
 }
 close $filtered
+read_spef -corner $corner $out_dir/final.spef
 set ::clock_tree_built 1
 read_sdc $out_dir/views_$corner.sdc
-read_spef -corner $corner $out_dir/final.spef
 
 write_timing_model -scene $corner -library_name wbp_$corner -cell_name wbp $out_dir/wbp_$corner.lib
 if {$corner eq "slow"} {

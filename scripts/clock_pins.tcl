@@ -13,10 +13,7 @@ source flow/vt.tcl
 foreach lib [set slvt_${corner}_libs] {
   read_liberty $lib
 }
-set ::clock_tree_built 1
-read_sdc constraints/wbp_$mode.sdc
-
-# parasitics
+# parasitics, ahead of the SDC, whose port budgets count from a register chosen as it is read
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
   puts "parasitics extracted $::env(SPEF)"
@@ -26,6 +23,8 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   estimate_parasitics -placement
   puts "parasitics estimated"
 }
+set ::clock_tree_built 1
+read_sdc constraints/wbp_$mode.sdc
 
 # worst setup paths, derated as in sign-off, and the port registers, for the clock-tree report
 # the report is captured and printed through Tcl, so that its lines keep their place among the others.

@@ -1,0 +1,134 @@
+# procedures of the stages on the routed database (port clock, last violations)
+
+# timing against the extracted wires
+# The SPEF is read ahead of the SDC. The port budgets count from the register nearest the mean
+# clock arrival, chosen when the SDC is read, and a choice made before the wires were read took
+# a register 13 ps off the mean at the slow corner on run 17's layout.
+proc read_routed_timing {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  set ::clock_tree_built 1
+  uplevel #0 {read_sdc constraints/wbp_func.sdc}
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+}
+
+# cells and nets as routed
+proc snapshot_routed {} {
+  global routed routed_nets
+  set block [ord::get_db_block]
+  set routed {}
+  foreach inst [$block getInsts] {
+    dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  }
+  set routed_nets {}
+  foreach net [$block getNets] {
+    dict set routed_nets [$net getName] [net_pins $net]
+  }
+}
+
+# the buffers and delay cells of the single-load chain that feeds a pin, from the pin back
+proc buffer_chain {iterm} {
+  set chain {}
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [llength [$net getITerms]] == 2 && ![llength [$net getBTerms]]} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$cell getMaster] getName]]} break
+    lappend chain $cell
+    set net [[$cell findITerm A] getNet]
+  }
+  return $chain
+}
+
+# a cell's delay: the smaller edge at the slow corner (its setup gain), the larger at the fast
+# one (its hold cost)
+proc arc_delay {cell} {
+  set in [get_pins [$cell getName]/A]
+  set out [get_pins [$cell getName]/Y]
+  set slow {}
+  set fast {}
+  foreach edge {rise fall} {
+    lappend slow [expr {[get_property $out arrival_max_$edge] - [get_property $in arrival_max_$edge]}]
+    lappend fast [expr {[get_property $out arrival_min_$edge] - [get_property $in arrival_min_$edge]}]
+  }
+  return [list [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::max {*}$fast]]
+}
+
+# new and resized cells are legalised with every other cell locked in its routed place
+proc legalise_changed {} {
+  global routed
+  set block [ord::get_db_block]
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $routed $name]} {
+      lappend changed $inst
+      continue
+    }
+    lassign [dict get $routed $name] master location status
+    if {[[$inst getMaster] getName] ne $master} {
+      lappend changed $inst
+      continue
+    }
+    if {$status in {PLACED LOCKED}} {
+      $inst setLocation {*}$location
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement -max_displacement {200 40}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $routed $name] && [lindex [dict get $routed $name] 2] eq "PLACED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  return $changed
+}
+
+# nets on the pins of changed cells, and nets whose pins changed, lose their wires
+proc remove_touched_wires {changed} {
+  global routed_nets
+  set block [ord::get_db_block]
+  set touched {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial]} continue
+    if {![dict exists $routed_nets $name] || [dict get $routed_nets $name] ne [net_pins $net]} {
+      dict set touched $name $net
+    }
+  }
+  set removed 0
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+  }
+  return [list [dict size $touched] $removed]
+}
