@@ -2,6 +2,7 @@ source flow/config.tcl
 source flow/load.tcl
 source flow/reroute.tcl
 source flow/reroute_pins.tcl
+source flow/reroute_stubs.tcl
 set result $::env(ECO_RESULT)
 set prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco"}]
 set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
@@ -688,12 +689,19 @@ foreach inst $added {
   }
 }
 
-# nets beside the new cells
-set beside [neighbour_nets $added 2]
+# nets of the cells next to the patch
+set beside [neighbour_nets $added 0.3]
 foreach net $beside {
   touch $net
 }
 puts "eco: [llength $beside] nets beside the patch routed again too"
+
+# nets cut on a pin at a gcell line
+set stubs [boundary_stub_nets]
+foreach net $stubs {
+  touch $net
+}
+puts "eco: [llength $stubs] nets cut on a pin at a gcell line routed again too"
 
 # reroute of the nets whose pins changed
 set rewired 0
