@@ -352,9 +352,11 @@ size_clock_drivers 45 1 none
 # A tree cell that sees more than clock_slew_target at the slow corner and lies more than
 # clock_wire_reach from its driver is at the end of a wire that a larger driver can't mend (run
 # 17: 67.0 ps on a tree repeater 68 um from a BUFx24). Those loads get a repeater of their own
-# halfway along, or at the nearest place off the macros. Registers are left to the leaf moves.
-# The loads are read here, before any cell is inserted, and the repeaters go in after the leaf
-# moves and delay cells.
+# halfway along, or at the nearest place off the macros. A lone far load that is a buffer moves
+# to that place itself, since a new stage there made the registers below it late (run 18: four
+# port registers up to 44.6 ps after the mean, against 44.4). Registers are left to the leaf
+# moves. The loads are read here, before any cell is inserted, and the repeaters go in after the
+# leaf moves and delay cells.
 set clock_repeater BUFx12f_ASAP7_75t_L
 proc pin_center {iterm} {
   if {[$iterm getInst] eq "NULL"} {
@@ -452,8 +454,16 @@ foreach output [get_pins -of_objects [get_cells *] -filter "direction == output"
     continue
   }
   lassign $place x y
-  puts [format "port_clock: repeater for %s at (%.1f, %.1f)" [$net getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  dict set repeaters [$net getName] [list $far [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set kind insert
+  if {[llength $far] == 1} {
+    set far_inst [[sta::sta_to_db_pin [get_pins [lindex $far 0]]] getInst]
+    if {[string match BUF* [[$far_inst getMaster] getName]]} {
+      set kind move
+    }
+  }
+  puts [format "port_clock: repeater for %s at (%.1f, %.1f), %s" [$net getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+    [expr {$kind eq "move" ? "the far buffer moved there" : "a new buffer"}]]
+  dict set repeaters [$net getName] [list $far [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $kind]
 }
 puts "port_clock: [dict size $repeaters] clock nets get a repeater"
 
@@ -526,21 +536,39 @@ puts "port_clock: $held delay cells on [dict size $fixes] hold endpoints"
 
 # 6. repeaters
 set repeated 0
+set moved_buffers {}
 dict for {net plan} $repeaters {
-  lassign $plan loads x y
+  lassign $plan loads x y kind
   # each name is looked up on its own, since a list of them keeps the escaped brackets
   set pins {}
   foreach name $loads {
     lappend pins {*}[get_pins -quiet $name]
   }
   if {![llength $pins]} continue
-  insert_buffer -buffer_cell $clock_repeater -load_pins $pins -location [list $x $y] \
-    -buffer_name clock_repeater_$repeated -net_name clock_repeater_net_$repeated
+  if {$kind eq "move"} {
+    set inst [[sta::sta_to_db_pin [lindex $pins 0]] getInst]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    lappend moved_buffers $inst
+  } else {
+    insert_buffer -buffer_cell $clock_repeater -load_pins $pins -location [list $x $y] \
+      -buffer_name clock_repeater_$repeated -net_name clock_repeater_net_$repeated
+  }
   incr repeated
 }
-puts "port_clock: $repeated clock repeaters"
+puts "port_clock: $repeated clock repeaters, [llength $moved_buffers] of them tree buffers moved"
 
-set changed [legalise_changed]
+set changed [legalise_changed $moved_buffers]
+
+# a moved buffer's pins are connected again, so that the incremental global route takes its nets
+foreach inst $moved_buffers {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+}
 lassign [remove_touched_wires $changed] touched removed
 puts "port_clock: [llength $changed] new or resized cells, $touched nets touched, $removed wires removed"
 global_route -end_incremental

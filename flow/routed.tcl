@@ -71,14 +71,15 @@ proc arc_delay {cell} {
   return [list [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::max {*}$fast]]
 }
 
-# new and resized cells are legalised with every other cell locked in its routed place
-proc legalise_changed {} {
+# new, resized and moved cells are legalised with every other cell locked in its routed place
+proc legalise_changed {{moved {}}} {
   global routed
   set block [ord::get_db_block]
   set changed {}
+  set moved_names [lmap inst $moved {$inst getName}]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $routed $name]} {
+    if {![dict exists $routed $name] || [$inst getName] in $moved_names} {
       lappend changed $inst
       continue
     }
