@@ -141,12 +141,26 @@ file                       content
 =========================  ==============================================
 
 The timing reports and the SPEF come from the flow's own extraction, the
-block's sign-off from the sign-off command's. On run 17 the two differ by
-a few picoseconds at the edges: the base's hand-off reports read setup
--0.1 ps (``in_data[309]``) and hold -2.0 ps (``in_addr[28]``), sign-off
-+1.9 ps and +6.3 ps; eco2's read -3.4 ps and +1.4 ps, sign-off +1.8 ps
-and +6.4 ps (run 17e). Chip-level timing on the hand-off SPEF should
-allow for that difference.
+block's sign-off from the sign-off command's. Each report opens with the
+worst setup and hold paths of ``clk`` and of ``pclk``. The reports read
+the SPEF before the SDC, as sign-off does, so that the port budgets count
+from the same register, and on run 19 they read the same slack as
+sign-off: setup +8.11 ps and hold +4.63 ps for the base. Those of eco2
+do not: they read setup +14.5 ps and hold +6.2 ps where sign-off reads
++6.9 ps (``u_output.credit[98]``, through ECO 2's cells) and +5.1 ps,
+because the flow's extraction of eco2's final layout gives that path
+17 ps less delay than sign-off's extraction of the same database. Until
+that is traced, chip-level timing of eco2 should take the block's setup
+as sign-off's. A chip-level timing run on the hand-off SPEF and SDC
+should read the SPEF before the SDC too, since the SDC chooses the
+register that its port budgets count from when it is read.
+
+The ECO stage routes again the nets of the patch, of the cells within
+0.3 um of it, and the few base nets whose kept wire ends on one of their
+own pins at a gcell line, where the router would otherwise stop with
+DRT-1231 (run 19e: 1,012 nets for ECO 1 and 409 for ECO 2). Those base nets' parasitics change after
+the netlist freeze; each revision's hand-off SPEF is extracted from its
+own routed database.
 
 Each timing model is written in a session with its corner alone, so the
 fast model carries the fast clock-to-output delays. The models are
@@ -203,4 +217,4 @@ and has not yet fetched the line's queue entry, and a codeword is released
 to a die only when its credits cover all 67 beats. The timing models
 differ on paths through the patched logic, such as the per-die credit
 flags that feed the output's clock gate in ``eco2``. Both revisions are
-signed off (runs 17 and 17e); the block's status lists what stays open.
+signed off (runs 19 and 19e); the block's status lists what stays open.

@@ -1,6 +1,81 @@
 Batik-WBP release notes
 =======================
 
+Release 1.3
+-----------
+
+Release 1.3 is the commit that brings this section. Its base is run 19 of
+the runs (record 18): run 15's stages up to the repair stage on the
+routed database, taken over with their signatures, then the port-clock
+and last-violation stages of this release, and the rest of ``make
+signoff``, with the ECO chain (run 19e) beside the base's sign-off run.
+The verdicts below are the sign-off command's, as it gave them.
+
+Verdicts
+~~~~~~~~
+
+========================  ==================================  ===========================================
+revision                  sign-off run                        verdict
+========================  ==================================  ===========================================
+base                      ``signoff/wbp.toml``, run 19        SIGNOFF PASS: 28 passed
+base, release bars        ``signoff/wbp.toml --release``      SIGNOFF PASS: 29 passed
+eco1                      ``signoff/eco1.toml``, run 19e      SIGNOFF PASS: 29 passed
+eco2                      ``signoff/eco2.toml``, run 19e      SIGNOFF PASS: 29 passed
+========================  ==================================  ===========================================
+
+The base meets setup by 8.1 ps and hold by 4.6 ps at sign-off, eco1 by
+8.3 and 4.7 ps and eco2 by 6.9 and 5.1 ps; no port register lies more
+than 31.6 ps from the mean clock arrival, and the project's clock-slew
+script passes at every corner and mode (worst 52.7 ps). Each ECO adds at
+most 150 cells (eco1 122, eco2 120 with 2 base gates removed) and moves
+or resizes none. Scan shift through all 26 chains and the four-state
+reset check pass on each revision. The base's hand-off timing reports
+read sign-off's own setup and hold; eco2's read its credit counters
+more optimistically than sign-off (What is open).
+
+What changed since release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Every timing session after the repair stage reads the extracted wires
+  before the constraints, so the port budgets count from the register
+  that sign-off also takes. The hand-off reports now read what sign-off
+  reads (record 18 compares the readings path class by path class), and
+  the last-violation stage ends with setup and hold repair to 5 ps.
+* The port-clock stage mends clock wires that no driver can: a tree cell
+  over 50 ps at the slow corner more than 25 um from its driver gets a
+  repeater off the macros, or is moved there if it is a lone buffer
+  (``wire9050``), and a port register whose clock pin is over 50 ps moves
+  to a nearby leaf (``u_intake.line_data[341]``). The project's
+  clock-slew script passes.
+* The ECO stage reroutes the patch's nets, the nets of the cells within
+  0.3 um of it and the nets whose kept wire ends on a pin at a gcell line,
+  which is where DRT-1231 comes from (record 18). ECO 1 reroutes 1,012
+  nets and ECO 2 409 (run 17e: 2,545 and 780).
+* ``make signoff`` runs the ECO chain beside the base's sign-off run, with
+  the threads pinned to share the machine's 15 cores.
+* The hand-off excerpts show each clock's worst setup and hold paths in
+  each mode and corner.
+
+What is open
+~~~~~~~~~~~~
+
+* Runs 19 and 19e ran ``make signoff`` from run 15's repair stage, taken
+  over by signature. A whole run from a clean checkout was not made; by
+  the stages' own times it would take about 7 hours, over the six that a
+  release run should take (record 18).
+* The repair stage on the routed database still reads the constraints
+  before the wires, and the stages on the routed base keep the 2 um
+  neighbour rule and the rerun after DRT-1231, since a change there
+  reruns the repair stage.
+* eco2's hand-off reports read setup +14.5 ps and hold +6.2 ps, sign-off
+  +6.9 and +5.1 ps. On ``u_output.credit[98]`` the flow's extraction of
+  eco2's final layout gives +24.1 ps and sign-off's +6.9 ps; the cause is
+  not traced.
+* The base's worst slew is 317.4 ps at the fast corner, inside the 320 ps
+  limit but outside the 12% margin kept for the ECOs' reroutes.
+* A stream of whole pages keeps the page period only at short read
+  latencies (review row BR-2).
+
 Releases 1.1 and 1.2
 --------------------
 

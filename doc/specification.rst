@@ -572,20 +572,39 @@ moves each port register clocked more than 30 ps after the mean arrival
 of the port registers onto a leaf of a copy of its own clock gate
 (the copies share the enable and the test enable through buffers, which
 the stage checks) whose registers lie near the mean, within 40 um of the
-register. It then takes out the hold cells of the register's input path
-that the earlier clock no longer needs, gives delay cells to the hold
-endpoints of the paths that the register launches, removes the tree
-buffers left without loads, repairs slew with a 12% margin, steps up clock
-drivers whose loads see more than 45 ps, and routes again from the global
-routes. Run 16 moved ten intake port registers, among them the five behind
-the 56 um wire into ``wire9073`` of run 15, removed 18 hold cells and four
-tree buffers, and added 17 delay cells. Its sign-off left two intake
-inputs 2.3 ps short, behind a leaf that the moves and a larger clock driver
-had made earlier. The last-violation stage that follows steps a hold cell
-one size down, or takes it out, on each register input still within
-20 ps of setup (flow's extraction), while the input keeps 20 ps of hold at
-the fast corner, and routes the changed nets incrementally; run 17 stepped
-12 HB4 cells down to HB3.
+register. A port register whose clock pin sees more than 50 ps at the
+slow corner moves too, to a leaf whose driver lies within 25 um and whose
+arrival is within 15 ps of its own. The stage then takes out the hold
+cells of a moved register's input path that its earlier clock no longer
+needs, gives delay cells to the hold endpoints of the paths that the
+register launches, removes the tree buffers left without loads, repairs
+slew with a 12% margin and steps up clock drivers whose loads see more
+than 45 ps. A tree cell that still sees more than 50 ps at the slow
+corner, more than 25 um from its driver, is at the end of a wire that no
+driver can mend, and gets a BUFx12f repeater halfway along the wire or,
+where the midpoint lies on a macro, at the place off the macros that
+splits the wire most evenly. The 50 ps target leaves 10 ps under the
+limit on the flow's extraction. The stage routes again from the global
+routes.
+
+The last-violation stage that follows steps a hold cell one size down,
+or takes it out, on each register input still within 20 ps of setup,
+while the input keeps 20 ps of hold at the fast corner. It then repairs
+setup, by sizing and SLVT twins without new buffers, and hold in both
+modes, each to 5 ps, and routes the changed nets incrementally.
+
+The sessions of the port-clock, last-violation, finish and ECO stages,
+the timing reports and the views read the extracted wires before the
+constraints. The port budgets count from the register nearest
+the mean clock arrival, which the constraints choose as they are read,
+so a choice made before the wires are read takes another register than
+sign-off does. With the wires read first, a session with one corner
+reads the paths exactly as sign-off does, and the stages' sessions with
+both corners, which share one register, read port paths within 2.4 ps of
+it (run 17's layout). The 5 ps margin of the last-violation stage covers
+that difference. The repair stage on the routed database still reads the
+constraints first, so its port paths are read up to 20 ps apart from
+sign-off's, and the stages after it correct what that leaves.
 
 Cells are LVT, and the clock gates RVT. Only logic cells on a failing or
 near-failing setup path may take SLVT, in the setup repairs after the
@@ -593,8 +612,8 @@ tree, after global routing and on the routed database. Flip-flops, clock
 gates, clock buffers and the HB delay cells of the hold repair never take
 SLVT, so the tree's delay does not depend on the swaps. A buffer that the
 hold repair inserted may still be swapped by a later setup repair. The
-floorplan check holds the SLVT share to 25% of the cells; run 15 has 178
-SLVT cells of 72,212.
+floorplan check holds the SLVT share to 25% of the cells; run 19 has 176
+SLVT cells of 72,214.
 
 Power
 -----

@@ -49,6 +49,11 @@ E7   e166df6   ECO 2 on E7's eco1   -43.6      -1.769      -15.6      0         
 17   556972f   whole sign-off       +1.9       0           +6.3       0         0      32,068
 17e  556972f   ECO 1 on run 17      +1.9       0           +4.8       0         0      n/a
 17e  556972f   ECO 2 on 17e's eco1  +1.8       0           +6.4       0         0      n/a
+18   0d49e22   whole sign-off       +9.1       0           +4.2       0         0      32,070
+18e  81444b9   ECO 1 and 2, routed  +8.4       0           +4.4       0         0      n/a
+19   847b644   whole sign-off       +8.1       0           +4.6       0         0      32,068
+19e  847b644   ECO 1 on run 19      +8.3       0           +4.7       0         0      n/a
+19e  847b644   ECO 2 on 19e's eco1  +6.9       0           +5.1       0         0      n/a
 ===  ========  ===================  =========  ==========  =========  ========  =====  =========
 
 Run 1 used the parent of 51b3e7a with the same flow. Records: run 1 (first placement), run 2 (credit and status paths), run 4
@@ -99,7 +104,15 @@ adds the port-clock stage to run 15's repaired, routed database, run 17
 the last-violation stage to run 16's; 16e and 17e are the ECO chain on
 each, the same scripts (run 16e's eco2 with the patch's pin order fixed
 after its first start stopped on a script error). Runs 16 and 16e ran
-with run 15's pending rows, run 17 and 17e with the rows of this commit.
-runs/signoff.csv holds the figures that the sign-off command recorded
-from run 17 under the name wbp and from run 17e under wbp-eco1 and
-wbp-eco2.
+with run 15's pending rows, run 17 and 17e with the clock-slew row.
+Record 18 (runs/18_timing_picture.rst): runs 18 and 19 take run 15's
+repaired database through the port-clock and last-violation stages that
+read the SPEF before the SDC and mend long clock wires, then the rest of
+``make signoff``; run 18 failed sign-off on the port registers after its
+new clock repeater, and its ECO chain (18e, figures of the ECO stage's
+own timing session) was stopped after the cell reports. Runs 19 and
+19e ran with the clock-slew row, which the project's clock-slew script
+then passed, and the release-bars run on run 19's layout with
+signoff/pending empty. runs/signoff.csv holds the figures that the
+sign-off command recorded from run 19 under the name wbp and from run
+19e under wbp-eco1 and wbp-eco2.
