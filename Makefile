@@ -118,39 +118,38 @@ route: $(OUT)/8_route.odb
 
 # repair on the routed database against its extracted parasitics, and reroute of the touched nets
 $(STAMPS)/eco.sig: $(STAMPS)/route.sig FORCE
-	$(call signature,,$< flow/eco.tcl flow/reroute.tcl flow/extract.tcl flow/clock_balance.tcl flow/hold.tcl flow/vt.tcl $(FLOW_COMMON) constraints/wbp_func.sdc constraints/wbp_scan.sdc)
+	$(call signature,,$< flow/eco.tcl flow/routed.tcl flow/reroute.tcl flow/reroute_pins.tcl flow/reroute_stubs.tcl flow/route_again.sh flow/extract.tcl flow/clock_balance.tcl flow/hold.tcl flow/vt.tcl $(FLOW_COMMON) constraints/wbp_func.sdc constraints/wbp_scan.sdc)
 
-# two rounds, each against the parasitics of the wires that the round before it left. Each round
-# removes every wire after its global route and routes from the global routes again, since the
-# incremental route stopped with DRT-1231 on pins of nets that it had not been asked to route
-# (runs 14 and 15, with SLVT cells in the design).
+# two rounds, each against the parasitics of the wires that the round before it left, each routed
+# incrementally (flow/eco.tcl says which nets), and again after a DRT-1231 stop
+# (flow/route_again.sh)
 $(OUT)/8_3_eco.odb: $(STAMPS)/eco.sig | $(OUT)/8_route.odb
 	DATABASE=$(OUT)/8_route.odb SPEF=$(OUT)/8_route.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/8_extract_1.log
-	ECO_START=$(OUT)/8_route.odb ECO_SPEF=$(OUT)/8_route.spef ECO_RESULT=$(OUT)/8_3_eco_1 ECO_REROUTE_ALL=1 \
-	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/8_eco_1.log
+	ECO_START=$(OUT)/8_route.odb ECO_SPEF=$(OUT)/8_route.spef ECO_RESULT=$(OUT)/8_3_eco_1 \
+	  OPENROAD="$(OPENROAD)" flow/route_again.sh $(LOGS)/8_eco_1.log flow/eco.tcl
 	DATABASE=$(OUT)/8_3_eco_1.odb SPEF=$(OUT)/8_3_eco_1.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/8_extract_2.log
-	ECO_START=$(OUT)/8_3_eco_1.odb ECO_SPEF=$(OUT)/8_3_eco_1.spef ECO_RESULT=$(OUT)/8_3_eco ECO_REROUTE_ALL=1 \
-	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/8_eco_2.log
+	ECO_START=$(OUT)/8_3_eco_1.odb ECO_SPEF=$(OUT)/8_3_eco_1.spef ECO_RESULT=$(OUT)/8_3_eco \
+	  OPENROAD="$(OPENROAD)" flow/route_again.sh $(LOGS)/8_eco_2.log flow/eco.tcl
 
 eco: $(OUT)/8_3_eco.odb
 
 # port-register clocks, slew margin, clock drivers and clock repeaters on the repaired, routed
-# database (flow/port_clock.tcl says what it does), routed again from the global routes with
-# every wire removed, as the repair stage's rounds are
+# database (flow/port_clock.tcl says what it does), routed incrementally as the repair stage's
+# rounds are
 $(STAMPS)/port_clock.sig: $(STAMPS)/eco.sig FORCE
-	$(call signature,,$< flow/port_clock.tcl flow/routed.tcl flow/reroute.tcl flow/extract.tcl flow/clock_balance.tcl flow/vt.tcl $(FLOW_COMMON) constraints/wbp_func.sdc constraints/wbp_scan.sdc)
+	$(call signature,,$< flow/port_clock.tcl flow/routed.tcl flow/reroute.tcl flow/reroute_pins.tcl flow/reroute_stubs.tcl flow/route_again.sh flow/extract.tcl flow/clock_balance.tcl flow/vt.tcl $(FLOW_COMMON) constraints/wbp_func.sdc constraints/wbp_scan.sdc)
 
 $(OUT)/8_4_port_clock.odb: $(STAMPS)/port_clock.sig | $(OUT)/8_3_eco.odb
 	DATABASE=$(OUT)/8_3_eco.odb SPEF=$(OUT)/8_3_eco.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/8_extract_3.log
-	ECO_START=$(OUT)/8_3_eco.odb ECO_SPEF=$(OUT)/8_3_eco.spef ECO_RESULT=$(OUT)/8_4_port_clock ECO_REROUTE_ALL=1 \
-	  $(OPENROAD) flow/port_clock.tcl 2>&1 | tee $(LOGS)/8_port_clock.log
+	ECO_START=$(OUT)/8_3_eco.odb ECO_SPEF=$(OUT)/8_3_eco.spef ECO_RESULT=$(OUT)/8_4_port_clock \
+	  OPENROAD="$(OPENROAD)" flow/route_again.sh $(LOGS)/8_port_clock.log flow/port_clock.tcl
 
 port-clock: $(OUT)/8_4_port_clock.odb
 
 # hold cells out of the input paths that still miss setup, and setup and hold repair to a margin
 # (flow/trim_hold.tcl), routed incrementally, and again after a DRT-1231 stop (flow/route_again.sh)
 $(STAMPS)/trim.sig: $(STAMPS)/port_clock.sig FORCE
-	$(call signature,,$< flow/trim_hold.tcl flow/routed.tcl flow/hold.tcl flow/reroute.tcl flow/reroute_pins.tcl flow/route_again.sh flow/extract.tcl flow/vt.tcl $(FLOW_COMMON) constraints/wbp_func.sdc constraints/wbp_scan.sdc)
+	$(call signature,,$< flow/trim_hold.tcl flow/routed.tcl flow/hold.tcl flow/reroute.tcl flow/reroute_pins.tcl flow/reroute_stubs.tcl flow/route_again.sh flow/extract.tcl flow/vt.tcl $(FLOW_COMMON) constraints/wbp_func.sdc constraints/wbp_scan.sdc)
 
 $(OUT)/8_5_trim.odb: $(STAMPS)/trim.sig | $(OUT)/8_4_port_clock.odb
 	DATABASE=$(OUT)/8_4_port_clock.odb SPEF=$(OUT)/8_4_port_clock.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/8_extract_4.log
@@ -280,7 +279,7 @@ check-floorplan-fails: $(OUT)/6_place.odb
 # failed. RECORD=1 writes the runs' figures to runs/signoff.csv.
 # Threads are pinned so that the chains share the 15 cores: the base's sign-off run takes 4 and
 # its OpenROAD sessions 4; the ECO stage takes 4, and 8 in detailed routing, beside eco1's
-# sign-off run at 3.
+# sign-off run at 3; eco2's sign-off run takes 4, beside its checks, views and reports.
 RECORD ?=
 SIGNOFF_THREADS ?= 4
 ECO_SIGNOFF_THREADS ?= 3

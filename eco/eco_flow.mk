@@ -85,17 +85,26 @@ eco-signoff-variant:
 	$(MAKE) --no-print-directory eco-signoff-rest || status=1; \
 	exit $$status
 
-# fill and views, the sign-off command and the scan and four-state checks of a patched database
+# fill, the sign-off command and the scan and four-state checks of a patched database. The
+# checks, and for the hand-off revision its views and timing reports, run beside the sign-off
+# command.
 eco-signoff-rest:
 	status=0; \
 	$(MAKE) --no-print-directory eco-finish || status=1; \
 	signoff run signoff/$(VARIANT).toml -j $(SIGNOFF_THREADS) -D eco=$(ECO_OUT) -D start=$(ECO_START) \
-	  --out $(ECO_OUT)/signoff $(if $(RECORD),--record) || status=1; \
+	  --out $(ECO_OUT)/signoff $(if $(RECORD),--record) > $(ECO_OUT)/signoff.log 2>&1 & \
+	run=$$!; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
+	if [ "$(VARIANT)" = "$(HANDOFF_VARIANT)" ]; then \
+	  $(MAKE) --no-print-directory eco-handoff-views || status=1; fi; \
+	wait $$run || status=1; \
+	cat $(ECO_OUT)/signoff.log; \
 	exit $$status
 
 # eco2 starts from eco1's routed database as soon as that is written, while eco1 is filled,
-# signed off and checked beside it, after the cell report's failing case
+# signed off and checked beside it, after the cell report's failing case; eco2's fill and
+# sign-off start as soon as eco2 is routed.
+ECO2_SIGNOFF_THREADS ?= 4
 eco-signoff:
 	status=0; \
 	$(MAKE) --no-print-directory eco-flow VARIANT=eco1 || status=1; \
@@ -104,10 +113,11 @@ eco-signoff:
 	  $(MAKE) --no-print-directory eco-signoff-rest VARIANT=eco1 || s=1; \
 	  echo $$s > $(ECO_BUILD)/eco1/signoff_rest.status) > $(ECO_BUILD)/eco1/signoff_rest.log 2>&1 & \
 	$(MAKE) --no-print-directory eco-flow VARIANT=eco2 || status=1; \
+	echo "eco-signoff: $$(date -u +%T) eco2 routed, its fill and sign-off start"; \
+	$(MAKE) --no-print-directory eco-signoff-rest VARIANT=eco2 SIGNOFF_THREADS=$(ECO2_SIGNOFF_THREADS) || status=1; \
 	wait; \
 	cat $(ECO_BUILD)/eco1/signoff_rest.log; \
 	[ "$$(cat $(ECO_BUILD)/eco1/signoff_rest.status)" = 0 ] || status=1; \
-	$(MAKE) --no-print-directory eco-signoff-rest VARIANT=eco2 || status=1; \
 	exit $$status
 
 # hand-off of a patched revision (eco2 unless named), from its routed database and sign-off run.

@@ -14,6 +14,19 @@ if {[info exists ::env(ECO_DEF)]} {
   add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
   global_connect
+
+  # the tech LEF carries no layer or via resistance. The flow's stages set them with the platform's
+  # wire figures (set_layer_rc writes them into the database's technology), and the finish stage's
+  # extraction reads them there: without them eco2's hand-off parasitics of run 19e had no via
+  # resistance, and its hand-off reports read u_output.credit[98] 17 ps better than sign-off.
+  source flow/load.tcl
+  source $platform_dir/setRC.tcl
+  set tech [ord::get_db_tech]
+  foreach layer {V1 M2} {
+    if {[[$tech findLayer $layer] getResistance] <= 0} {
+      error "rebuild_db: $layer has no resistance after the platform's wire figures"
+    }
+  }
   write_db $::env(ECO_REBUILT)
 } else {
   read_db $::env(ECO_DATABASE)

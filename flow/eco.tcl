@@ -1,38 +1,28 @@
+# repair stage on the routed database, one round: repair against the extracted wires of the
+# round before, legalisation of the new and resized cells alone, and an incremental route of the
+# touched nets (flow/route_again.sh runs the round again after a DRT-1231 stop)
 source flow/config.tcl
 source flow/load.tcl
 source flow/hold.tcl
 source flow/reroute.tcl
+source flow/reroute_pins.tcl
+source flow/reroute_stubs.tcl
+source flow/routed.tcl
 read_db $::env(ECO_START)
 source flow/vt.tcl
 set_dont_use $dont_use
 bar_slvt
-set ::clock_tree_built 1
-read_sdc constraints/wbp_func.sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
-# parasitics of the routed wires, extracted in a session of their own
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+# parasitics of the routed wires, extracted in a session of their own, read ahead of the SDC
+# (flow/routed.tcl says why)
+read_routed_timing $::env(ECO_SPEF)
 report_check_types -max_slew -max_capacitance -violators
 
-# every cell as routed, to find the new, resized and moved ones after repair
-set routed {}
-foreach inst [$block getInsts] {
-  dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-}
-proc net_pins {net} {
-  return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
-}
-set routed_nets {}
-foreach net [$block getNets] {
-  dict set routed_nets [$net getName] [net_pins $net]
-}
+# every cell and net as routed, to find the new, resized and moved ones after repair
+snapshot_routed
 
 # repair against the extracted parasitics, at both corners
 # the clock tree is left as built. repair_design may move a driver of a long net, which the router
@@ -93,74 +83,17 @@ repair_timing -setup -setup_margin 5
 bar_slvt
 repair_hold_both_modes $hold_margin
 
-# only new and resized cells are legalised, the rest are locked in place
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $routed $name]} {
-    lappend changed $inst
-    continue
-  }
-  lassign [dict get $routed $name] master location status
-  if {[[$inst getMaster] getName] ne $master} {
-    lappend changed $inst
-    continue
-  }
-  if {$status in {PLACED LOCKED}} {
-    $inst setLocation {*}$location
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement -max_displacement {200 40}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $routed $name] && [lindex [dict get $routed $name] 2] eq "PLACED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-# nets whose pins were added, removed, resized or moved lose their wires and are routed again
-set touched {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial]} continue
-  if {![dict exists $routed_nets $name] || [dict get $routed_nets $name] ne [net_pins $net]} {
-    dict set touched $name $net
-  }
-}
-# the scan-enable nets of the flops are routed again with the touched nets. The incremental route
-# of run 14 stopped three times with DRT-1231 (a pin without an access point) on a flop's
-# scan-enable pin whose net the stage had neither touched nor changed.
-set enable_nets 0
-foreach inst [$block getInsts] {
-  set iterm [$inst findITerm SE]
-  if {$iterm eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} continue
-  set net [$iterm getNet]
-  if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
-    dict set touched [$net getName] $net
-    incr enable_nets
-  }
-}
-puts "eco: $enable_nets scan-enable nets routed again"
-set rewired 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rewired
-  }
-}
-puts "eco: [llength $changed] new or resized cells, [dict size $touched] nets touched, $rewired wires removed"
+# only new and resized cells are legalised, the rest are locked in place; the nets on their pins,
+# the nets whose pins changed, and the nets beside them or cut on a pin at a gcell line are
+# routed again. The repair stage of runs 14 and 15 removed every wire instead, since the
+# incremental route had stopped with DRT-1231 on scan-enable and scan-input pins of nets that it
+# had not touched; those were nets cut on a pin at a gcell line (flow/reroute_stubs.tcl).
+set changed [legalise_changed]
+lassign [remove_touched_wires $changed] touched rewired
+puts "eco: [llength $changed] new or resized cells, $touched nets touched, $rewired wires removed"
+remove_nearby_wires $changed
 global_route -end_incremental
-
+remove_wires_of_pins
 remove_wires_for_reroute
 
 # detailed route

@@ -22,6 +22,8 @@
 source flow/config.tcl
 source flow/load.tcl
 source flow/reroute.tcl
+source flow/reroute_pins.tcl
+source flow/reroute_stubs.tcl
 source flow/routed.tcl
 read_db $::env(ECO_START)
 source flow/vt.tcl
@@ -571,7 +573,9 @@ foreach inst $moved_buffers {
 }
 lassign [remove_touched_wires $changed] touched removed
 puts "port_clock: [llength $changed] new or resized cells, $touched nets touched, $removed wires removed"
+remove_nearby_wires $changed
 global_route -end_incremental
+remove_wires_of_pins
 remove_wires_for_reroute
 
 set_thread_count [expr {2 * $threads}]

@@ -123,13 +123,37 @@ proc remove_touched_wires {changed} {
       dict set touched $name $net
     }
   }
+  return [list [dict size $touched] [destroy_wires [dict values $touched]]]
+}
+
+# the wires of the given nets go; returns how many nets had one
+proc destroy_wires {nets} {
   set removed 0
-  dict for {name net} $touched {
+  foreach net $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
       incr removed
     }
   }
-  return [list [dict size $touched] $removed]
+  return $removed
+}
+
+# nets of the cells within 0.3 um of the changed cells, and nets whose kept wire ends on one of
+# their own pins exactly on a gcell line (flow/reroute_stubs.tcl), lose their wires too, so that
+# an incremental detailed route does not stop with DRT-1231 on them. The ECO stage's rule; it
+# needs flow/reroute.tcl and flow/reroute_stubs.tcl.
+proc remove_nearby_wires {changed} {
+  set nets {}
+  foreach net [neighbour_nets $changed 0.3] {
+    dict set nets [$net getName] $net
+  }
+  set beside [dict size $nets]
+  set stubs [boundary_stub_nets]
+  foreach net $stubs {
+    dict set nets [$net getName] $net
+  }
+  set removed [destroy_wires [dict values $nets]]
+  puts "reroute: $beside nets beside the changed cells, [llength $stubs] nets cut on a pin at a gcell line, $removed more wires removed"
+  return $removed
 }

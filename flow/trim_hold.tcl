@@ -12,6 +12,7 @@ source flow/load.tcl
 source flow/hold.tcl
 source flow/reroute.tcl
 source flow/reroute_pins.tcl
+source flow/reroute_stubs.tcl
 source flow/routed.tcl
 read_db $::env(ECO_START)
 source flow/vt.tcl
@@ -171,6 +172,7 @@ repair_hold_both_modes $closing_margin
 set changed [legalise_changed]
 lassign [remove_touched_wires $changed] touched removed
 puts "trim: [llength $changed] new or resized cells, $touched nets touched, $removed wires removed"
+remove_nearby_wires $changed
 global_route -end_incremental
 remove_wires_of_pins
 remove_wires_for_reroute
