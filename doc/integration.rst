@@ -107,14 +107,14 @@ Clock latency at the ports
 
 The port budgets are met against the block's own clock tree. The mean
 clock arrival at the block's ``clk`` port registers, from the ``clk`` pin,
-is 452.4 ps at the slow corner, 335.9 ps at the typical and 269.6 ps at
-the fast corner, and ``pclk`` arrives at its registers after 64.4, 47.6
-and 37.9 ps (sign-off run of run 17). The chip's tree should deliver
+is 452.1 ps at the slow corner, 335.7 ps at the typical and 269.4 ps at
+the fast corner, and ``pclk`` arrives at its registers after 64.4, 47.5
+and 37.9 ps (sign-off run of run 21). The chip's tree should deliver
 ``clk`` to the block's pin early by that latency against the partners'
 registers, as for any block with an internal tree. Every port register
 lies within the 44.4 ps that the budgets allow around the mean: the
-latest, ``u_intake.line_data[27]``, is 28.1 ps after it at the slow
-corner and 30.6 ps at the fast corner.
+latest, ``u_intake.line_data[27]``, is 26.6 ps after it at the slow
+corner and 27.1 ps at the fast corner.
 
 Hand-off views
 --------------
@@ -144,23 +144,32 @@ The timing reports and the SPEF come from the flow's own extraction, the
 block's sign-off from the sign-off command's. Each report opens with the
 worst setup and hold paths of ``clk`` and of ``pclk``. The reports read
 the SPEF before the SDC, as sign-off does, so that the port budgets count
-from the same register, and on run 19 they read the same slack as
-sign-off: setup +8.11 ps and hold +4.63 ps for the base. Those of eco2
-do not: they read setup +14.5 ps and hold +6.2 ps where sign-off reads
-+6.9 ps (``u_output.credit[98]``, through ECO 2's cells) and +5.1 ps,
-because the flow's extraction of eco2's final layout gives that path
-17 ps less delay than sign-off's extraction of the same database. Until
-that is traced, chip-level timing of eco2 should take the block's setup
-as sign-off's. A chip-level timing run on the hand-off SPEF and SDC
-should read the SPEF before the SDC too, since the SDC chooses the
-register that its port budgets count from when it is read.
+from the same register. In run 21 they read the same slack as sign-off in
+the functional mode: setup +8.83 ps and hold +5.12 ps for the base, +6.17
+ps (``u_output.credit[99]``) and +4.48 ps for eco2. In scan mode they do
+not time the registers behind the clock gates, whose test enable the scan
+SDC holds at 1: OpenSTA passes no clock edge through such a gate, so the
+scan reports read hold about 5 ps better than sign-off, which times them
+(+5.12 ps for the base on the shift path into
+``u_intake.line_data[77]/SI``). Chip-level timing of scan shift with
+OpenSTA has the same gap, and should take the block's scan hold from
+sign-off. A chip-level timing run on
+the hand-off SPEF and SDC should read the SPEF before the SDC too, since
+the SDC chooses the register that its port budgets count from when it is
+read.
+
+An ECO revision's routed database reaches its fill through DEF, and the
+rebuilt database is given the platform's layer and via resistances again
+before its extraction; without them, run 19e's eco2 SPEF had no via
+resistance and its reports read ECO 2's credit path 17 ps better than
+sign-off.
 
 The ECO stage routes again the nets of the patch, of the cells within
 0.3 um of it, and the few base nets whose kept wire ends on one of their
 own pins at a gcell line, where the router would otherwise stop with
-DRT-1231 (run 19e: 1,012 nets for ECO 1 and 409 for ECO 2). Those base nets' parasitics change after
-the netlist freeze; each revision's hand-off SPEF is extracted from its
-own routed database.
+DRT-1231 (run 21e: 1,032 nets for ECO 1 and 406 for ECO 2). Those base nets' parasitics change after the
+netlist freeze; each revision's hand-off SPEF is extracted from its own
+routed database.
 
 Each timing model is written in a session with its corner alone, so the
 fast model carries the fast clock-to-output delays. The models are

@@ -4,12 +4,13 @@ Batik-WBP release notes
 Release 1.3
 -----------
 
-Release 1.3 is the commit that brings this section. Its base is run 19 of
-the runs (record 18): run 15's stages up to the repair stage on the
-routed database, taken over with their signatures, then the port-clock
-and last-violation stages of this release, and the rest of ``make
-signoff``, with the ECO chain (run 19e) beside the base's sign-off run.
-The verdicts below are the sign-off command's, as it gave them.
+Release 1.3 is the commit that brings this section. Its figures come from
+run 21 of the runs (record 20): one ``make signoff RECORD=1`` from a clean
+checkout of commit 02398d0, with build/ linked to an empty folder, which
+took 4 hours 44 minutes of wall clock and exited 0. It built every stage from
+the RTL, signed off the base, and ran the ECO chain (run 21e) beside the
+base's sign-off run. The verdicts below are the sign-off command's, as it
+gave them.
 
 Verdicts
 ~~~~~~~~
@@ -17,62 +18,64 @@ Verdicts
 ========================  ==================================  ===========================================
 revision                  sign-off run                        verdict
 ========================  ==================================  ===========================================
-base                      ``signoff/wbp.toml``, run 19        SIGNOFF PASS: 28 passed
-base, release bars        ``signoff/wbp.toml --release``      SIGNOFF PASS: 29 passed
-eco1                      ``signoff/eco1.toml``, run 19e      SIGNOFF PASS: 29 passed
-eco2                      ``signoff/eco2.toml``, run 19e      SIGNOFF PASS: 29 passed
+base                      ``signoff/wbp.toml``, run 21        SIGNOFF PASS: 27 passed
+eco1                      ``signoff/eco1.toml``, run 21e      SIGNOFF PASS: 28 passed
+eco2                      ``signoff/eco2.toml``, run 21e      SIGNOFF PASS: 28 passed
 ========================  ==================================  ===========================================
 
-The base meets setup by 8.1 ps and hold by 4.6 ps at sign-off, eco1 by
-8.3 and 4.7 ps and eco2 by 6.9 and 5.1 ps; no port register lies more
-than 31.6 ps from the mean clock arrival, and the project's clock-slew
-script passes at every corner and mode (worst 52.7 ps). Each ECO adds at
-most 150 cells (eco1 122, eco2 120 with 2 base gates removed) and moves
-or resizes none. Scan shift through all 26 chains and the four-state
-reset check pass on each revision. The base's hand-off timing reports
-read sign-off's own setup and hold; eco2's read its credit counters
-more optimistically than sign-off (What is open).
+The base meets setup by 8.8 ps and hold by 5.1 ps at sign-off, eco1 by 8.9 and 5.1 ps and eco2 by 6.2 and 4.5 ps;
+no port register lies more than 27.1 ps from the mean clock arrival, and
+the project's clock-slew script passes at every corner and mode (worst
+52.8 ps). Each ECO adds at most 150 cells (eco1 122, eco2 120 with 2 base gates removed) and moves or resizes none. Scan shift through all 26 chains and the four-state
+reset check pass on each revision. The hand-off timing reports of base and eco2 read sign-off's own setup and hold in the functional mode (base +8.83 and +5.12 ps, eco2 +6.17 and +4.48 ps). The lock check did not apply in run 21, whose clean clone had no locked set of limits beside it; it passed in run 20 on the same files.
+
+Release 1.3 was first written for runs 19 and 19e (commit 847b644), whose
+base was signed off from run 15's repair stage, taken over by signature:
+base SIGNOFF PASS, 28 passed, release bars SIGNOFF PASS, 29 passed; eco1
+and eco2 SIGNOFF PASS, 29 passed each. Run 21 replaces them.
 
 What changed since release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Every timing session after the repair stage reads the extracted wires
+* Every timing session on the routed database reads the extracted wires
   before the constraints, so the port budgets count from the register
-  that sign-off also takes. The hand-off reports now read what sign-off
-  reads (record 18 compares the readings path class by path class), and
-  the last-violation stage ends with setup and hold repair to 5 ps.
+  that sign-off also takes. The hand-off reports read what sign-off reads
+  (record 18 compares the readings path class by path class), and the
+  last-violation stage ends with setup and hold repair to 5 ps.
 * The port-clock stage mends clock wires that no driver can: a tree cell
   over 50 ps at the slow corner more than 25 um from its driver gets a
   repeater off the macros, or is moved there if it is a lone buffer
   (``wire9050``), and a port register whose clock pin is over 50 ps moves
   to a nearby leaf (``u_intake.line_data[341]``). The project's
   clock-slew script passes.
-* The ECO stage reroutes the patch's nets, the nets of the cells within
-  0.3 um of it and the nets whose kept wire ends on a pin at a gcell line,
-  which is where DRT-1231 comes from (record 18). ECO 1 reroutes 1,012
-  nets and ECO 2 409 (run 17e: 2,545 and 780).
-* ``make signoff`` runs the ECO chain beside the base's sign-off run, with
-  the threads pinned to share the machine's 15 cores.
+* DRT-1231 comes from a kept wire that ends on its own pin exactly at a
+  gcell line (record 18). The ECO stage, the repair stage's two rounds,
+  the port-clock stage and the last-violation stage reroute those nets,
+  the changed cells' nets and the nets of the cells within 0.3 um of
+  them, and keep every other wire; the repair and port-clock stages
+  routed every net from the global routes before (record 20).
+* ``make signoff`` runs the ECO chain beside the base's sign-off run,
+  with the threads pinned to share the machine's 15 cores, and starts
+  eco2's fill and sign-off as soon as eco2 is routed.
+* The ECO revisions' DEF rebuild sets the layer and via resistances that
+  the tech LEF lacks, which had left eco2's hand-off parasitics without
+  via resistance (record 20).
 * The hand-off excerpts show each clock's worst setup and hold paths in
   each mode and corner.
 
 What is open
 ~~~~~~~~~~~~
 
-* Runs 19 and 19e ran ``make signoff`` from run 15's repair stage, taken
-  over by signature. A whole run from a clean checkout was not made; by
-  the stages' own times it would take about 7 hours, over the six that a
-  release run should take (record 18).
-* The repair stage on the routed database still reads the constraints
-  before the wires, and the stages on the routed base keep the 2 um
-  neighbour rule and the rerun after DRT-1231, since a change there
-  reruns the repair stage.
-* eco2's hand-off reports read setup +14.5 ps and hold +6.2 ps, sign-off
-  +6.9 and +5.1 ps. On ``u_output.credit[98]`` the flow's extraction of
-  eco2's final layout gives +24.1 ps and sign-off's +6.9 ps; the cause is
-  not traced.
-* The base's worst slew is 317.4 ps at the fast corner, inside the 320 ps
+* The release bars (``--release``) were not run on run 21's revisions.
+* The base's worst slew is 288.6 ps at the fast corner, inside the 320 ps
   limit but outside the 12% margin kept for the ECOs' reroutes.
+* The lock check did not apply in run 21's sign-off runs (no locked set
+  beside the clean clone); it passed in run 20 on the same files.
+* In scan mode the hand-off timing reports leave the registers behind the
+  clock gates untimed (the gates' test enable is held at 1), and read
+  hold 5 ps better than sign-off (record 20).
+* eco2's hold at sign-off is +4.5 ps, under the 5 ps margin kept on the
+  base.
 * A stream of whole pages keeps the page period only at short read
   latencies (review row BR-2).
 

@@ -584,8 +584,12 @@ corner, more than 25 um from its driver, is at the end of a wire that no
 driver can mend, and gets a BUFx12f repeater halfway along the wire or,
 where the midpoint lies on a macro, at the place off the macros that
 splits the wire most evenly. The 50 ps target leaves 10 ps under the
-limit on the flow's extraction. The stage routes again from the global
-routes.
+limit on the flow's extraction. The stage routes the changed nets
+incrementally, with the nets of the cells within 0.3 um of the changed
+cells and the nets whose kept wire ends on one of their own pins exactly
+on a gcell line, which is where the router's DRT-1231 stop comes from;
+the repair stage's two rounds and the last-violation stage route the
+same way.
 
 The last-violation stage that follows steps a hold cell one size down,
 or takes it out, on each register input still within 20 ps of setup,
@@ -593,18 +597,16 @@ while the input keeps 20 ps of hold at the fast corner. It then repairs
 setup, by sizing and SLVT twins without new buffers, and hold in both
 modes, each to 5 ps, and routes the changed nets incrementally.
 
-The sessions of the port-clock, last-violation, finish and ECO stages,
-the timing reports and the views read the extracted wires before the
-constraints. The port budgets count from the register nearest
+The sessions of the repair, port-clock, last-violation, finish and ECO
+stages, the timing reports and the views read the extracted wires before
+the constraints. The port budgets count from the register nearest
 the mean clock arrival, which the constraints choose as they are read,
 so a choice made before the wires are read takes another register than
 sign-off does. With the wires read first, a session with one corner
 reads the paths exactly as sign-off does, and the stages' sessions with
 both corners, which share one register, read port paths within 2.4 ps of
 it (run 17's layout). The 5 ps margin of the last-violation stage covers
-that difference. The repair stage on the routed database still reads the
-constraints first, so its port paths are read up to 20 ps apart from
-sign-off's, and the stages after it correct what that leaves.
+that difference.
 
 Cells are LVT, and the clock gates RVT. Only logic cells on a failing or
 near-failing setup path may take SLVT, in the setup repairs after the

@@ -54,6 +54,10 @@ E7   e166df6   ECO 2 on E7's eco1   -43.6      -1.769      -15.6      0         
 19   847b644   whole sign-off       +8.1       0           +4.6       0         0      32,068
 19e  847b644   ECO 1 on run 19      +8.3       0           +4.7       0         0      n/a
 19e  847b644   ECO 2 on 19e's eco1  +6.9       0           +5.1       0         0      n/a
+20   02398d0   whole sign-off       +8.8       0           +5.1       0         0      32,066
+21   02398d0   release run          +8.8       0           +5.1       0         0      32,066
+21e  02398d0   ECO 1 on run 21      +8.9       0           +5.1       0         0      n/a
+21e  02398d0   ECO 2 on 21e's eco1  +6.2       0           +4.5       0         0      n/a
 ===  ========  ===================  =========  ==========  =========  ========  =====  =========
 
 Run 1 used the parent of 51b3e7a with the same flow. Records: run 1 (first placement), run 2 (credit and status paths), run 4
@@ -114,5 +118,12 @@ own timing session) was stopped after the cell reports. Runs 19 and
 19e ran with the clock-slew row, which the project's clock-slew script
 then passed, and the release-bars run on run 19's layout with
 signoff/pending empty. runs/signoff.csv holds the figures that the
-sign-off command recorded from run 19 under the name wbp and from run
-19e under wbp-eco1 and wbp-eco2.
+sign-off command recorded from run 21 under the name wbp and from run
+21e under wbp-eco1 and wbp-eco2.
+Record 20 (runs/20_release_run.rst): run 20 takes run 15's detailed
+route through the repair, port-clock and last-violation stages that now
+route incrementally, and signs off the base (its ECO chain was stopped by
+the out-of-memory killer beside run 21 and gives no figures); run 21 is
+the release run, one ``make signoff RECORD=1`` from a clean checkout,
+whose databases equal run 15's and run 20's byte for byte at every stage
+they share, and 21e its ECO chain.
