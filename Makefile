@@ -102,7 +102,7 @@ cts: $(OUT)/7_cts.odb
 
 # global route and its repair
 $(STAMPS)/grt.sig: $(STAMPS)/cts.sig FORCE
-	$(call signature,,$< flow/route_balance.tcl flow/global_route.tcl flow/clock_balance.tcl flow/hold.tcl flow/vt.tcl $(FLOW_COMMON) constraints/wbp_func.sdc constraints/wbp_scan.sdc)
+	$(call signature,,$< flow/route_balance.tcl flow/global_route.tcl flow/clock_balance.tcl flow/hold.tcl flow/hold_recover.tcl flow/vt.tcl $(FLOW_COMMON) constraints/wbp_func.sdc constraints/wbp_scan.sdc)
 
 $(OUT)/8_2_global_route_repaired.odb: $(STAMPS)/grt.sig | $(OUT)/7_cts.odb
 	OUT_DIR=$(OUT) $(OPENROAD) flow/route_balance.tcl 2>&1 | tee $(LOGS)/8_route_balance.log

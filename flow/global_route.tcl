@@ -1,6 +1,7 @@
 source flow/config.tcl
 source flow/load.tcl
 source flow/hold.tcl
+source flow/hold_recover.tcl
 set out_dir $::env(OUT_DIR)
 
 read_db $out_dir/8_0_tree_balanced.odb
@@ -40,7 +41,10 @@ allow_slvt
 repair_timing -setup -setup_margin 10
 bar_slvt
 
-# hold repair in functional and shift mode
+# hold repair in functional and shift mode, then each hold cell cut to the smallest that keeps the
+# margin (flow/hold_recover.tcl), and the repair of both modes again for what that took too far
+repair_hold_both_modes $hold_margin
+recover_hold_cells $hold_margin {estimate_parasitics -global_routing}
 repair_hold_both_modes $hold_margin
 
 detailed_placement -max_displacement {2000 400}

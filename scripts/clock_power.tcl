@@ -124,7 +124,11 @@ foreach inst [dict values $sinks] {
     lappend registers $inst
   }
 }
-set hold_cells [get_cells -quiet -filter "ref_name =~ HB*_ASAP7_75t_L" *]
+# HB cells on the clock network are the leaf balance's delay cells, counted with the tree
+set tree_set [dict create {*}[concat {*}[lmap inst $tree {list [get_full_name $inst] 1}]]]
+set hold_cells [lmap inst [get_cells -quiet -filter "ref_name =~ HB*_ASAP7_75t_L" *] {
+  expr {[dict exists $tree_set [get_full_name $inst]] ? [continue] : $inst}
+}]
 foreach {name group} [list "tree cells" $tree "clock gates" $gates registers $registers macros $macros \
     "hold cells" $hold_cells] {
   if {![llength $group]} {

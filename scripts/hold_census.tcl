@@ -95,7 +95,8 @@ set hold_cells {}
 set hold_named {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[string match HB*_ASAP7_75t_L [$master getName]]} {
+  if {[string match HB*_ASAP7_75t_L [$master getName]] && ![string match clock_delay* [$inst getName]]} {
+    # HB cells named clock_delay are the leaf balance's delay cells on the clock network
     dict set hold_cells [plain [$inst getName]] $inst
   } elseif {[string match *hold* [$inst getName]]} {
     dict incr hold_named [$master getName]
