@@ -8,6 +8,9 @@ LANES ?= 2
 # clock tree of the stages from the tree on: builder (OpenROAD's builder) or trunk (flow/clock_trunk.tcl)
 CLOCK_TREE ?= builder
 export CLOCK_TREE
+# delay cells of the leaf balance: buffer (BUFx2 chains) or delay (HB4xp67 chains, flow/clock_balance.tcl)
+BALANCE_CELLS ?= buffer
+export BALANCE_CELLS
 OUT ?= build/wbp
 STAMPS := $(OUT)/stamps
 LOGS := $(OUT)/logs
@@ -93,7 +96,7 @@ place: $(OUT)/6_place.odb
 
 # clock tree
 $(STAMPS)/cts.sig: $(STAMPS)/place.sig FORCE
-	$(call signature,,$< flow/cts.tcl flow/clock_trunk.tcl flow/scan_order.tcl flow/clock_balance.tcl flow/hold.tcl flow/vt.tcl $(FLOW_COMMON) constraints/wbp_func.sdc constraints/wbp_scan.sdc)
+	$(call signature,BALANCE_CELLS=$(BALANCE_CELLS),$< flow/cts.tcl flow/clock_trunk.tcl flow/scan_order.tcl flow/clock_balance.tcl flow/hold.tcl flow/vt.tcl $(FLOW_COMMON) constraints/wbp_func.sdc constraints/wbp_scan.sdc)
 
 $(OUT)/7_cts.odb: $(STAMPS)/cts.sig | $(OUT)/6_place.odb
 	OUT_DIR=$(OUT) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/7_cts.log

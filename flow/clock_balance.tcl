@@ -6,7 +6,23 @@
 # A driver that also feeds other buffers keeps its input as it is, or its branches would move
 # twice: its own register pins move to a new net behind delay buffers of their own instead. In run
 # 11 such a driver left four intake port registers up to 93 ps before the mean arrival.
+#
+# A chain of delay is built of BUFx2 cells (BALANCE_CELLS = buffer, the default), or, with
+# BALANCE_CELLS = delay, of HB4xp67 delay cells, each counted as long_stage_ratio BUFx2 stages,
+# and BUFx2 cells for the rest, the last one at the pin. In the chains of trial run 24a an HB4xp67
+# took 59.7 ps at the slow corner on placement-estimated wires (61.7 ps on the global route) and
+# a BUFx2 22.8 ps (23.6 ps), 2.6 times; its output slew was 27 to 29 ps. At the typical corner a
+# rise and a fall take 0.30 pJ of internal energy in an HB4xp67 and 0.53 pJ in a BUFx2: about a
+# fifth of the BUFx2's energy for the same delay, in 40% of the cells (record 22: run 21's 1,777
+# BUFx2 balance buffers took 2.4 mW of the clock's 11.5 mW). Run 24a counted an HB4xp67 as 2.1
+# stages, and its leaves came out late enough to raise the global route's balance target by 22 ps.
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set long_delay_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+set long_stage_ratio 2.6
+set balance_cells [expr {[info exists ::env(BALANCE_CELLS)] ? $::env(BALANCE_CELLS) : "buffer"}]
+if {$balance_cells ni {buffer delay}} {
+  error "clock balance: BALANCE_CELLS is '$balance_cells', not buffer or delay"
+}
 set stage_delay 16.0
 set balance_tolerance 8.0
 set delay_count 0
@@ -40,15 +56,35 @@ proc drives_registers_alone {inst} {
   return 0
 }
 
-# puts a chain of delay buffers between an input pin and its clock net, beside the pin
+# the masters of a chain worth the given number of BUFx2 stages, from the net to the pin. The cell
+# at the pin is always a BUFx2, so that no delay cell drives a clock gate or a large buffer: a first
+# version of run 24a, whose chains could end on a delay cell, had its latest leaf at 675.2 ps after
+# the tree stage's first balance round (run 21: 565.2 ps); it was stopped there, and the share of
+# the last cell and of the stage count in that was not measured.
+proc chain_masters {stages} {
+  global delay_master long_delay_master long_stage_ratio balance_cells
+  if {$stages <= 0} {
+    return {}
+  }
+  if {$balance_cells eq "buffer"} {
+    return [lrepeat $stages $delay_master]
+  }
+  set rest [expr {max(0, $stages - 1)}]
+  set long [expr {int(floor(($rest + 0.5) / $long_stage_ratio))}]
+  set short [expr {1 + max(0, int(round($rest - $long * $long_stage_ratio)))}]
+  return [concat [lrepeat $long $long_delay_master] [lrepeat $short $delay_master]]
+}
+
+# puts a chain of delay cells between an input pin and its clock net, beside the pin
 proc delay_clock_pin {iterm stages} {
-  global block delay_master delay_count delay_prefix clock_net_type
+  global block delay_count delay_prefix clock_net_type
   lassign [[$iterm getInst] getLocation] x y
-  for {set stage 0} {$stage < $stages} {incr stage} {
+  # each new cell goes in at the pin and drives it, so the cells go in from the net's end
+  foreach master [chain_masters $stages] {
     set net [$iterm getNet]
     set name ${delay_prefix}_$delay_count
     incr delay_count
-    set buffer [odb::dbInst_create $block $delay_master $name]
+    set buffer [odb::dbInst_create $block $master $name]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
