@@ -16,7 +16,11 @@ set trunk_nets {}
 set trunk_insts {}
 set tap_nets {}
 
-create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
+# the rule doubles the spacing only. M2 to M7 are rect-only layers (LEF58_RECTONLY), and a trunk
+# wire of double width left a non-rectangular shape wherever it met a via or a wire of default
+# width: trial T5f and run 24d ended detailed routing with 222 Rect Only violations (39 on M4, 177
+# on M5, 9 on M6 in run 24d) that 34 rounds of the router did not clear.
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
 
 # macros and placement blockages, widened by a halo, which trunk cells stay off
 set trunk_obstacles {}
