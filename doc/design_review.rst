@@ -587,7 +587,8 @@ that shows the fix, and the status column gives the result as it stands.
      - Hold cells are counted at the tree stage after a trial repair in
        both modes, at the fast corner.
      - hold cells of the tree-stage trials
-     - open: 6,451 hold cells after T5f's global route, against 3,000
+     - open: 6,451 hold cells after T5f's global route, 4,498 with the
+       hold cell recovery (run 24d), against 3,000
    * - CR-6
      - Shift paths between registers of different leaves see their skew
        and derates, and release 1.3 has 5,963 of its 8,799 hold cells on
@@ -621,7 +622,8 @@ that shows the fix, and the status column gives the result as it stands.
      - major
      - Count and power are measured on each trial, leaves sized to load.
      - buffer count and sign-off's clock power
-     - open: 3,509 clock buffers after T5f's global route; power not
+     - open: 3,509 clock buffers after T5f's global route, with 2,594
+       leaf balance buffers (2,603 in run 24d); sign-off's power not
        measured
    * - CR-10
      - Clock gates on the taps (about 190 ps) with their registers near
@@ -666,4 +668,6 @@ that shows the fix, and the status column gives the result as it stands.
      - The rule widens M4 to M7. Resistance and capacitance come from the
        routed trial's extraction.
      - detailed route of the trial
-     - open: not routed in detail yet (trial T5)
+     - open: with double width the trunk left 222 Rect Only violations
+       on M4 to M6 (T5f, run 24d), since M2 to M7 are rect-only layers;
+       the rule now doubles the spacing only (run 24g)

@@ -36,12 +36,17 @@ the clock tree and the hold repair. Its locked goals, `power_mw` at most
 signoff/pending with run 21's figures (184.3 mW, 11,309 um2). Since
 release 1.3's commit, main has changed the scan-mode constraints (every
 register is now clocked in scan mode in the flow's own sessions, checked
-by `make clock-coverage`), and adds the trunk of trial T5
-(runs/T5_trunk_tree.rst) behind `CLOCK_TREE=trunk`, with the default
-still the builder's tree. No run of main's flow has reached sign-off, so
-release 1.3's figures below (run 21, commit 02398d0) are the signed-off
-state, and `make signoff` on main is expected to end with the release bars
-failing on the two pending goals.
+by `make clock-coverage`), gives each hold cell at the global-route stage
+the smallest delay cell that keeps the margin (record
+runs/24_hold_recovery.rst: on run 21's tree the stage ends at 11,028 um2
+against 11,275), and carries two trials that are not the default: the
+trunk of trial T5 (`CLOCK_TREE=trunk`, runs/T5_trunk_tree.rst), which
+with the recovery ends the global-route stage at 10,752 um2 but did not
+route clean with its double-width rule, and leaf balance chains of delay
+cells (`BALANCE_CELLS=delay`). No run of main's flow has passed sign-off
+yet, so release 1.3's figures below (run 21, commit 02398d0) are the
+signed-off state, and `make signoff` on main is expected to end with the
+release bars failing on the two pending goals.
 
 Release 1.3's first base (runs 19 and 19e, commit 847b644) was signed off
 from run 15's repair stage, taken over by signature, not from a clean
@@ -221,6 +226,18 @@ Closed since release 1.3 (main, not yet in a whole `make signoff`):
   written. On run 21's eco1 the new ECO stage gives eco2 +5.12 ps of hold
   (run 21e: +4.48 ps), 121 cells added, 424 nets rerouted (not signed off)
 - record 22: run 21's hold cells and clock power by cause
+- hold cell recovery at the global-route stage (flow/hold_recover.tcl,
+  record 24): each hold cell takes the smallest HB cell that keeps the
+  stage's 10 ps margin, or goes, and the hold repair of both modes runs
+  again. From run 21's placement with the builder's tree (run 24c, commit
+  40e67db) the stage ends with 7,933 hold cells (621 um2) against run
+  21's 8,516 (869 um2), 11,028 um2 of cells against 11,275, setup +0.6 ps
+  and hold +5.0 ps on the global route; with the trunk (run 24d) 4,498
+  hold cells and 10,752 um2
+- the trunk's rule: M2 to M7 are rect-only layers, and the double-width
+  trunk wires left 222 Rect Only violations after detailed routing
+  (trial T5f, run 24d); the rule now doubles the spacing only (commit
+  c05ad0b)
 
 Open (signoff/pending holds the two release 2.0 goals):
 
@@ -228,10 +245,13 @@ Open (signoff/pending holds the two release 2.0 goals):
   against at most 10,900 (run 21; run 23 the same)
 - release 2.0's clock targets (insertion at most 350 ps, at most 2,000
   clock buffers, at most 3,000 hold cells, clock power 20% under
-  11.48 mW): the trunk of trial T5 met setup and hold at global route
-  with 6,451 hold cells, but took 3,509 clock buffers and a 371 ps balance
-  target, and has not been routed in detail or signed off; the default
-  flow keeps the builder's tree
+  11.48 mW): the trunk met setup and hold at global route with 4,498 hold
+  cells and the recovery (run 24d), but keeps about 2,600 leaf balance
+  buffers and a 371 ps balance target, has not routed clean and is not
+  signed off; the default flow keeps the builder's tree. Delay-cell
+  balance chains (run 24e) saved 165 of 2,603 balance cells, since most
+  chains are one or two stages
+- the ECO revisions have not run on a base with the hold recovery
 - no whole `make signoff` has run on main since release 1.3; it now runs
   the release bars, which fail while the two goals are pending
 - the lock check was not applicable in run 21's sign-off runs (no locked
@@ -263,6 +283,7 @@ four-state reset check, and the scan shift simulation.
 | `make eco-signoff` | ECO 1 on the routed base and ECO 2 on eco1's routed database (started as soon as that is written), each patched, routed, filled, reported against the cell limits, signed off with its own configuration and checked by the scan shift and four-state simulations (`RECORD=1` records each under its name; `ECO_BASE=` names another build of the base) |
 | `make eco-handoff` | the eco2 hand-off in build/handoff/eco2 |
 | `make clock-coverage` | a clock arrival at every register and macro clock pin of the final layout, in both modes at both corners (`make clock-coverage-fails` shows it reject `scan_en` held at 1 on the port) |
+| `make ... BALANCE_CELLS=delay` | leaf balance chains of HB4xp67 delay cells with a BUFx2 at the pin, in place of BUFx2 chains; a trial |
 | `make ... CLOCK_TREE=trunk` | the stages from the clock tree on with the trunk of trial T5 (flow/clock_trunk.tcl) and chains regrouped by clock leaf, in place of the builder's tree; a trial, not signed off |
 | `make clock-tree-report` | the clock-tree report of the final layout at both corners (`make clock-tree-report-fails` shows it stop on a design without a tree) |
 | `make reports` | timing reports of the final layout for each mode and corner (build/wbp/reports) |
