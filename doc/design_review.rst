@@ -670,4 +670,5 @@ that shows the fix, and the status column gives the result as it stands.
      - detailed route of the trial
      - open: with double width the trunk left 222 Rect Only violations
        on M4 to M6 (T5f, run 24d), since M2 to M7 are rect-only layers;
-       the rule now doubles the spacing only (run 24g)
+       the rule now doubles the spacing only, and run 24g's detailed
+       route ended with no violation; not extracted or signed off

@@ -38,7 +38,7 @@ run    tree     leaf balance chains   outcome
                                       stopped to give run 24d the machine
 24d    trunk    BUFx2                 detailed route stopped at 222 to 303
                                       violations (below)
-24g    trunk    BUFx2, trunk rule     (below)
+24g    trunk    BUFx2, trunk rule     detailed route, clean (below)
                 of double spacing
                 only
 24e    trunk    HB4xp67, 2.6 stages   global-route stage (below)
@@ -148,8 +148,29 @@ all Rect Only. M2 to M7 are rect-only layers in the kit's technology
 LEF, and the trunk's rule doubled the width as well as the spacing on M4
 to M7, so wherever a trunk wire met a via or a wire of the default width
 the shapes merged into one that is not a rectangle. The rule now
-doubles the spacing only (``flow/clock_trunk.tcl``), and run 24g takes
-that version from the tree stage to detailed routing.
+doubles the spacing only (``flow/clock_trunk.tcl``, commit c05ad0b), and
+run 24g takes that version from the tree stage to detailed routing (8
+threads): no violation after the fourth round, in 28.7 minutes. With
+default-width trunk wires the trunk is slower, and the balance target of
+the first global route rises from 371.0 to 405.6 ps:
+
+===================================  ==============  ==============
+figure                               24d             24g
+===================================  ==============  ==============
+trunk rule                           2W2S            2S
+leaves, first global route (ps)      312.0 to 479.3  352.6 to 447.7
+balance target (ps)                  371.0           405.6
+stages added by the route balance    1,089           1,006
+hold cells the recovery read, left   6,307, 4,222    6,308, 4,573
+hold cells at the stage's end        4,498           4,830
+leaf balance cells                   2,603           2,519
+setup, hold WNS at global route      +10.2, +7.7 ps  +10.1, +7.6 ps
+standard-cell area (um2)             10,752.1        10,790.4
+detailed route violations            222 or more     0
+===================================  ==============  ==============
+
+Run 24g was not taken through the routed stages (repair rounds,
+port-clock, last violations) or signed off in this session.
 
 What is not known
 -----------------

@@ -62,6 +62,7 @@ E7   e166df6   ECO 2 on E7's eco1   -43.6      -1.769      -15.6      0         
 24c  40e67db   global route         +0.6       0           +5.0       0         n/a    31,785
 24d  40e67db   detailed route       +10.2      0           +7.7       0         222    31,509
 24e  see 24    global route         +5.0       0           +0.03      0         n/a    31,506
+24g  c05ad0b   detailed route       +10.1      0           +7.6       0         0      31,547
 ===  ========  ===================  =========  ==========  =========  ========  =====  =========
 
 Run 1 used the parent of 51b3e7a with the same flow. Records: run 1 (first placement), run 2 (credit and status paths), run 4
@@ -145,6 +146,8 @@ global-route stage, first on run 21's balanced tree (24t), then from run
 leaf balance chains of delay cells on the trunk (24a, 24b, 24e); run
 24d's timing is the global-route stage's, and its detailed route was
 stopped with 222 or more Rect Only violations from the trunk's
-double-width rule. Runs 24d and 24e used ``CLOCK_TREE=trunk``, 24e the
+double-width rule; run 24g, with the rule of double spacing only, routed
+clean (its timing is the global-route stage's). Runs 24d, 24e and 24g used
+``CLOCK_TREE=trunk``, 24e the
 delay-cell chains of commit 9359949 (``BALANCE_CELLS=delay``) on commit
 40e67db's other scripts.

@@ -41,8 +41,8 @@ the smallest delay cell that keeps the margin (record
 runs/24_hold_recovery.rst: on run 21's tree the stage ends at 11,028 um2
 against 11,275), and carries two trials that are not the default: the
 trunk of trial T5 (`CLOCK_TREE=trunk`, runs/T5_trunk_tree.rst), which
-with the recovery ends the global-route stage at 10,752 um2 but did not
-route clean with its double-width rule, and leaf balance chains of delay
+with the recovery ends the global-route stage at 10,752 to 10,790 um2
+and routes clean since its rule doubles the spacing only, and leaf balance chains of delay
 cells (`BALANCE_CELLS=delay`). No run of main's flow has passed sign-off
 yet, so release 1.3's figures below (run 21, commit 02398d0) are the
 signed-off state, and `make signoff` on main is expected to end with the
@@ -237,7 +237,9 @@ Closed since release 1.3 (main, not yet in a whole `make signoff`):
 - the trunk's rule: M2 to M7 are rect-only layers, and the double-width
   trunk wires left 222 Rect Only violations after detailed routing
   (trial T5f, run 24d); the rule now doubles the spacing only (commit
-  c05ad0b)
+  c05ad0b), and run 24g's detailed route of the trunk ended with no
+  violation (10,790 um2 and 4,830 hold cells at global route, balance
+  target 405.6 ps); it has not been through the routed stages
 
 Open (signoff/pending holds the two release 2.0 goals):
 
@@ -247,8 +249,8 @@ Open (signoff/pending holds the two release 2.0 goals):
   clock buffers, at most 3,000 hold cells, clock power 20% under
   11.48 mW): the trunk met setup and hold at global route with 4,498 hold
   cells and the recovery (run 24d), but keeps about 2,600 leaf balance
-  buffers and a 371 ps balance target, has not routed clean and is not
-  signed off; the default flow keeps the builder's tree. Delay-cell
+  buffers and a 371 ps balance target (406 ps with the spacing-only
+  rule), has not been through the routed stages and is not signed off; the default flow keeps the builder's tree. Delay-cell
   balance chains (run 24e) saved 165 of 2,603 balance cells, since most
   chains are one or two stages
 - the ECO revisions have not run on a base with the hold recovery
