@@ -172,6 +172,41 @@ detailed route violations            222 or more     0
 Run 24g was not taken through the routed stages (repair rounds,
 port-clock, last violations) or signed off in this session.
 
+Run 24c through the routed stages
+---------------------------------
+
+Run 24c (builder's tree, commit 40e67db's scripts) went on from its
+global-route stage through detailed routing, the two repair rounds on
+the extracted base, the port-clock and last-violation stages, fill,
+views and reports, and one sign-off run on its base (6 threads), all from
+the seeded build, not a clean checkout. Cells and areas are the census's;
+it reads 11,309.4 um2 on run 21's final database, where sign-off reads
+11,309.36.
+
+====================================  ==============  ==============
+figure, final database                run 21          24c
+====================================  ==============  ==============
+standard-cell area (um2)              11,309.4        11,099.2
+hold cells                            8,839           8,622
+their area (um2)                      901.6           691.7
+leaf balance cells                    1,777           1,760
+setup, slow corner, reports (ps)      +8.83           +5.61
+hold, fast corner, reports (ps)       +5.12           +5.41
+====================================  ==============  ==============
+
+The first repair round on the extracted base took the hold cells from
+7,933 to 8,562 (621.4 to 685.6 um2): the recovery leaves most endpoints
+at 10 to 12 ps on global-route parasitics, and on the extracted wires
+some hundreds fall under the margin again and get HB4xp67 cells.
+
+The port-clock stage found no leaf within its 25 um reach for the port
+register ``u_intake.line_data[341]`` (run 21 had moved it onto a nearby
+leaf), so it stayed behind the tree buffer ``wire9050`` at the end of its
+66.6 um wire. The project's clock-slew script fails at every corner and
+mode (69.6 ps at the slow corner, 65.8 ps at the fast one, two pins over
+60 ps) and sign-off's clocks check fails on the same pin (66.9 ps at the
+typical corner, one of 11,426 register clock pins).
+
 What is not known
 -----------------
 

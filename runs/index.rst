@@ -59,7 +59,7 @@ E7   e166df6   ECO 2 on E7's eco1   -43.6      -1.769      -15.6      0         
 21e  02398d0   ECO 1 on run 21      +8.9       0           +5.1       0         0      n/a
 21e  02398d0   ECO 2 on 21e's eco1  +6.2       0           +4.5       0         0      n/a
 24t  see 24    global route         -27.5      n/a         +10.0      0         n/a    31,785
-24c  40e67db   global route         +0.6       0           +5.0       0         n/a    31,785
+24c  40e67db   base sign-off        +5.6       0           +5.4       0         0      n/a
 24d  40e67db   detailed route       +10.2      0           +7.7       0         222    31,509
 24e  see 24    global route         +5.0       0           +0.03      0         n/a    31,506
 24g  c05ad0b   detailed route       +10.1      0           +7.6       0         0      31,547
@@ -142,7 +142,9 @@ the tree stage and global route; it is in the flow behind
 ``CLOCK_TREE=trunk`` and not signed off.
 Record 24 (runs/24_hold_recovery.rst): the hold cell recovery at the
 global-route stage, first on run 21's balanced tree (24t), then from run
-21's placement with the builder's tree (24c) and the trunk (24d), and
+21's placement with the builder's tree (24c, taken on to a base that
+fails sign-off's clock slew on one register; its timing is the hand-off
+reports') and the trunk (24d), and
 leaf balance chains of delay cells on the trunk (24a, 24b, 24e); run
 24d's timing is the global-route stage's, and its detailed route was
 stopped with 222 or more Rect Only violations from the trunk's

@@ -43,8 +43,11 @@ against 11,275), and carries two trials that are not the default: the
 trunk of trial T5 (`CLOCK_TREE=trunk`, runs/T5_trunk_tree.rst), which
 with the recovery ends the global-route stage at 10,752 to 10,790 um2
 and routes clean since its rule doubles the spacing only, and leaf balance chains of delay
-cells (`BALANCE_CELLS=delay`). No run of main's flow has passed sign-off
-yet, so release 1.3's figures below (run 21, commit 02398d0) are the
+cells (`BALANCE_CELLS=delay`). Run 24c, main's default flow of commit
+40e67db from run 21's placed database, reached a routed and filled base
+of 11,099 um2 (run 21: 11,309) and failed sign-off on one register's
+clock-pin slew (66.9 ps against 60). No run of main's flow has passed
+sign-off yet, so release 1.3's figures below (run 21, commit 02398d0) are the
 signed-off state, and `make signoff` on main is expected to end with the
 release bars failing on the two pending goals.
 
@@ -233,7 +236,9 @@ Closed since release 1.3 (main, not yet in a whole `make signoff`):
   40e67db) the stage ends with 7,933 hold cells (621 um2) against run
   21's 8,516 (869 um2), 11,028 um2 of cells against 11,275, setup +0.6 ps
   and hold +5.0 ps on the global route; with the trunk (run 24d) 4,498
-  hold cells and 10,752 um2
+  hold cells and 10,752 um2. Run 24c's final database has 8,622 hold
+  cells (692 um2, run 21: 8,839 and 902 um2) and 11,099 um2 of cells,
+  since the first repair round on the extracted base puts back 629 cells
 - the trunk's rule: M2 to M7 are rect-only layers, and the double-width
   trunk wires left 222 Rect Only violations after detailed routing
   (trial T5f, run 24d); the rule now doubles the spacing only (commit
@@ -254,6 +259,11 @@ Open (signoff/pending holds the two release 2.0 goals):
   balance chains (run 24e) saved 165 of 2,603 balance cells, since most
   chains are one or two stages
 - the ECO revisions have not run on a base with the hold recovery
+- run 24c fails sign-off's clocks check and the project's clock-slew
+  script: the port-clock stage found no leaf within 25 um for the port
+  register `u_intake.line_data[341]`, which stayed behind `wire9050` at
+  the end of a 66.6 um wire (69.6 ps at the slow corner, 66.9 ps in
+  sign-off at the typical corner); run 21 had moved it onto a nearby leaf
 - no whole `make signoff` has run on main since release 1.3; it now runs
   the release bars, which fail while the two goals are pending
 - the lock check was not applicable in run 21's sign-off runs (no locked
