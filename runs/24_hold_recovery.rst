@@ -192,6 +192,11 @@ their area (um2)                      901.6           691.7
 leaf balance cells                    1,777           1,760
 setup, slow corner, reports (ps)      +8.83           +5.61
 hold, fast corner, reports (ps)       +5.12           +5.41
+sign-off: setup, hold (ps)            +8.83, +5.12    +5.61, +5.41
+sign-off: power, clock power (mW)     184.34, 11.48   184.21, 11.47
+sign-off: port skew (ps)              27.1            34.5
+sign-off: IR drop                     2.03%           2.01%
+sign-off verdict                      PASS            FAIL (clocks)
 ====================================  ==============  ==============
 
 The first repair round on the extracted base took the hold cells from
@@ -205,7 +210,12 @@ leaf), so it stayed behind the tree buffer ``wire9050`` at the end of its
 66.6 um wire. The project's clock-slew script fails at every corner and
 mode (69.6 ps at the slow corner, 65.8 ps at the fast one, two pins over
 60 ps) and sign-off's clocks check fails on the same pin (66.9 ps at the
-typical corner, one of 11,426 register clock pins).
+typical corner, one of 11,426 register clock pins). The sign-off run
+ends ``SIGNOFF FAIL wbp (not signed off): 27 passed; failed: clocks;
+open: goals``, with the lock passing and both goals open (184.21 mW,
+11,099 um2). Run 21's sign-off figures are its release run's (lock and
+record not applicable there); power and clock power barely move, since
+the hold cells took 0.63 mW of run 21's 184.3 (record 22).
 
 What is not known
 -----------------

@@ -45,8 +45,10 @@ with the recovery ends the global-route stage at 10,752 to 10,790 um2
 and routes clean since its rule doubles the spacing only, and leaf balance chains of delay
 cells (`BALANCE_CELLS=delay`). Run 24c, main's default flow of commit
 40e67db from run 21's placed database, reached a routed and filled base
-of 11,099 um2 (run 21: 11,309) and failed sign-off on one register's
-clock-pin slew (66.9 ps against 60). No run of main's flow has passed
+of 11,099 um2 (run 21: 11,309) and 184.21 mW, setup +5.61 ps and hold
++5.41 ps; its sign-off run (commit 40e67db) ends SIGNOFF FAIL, 27 passed
+with the lock, failed on one register's clock-pin slew (66.9 ps against
+60), goals open. No run of main's flow has passed
 sign-off yet, so release 1.3's figures below (run 21, commit 02398d0) are the
 signed-off state, and `make signoff` on main is expected to end with the
 release bars failing on the two pending goals.
@@ -249,7 +251,8 @@ Closed since release 1.3 (main, not yet in a whole `make signoff`):
 Open (signoff/pending holds the two release 2.0 goals):
 
 - `power_mw` 184.3 against at most 182.0 and `cell_area_um2` 11,309
-  against at most 10,900 (run 21; run 23 the same)
+  against at most 10,900 (run 21; run 23 the same; run 24c 184.21 mW and
+  11,099 um2, not signed off)
 - release 2.0's clock targets (insertion at most 350 ps, at most 2,000
   clock buffers, at most 3,000 hold cells, clock power 20% under
   11.48 mW): the trunk met setup and hold at global route with 4,498 hold
