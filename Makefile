@@ -5,8 +5,8 @@ SHELL := bash
 
 PYTHON ?= python3
 LANES ?= 2
-# clock tree of the stages from the tree on: builder (OpenROAD's builder) or trunk (flow/clock_trunk.tcl)
-CLOCK_TREE ?= builder
+# clock tree of the stages from the tree on: trunk (flow/clock_trunk.tcl, default) or builder (OpenROAD's builder)
+CLOCK_TREE ?= trunk
 export CLOCK_TREE
 # delay cells of the leaf balance: buffer (BUFx2 chains) or delay (HB4xp67 chains, flow/clock_balance.tcl)
 BALANCE_CELLS ?= buffer

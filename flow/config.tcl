@@ -51,10 +51,10 @@ set keepout_size 20.0
 
 # layers
 set signal_layers M2-M7
-# clock tree: OpenROAD's builder, or the trunk of flow/clock_trunk.tcl (make CLOCK_TREE=trunk).
+# clock tree: the trunk of flow/clock_trunk.tcl (default), or OpenROAD's builder (make CLOCK_TREE=builder).
 # With the trunk the clock layer range serves the trunk alone, and every other net of the clock
 # network is typed as a signal, since the global router has no layer range for a single net.
-set clock_tree [expr {[info exists ::env(CLOCK_TREE)] ? $::env(CLOCK_TREE) : "builder"}]
+set clock_tree [expr {[info exists ::env(CLOCK_TREE)] ? $::env(CLOCK_TREE) : "trunk"}]
 if {$clock_tree ni {builder trunk}} {
   error "config: CLOCK_TREE is '$clock_tree', not builder or trunk"
 }

@@ -358,95 +358,25 @@ size_clock_drivers 45 1 none
 # to that place itself, since a new stage there made the registers below it late (run 18: four
 # port registers up to 44.6 ps after the mean, against 44.4). Registers are left to the leaf
 # moves. The loads are read here, before any cell is inserted, and the repeaters go in after the
-# leaf moves and delay cells.
+# leaf moves and delay cells. A register that found no leaf, and a pin that the routed wires leave
+# over the target, are left to the clock-slew step of the last-violation stage, which reads the
+# extracted wires (flow/trim_hold.tcl).
 set clock_repeater BUFx12f_ASAP7_75t_L
-proc pin_center {iterm} {
-  if {[$iterm getInst] eq "NULL"} {
-    return {}
-  }
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  return [list $x $y]
-}
-# a repeater's place: of the points along the two L-shaped routes from the driver to the far
-# loads, the one outside the macros and blockages that splits the wire most evenly. The midpoint
-# often lies on a macro (run 17: the wire to wire9050 crosses two store macros).
-proc repeater_place {x0 y0 x1 y1} {
-  set block [ord::get_db_block]
-  set halo [expr {2 * [$block getDbUnitsPerMicron]}]
-  set boxes {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend boxes [$inst getBBox]
-    }
-  }
-  foreach blockage [$block getBlockages] {
-    lappend boxes [$blockage getBBox]
-  }
-  set core [$block getCoreArea]
-  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set best {}
-  set best_split 1e18
-  foreach corner [list [list $x1 $y0] [list $x0 $y1]] {
-    lassign $corner cx cy
-    set first [expr {abs($cx - $x0) + abs($cy - $y0)}]
-    set rest [expr {$length - $first}]
-    for {set step 0} {$step <= 50} {incr step} {
-      set distance [expr {$length * $step / 50.0}]
-      if {$distance <= $first} {
-        set t [expr {$first > 0 ? $distance / $first : 0.0}]
-        set x [expr {round($x0 + ($cx - $x0) * $t)}]
-        set y [expr {round($y0 + ($cy - $y0) * $t)}]
-      } else {
-        set t [expr {$rest > 0 ? ($distance - $first) / $rest : 0.0}]
-        set x [expr {round($cx + ($x1 - $cx) * $t)}]
-        set y [expr {round($cy + ($y1 - $cy) * $t)}]
-      }
-      if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} continue
-      set blocked 0
-      foreach box $boxes {
-        if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
-          set blocked 1
-          break
-        }
-      }
-      if {$blocked} continue
-      set split [expr {max($distance, $length - $distance)}]
-      if {$split < $best_split} {
-        set best_split $split
-        set best [list $x $y]
-      }
-    }
-  }
-  return $best
-}
-
 set repeaters {}
-foreach output [get_pins -of_objects [get_cells *] -filter "direction == output"] {
-  if {![llength [get_property $output clocks]]} continue
-  set driver [sta::sta_to_db_pin $output]
-  set net [$driver getNet]
-  if {$net eq "NULL"} continue
-  lassign [pin_center $driver] x0 y0
+foreach entry [clock_slew_loads $clock_slew_target] {
+  lassign $entry output net_name x0 y0 loads
+  set net [$block findNet $net_name]
   set far {}
   set sum_x 0.0
   set sum_y 0.0
-  foreach load [$net getITerms] {
-    if {![$load isInputSignal]} continue
-    set name [[$load getInst] getName]/[[$load getMTerm] getName]
+  foreach load $loads {
+    lassign $load name slew distance x y
     if {[get_property [get_pins $name] is_register_clock]} continue
-    set slew [get_property [get_pins $name] slew_max]
-    lassign [pin_center $load] x y
-    set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
-    if {$slew > $clock_slew_target && $distance > $clock_wire_reach} {
+    if {$distance > $clock_wire_reach} {
       lappend far $name
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
-      puts [format "port_clock: %s at %.1f ps, %.1f um from %s" $name $slew $distance [get_full_name $output]]
+      puts [format "port_clock: %s at %.1f ps, %.1f um from %s" $name $slew $distance $output]
     }
   }
   if {![llength $far]} continue

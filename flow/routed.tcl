@@ -157,3 +157,97 @@ proc remove_nearby_wires {changed} {
   puts "reroute: $beside nets beside the changed cells, [llength $stubs] nets cut on a pin at a gcell line, $removed more wires removed"
   return $removed
 }
+
+# a pin's centre, or its cell's
+proc pin_center {iterm} {
+  if {[$iterm getInst] eq "NULL"} {
+    return {}
+  }
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+# a repeater's place (port-clock and last-violation stages): of the points along the two
+# L-shaped routes from the driver to the far loads, the one outside the macros and blockages that splits the wire most evenly. The midpoint
+# often lies on a macro (run 17: the wire to wire9050 crosses two store macros).
+proc repeater_place {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set halo [expr {2 * [$block getDbUnitsPerMicron]}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    lappend boxes [$blockage getBBox]
+  }
+  set core [$block getCoreArea]
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set best {}
+  set best_split 1e18
+  foreach corner [list [list $x1 $y0] [list $x0 $y1]] {
+    lassign $corner cx cy
+    set first [expr {abs($cx - $x0) + abs($cy - $y0)}]
+    set rest [expr {$length - $first}]
+    for {set step 0} {$step <= 50} {incr step} {
+      set distance [expr {$length * $step / 50.0}]
+      if {$distance <= $first} {
+        set t [expr {$first > 0 ? $distance / $first : 0.0}]
+        set x [expr {round($x0 + ($cx - $x0) * $t)}]
+        set y [expr {round($y0 + ($cy - $y0) * $t)}]
+      } else {
+        set t [expr {$rest > 0 ? ($distance - $first) / $rest : 0.0}]
+        set x [expr {round($cx + ($x1 - $cx) * $t)}]
+        set y [expr {round($cy + ($y1 - $cy) * $t)}]
+      }
+      if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} continue
+      set blocked 0
+      foreach box $boxes {
+        if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
+          set blocked 1
+          break
+        }
+      }
+      if {$blocked} continue
+      set split [expr {max($distance, $length - $distance)}]
+      if {$split < $best_split} {
+        set best_split $split
+        set best [list $x $y]
+      }
+    }
+  }
+  return $best
+}
+
+
+# clock nets with loads over a slew at either corner, each as {driver pin, net name, driver x and
+# y in database units, loads}, a load as {pin, slew, Manhattan distance from the driver in um, x, y}
+proc clock_slew_loads {slew_target} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set nets {}
+  foreach output [get_pins -of_objects [get_cells *] -filter "direction == output"] {
+    if {![llength [get_property $output clocks]]} continue
+    set driver [sta::sta_to_db_pin $output]
+    set net [$driver getNet]
+    if {$net eq "NULL"} continue
+    lassign [pin_center $driver] x0 y0
+    set loads {}
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set name [[$load getInst] getName]/[[$load getMTerm] getName]
+      set slew [get_property [get_pins $name] slew_max]
+      if {$slew eq "" || $slew <= $slew_target} continue
+      lassign [pin_center $load] x y
+      lappend loads [list $name $slew [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}] $x $y]
+    }
+    if {[llength $loads]} {
+      lappend nets [list [get_full_name $output] [$net getName] $x0 $y0 $loads]
+    }
+  }
+  return $nets
+}

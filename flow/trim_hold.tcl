@@ -271,6 +271,88 @@ dict for {pin slew} [slew_misses] {
 }
 report_worst_slews "after the slew repair"
 
+# clock-path slew
+# Sign-off holds every clock-tree pin to 60 ps at each corner, as does the project's clock-slew
+# script in both modes. The port-clock stage places its repeaters on estimated wires, and after it
+# run 24c's base had two pins over the limit: u_intake.line_data[341], a port register with no leaf
+# within the stage's reach, clocked over 49 um from a BUFx24 (69.6 ps), and wire9050, a tree
+# buffer that the stage had moved halfway along its wire and whose routed input still saw 69.4 ps.
+# Here, against the extracted wires, each clock net with a load over clock_slew_target at either
+# corner gets one repeater for its loads over the target that lie beyond clock_wire_reach of the
+# driver, registers among them, at the place that repeater_place finds; where the loads over the
+# target all lie near the driver, the driver is stepped up a size. The loads are read again after
+# each round, and the closing setup and hold repairs below time the repeaters' delay.
+set clock_slew_target 50.0
+set clock_wire_reach 25.0
+set clock_repeater BUFx12f_ASAP7_75t_L
+set dbu [$block getDbUnitsPerMicron]
+
+set clock_repeated {}
+set clock_stepped {}
+for {set round 0} {$round < 6} {incr round} {
+  set misses [clock_slew_loads $clock_slew_target]
+  set acted 0
+  foreach entry $misses {
+    lassign $entry driver net x0 y0 loads
+    set far {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $loads {
+      lassign $load name slew distance x y
+      puts [format "trim: clock pin %s at %.1f ps, %.1f um from %s" $name $slew $distance $driver]
+      if {$distance > $clock_wire_reach} {
+        lappend far $name
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+    }
+    set place {}
+    if {[llength $far] && ![dict exists $clock_repeated $net]} {
+      set place [repeater_place $x0 $y0 [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]]
+      if {![llength $place]} {
+        puts "trim: no place for a clock repeater on $net"
+      }
+    }
+    if {[llength $place]} {
+      lassign $place x y
+      set pins {}
+      foreach name $far {
+        lappend pins {*}[get_pins -quiet $name]
+      }
+      set index [dict size $clock_repeated]
+      insert_buffer -buffer_cell $clock_repeater -load_pins $pins \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clock_slew_repeater_$index -net_name clock_slew_net_$index
+      dict set clock_repeated $net [llength $pins]
+      puts [format "trim: clock repeater %d on %s for %d loads at (%.1f, %.1f)" $index $net [llength $pins] \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      incr acted
+      continue
+    }
+    set cell [get_cells -of_objects [get_pins $driver]]
+    set master [larger_size [get_property $cell ref_name]]
+    if {$master eq ""} {
+      puts "trim: $driver drives clock pins over $clock_slew_target ps and has no larger size"
+      continue
+    }
+    replace_cell $cell $master
+    dict set clock_stepped [get_full_name $cell] $master
+    incr acted
+  }
+  puts "trim: clock slew round $round, [llength $misses] clock nets with loads over $clock_slew_target ps, $acted repeaters or steps"
+  if {!$acted} break
+}
+dict for {name master} $clock_stepped {
+  puts "trim: clock driver $name now $master"
+}
+set left [clock_slew_loads $clock_slew_target]
+foreach entry $left {
+  foreach load [lindex $entry 4] {
+    puts [format "trim: clock pin %s still over the target at %.1f ps" [lindex $load 0] [lindex $load 1]]
+  }
+}
+puts "trim: clock slew: [dict size $clock_repeated] repeaters, [dict size $clock_stepped] drivers stepped up, [llength $left] nets still over the target"
+
 # last setup and hold misses
 # The two-corner reading of this session differs from sign-off's, one corner at a time, by up to
 # 2.4 ps on port paths (its port budgets count from one register for both corners), so setup and
