@@ -569,7 +569,11 @@ that shows the fix, and the status column gives the result as it stands.
      - Trunk slew is measured on the routed trial, and any repeater is
        added to all wires of a level alike.
      - the clock-slew script on the routed trial
-     - open: not routed in detail yet (trial T5)
+     - open: on run 25's extracted trunk (spacing-only rule, default
+       width) the root and first-level wires of 117 to 127 um read 65
+       to 92 ps at the slow corner, and taps with clock gate copies 30
+       to 52 um away up to 98.6 ps; the port-clock stage put one
+       repeater on 13 trunk nets, not on all wires of each level
    * - CR-4
      - Nets below the taps route on M2 to M5 at 19 to 51 ohm/um but are
        estimated at 6.3 ohm/um at the tree stage.
@@ -578,7 +582,8 @@ that shows the fix, and the status column gives the result as it stands.
        own parasitics, as in release 1.3.
      - leaf arrivals of the global-route trial against the tree stage's
      - open: T5f's first global route spread the leaves from 312 to 415
-       ps, and their balance took 1,080 buffers
+       ps, and their balance took 1,080 buffers; with the spacing-only
+       rule (run 25, from the RTL) 352.6 to 447.7 ps and 1,006 buffers
    * - CR-5
      - The 65 ps uncommon path holds only inside one gate's branch:
        neighbours across box edges share less of the trunk, and wire
@@ -588,7 +593,8 @@ that shows the fix, and the status column gives the result as it stands.
        both modes, at the fast corner.
      - hold cells of the tree-stage trials
      - open: 6,451 hold cells after T5f's global route, 4,498 with the
-       hold cell recovery (run 24d), against 3,000
+       hold cell recovery (run 24d), against 3,000; 4,814 on run 25's
+       detailed-routed database (hold census)
    * - CR-6
      - Shift paths between registers of different leaves see their skew
        and derates, and release 1.3 has 5,963 of its 8,799 hold cells on
@@ -623,8 +629,8 @@ that shows the fix, and the status column gives the result as it stands.
      - Count and power are measured on each trial, leaves sized to load.
      - buffer count and sign-off's clock power
      - open: 3,509 clock buffers after T5f's global route, with 2,594
-       leaf balance buffers (2,603 in run 24d); sign-off's power not
-       measured
+       leaf balance buffers (2,603 in run 24d); 3,434 with 2,519 on run
+       25's detailed-routed database; sign-off's power not measured
    * - CR-10
      - Clock gates on the taps (about 190 ps) with their registers near
        300 ps lose gate-enable setup.
@@ -671,4 +677,6 @@ that shows the fix, and the status column gives the result as it stands.
      - open: with double width the trunk left 222 Rect Only violations
        on M4 to M6 (T5f, run 24d), since M2 to M7 are rect-only layers;
        the rule now doubles the spacing only, and run 24g's detailed
-       route ended with no violation; not extracted or signed off
+       route ended with no violation, and so did run 25's from the RTL,
+       whose extracted trunk gives the registers 369.0 ps at the slow
+       corner on average; not signed off

@@ -556,7 +556,7 @@ reached it with OpenROAD's builder, whose repeaters every 35 um cost 22 to
 close to the root. With 5% derates on that long uncommon path, about 7,700
 hold delay cells were needed.
 
-The flow builds that tree by default (``CLOCK_TREE`` = builder). OpenROAD's
+The flow still builds that tree with ``CLOCK_TREE`` = builder. OpenROAD's
 builder starts from a root buffer at the pin, with BUFx4 to BUFx12f
 buffers on M4 to M7 (estimated at M5's 19 ohm/um). Clock gates with more
 than 96 registers are split by location, and each copy sits at the centre
@@ -565,9 +565,8 @@ leaf drivers are then brought to the 90th percentile of their arrivals
 with BUFx2 delay buffers, on placement-estimated wires and again on the
 first global route. Clock wires longer than 50 um get repeaters.
 
-Release 2.0 plans a shorter tree, built with ``CLOCK_TREE`` = trunk. It
-has not closed timing yet (trial T5), so it is not the default. The tree
-of ``clk`` is then a trunk of the flow's own, with short leaves below it.
+Release 2.0 builds a shorter tree, the flow's default since commit
+427171b (``CLOCK_TREE`` = trunk). The tree of ``clk`` is a trunk of the flow's own, with short leaves below it.
 A root buffer (BUFx24) at the pin drives a spine to the centre of the
 core. From there an H of three levels divides the core into quarters,
 then sixteenths, then sixty-fourths (about 35 by 29 um each). At each
@@ -578,8 +577,15 @@ the first level, BUFx16f for the 63 um of the second, and BUFx12f for the
 lies the same wire length from the pin, so the trunk needs no padding of
 its own. Trunk cells stand off the macros and the keep-out by 2 um.
 
-The trunk's nets carry a non-default rule of twice the width and twice
-the spacing and are the only nets of the clock type. The clock layer
+The plan gave the trunk's nets a non-default rule of twice the width and
+twice the spacing. M2 to M7 are rect-only layers in the kit's technology
+LEF, and wherever a double-width trunk wire met a via or a wire of the
+default width the merged shape was not a rectangle: the detailed route of
+run 24d stopped at 222 Rect Only violations. The rule now doubles the
+spacing only (commit c05ad0b), so the trunk wires have the default width
+and about twice the resistance that this section's table assumes; the
+first global route's balance target rose from 371.0 ps (run 24d) to
+405.6 ps (run 24g). The trunk's nets are the only nets of the clock type. The clock layer
 range is M6 to M7, and every other net of the clock network is typed as a
 signal, because the global router takes a layer range for a net type and
 not for a single net. M6 and M7 at twice the width have about 6 ohm/um,
@@ -661,6 +667,16 @@ leaf wires, the gate copies' loads and the distance from a tap to its
 gates, none of which the table bounds. Closing that gap, within the 350
 ps and 2,000-buffer targets, is the open work of the trunk.
 
+Run 25 (commit 427171b, from the RTL) measured the detailed-routed tree
+with the project's clock-tree report, before the repairs on the routed
+database: registers 369.0 ps after the port on average at the slow
+corner (340.5 to 412.4 ps), 242.4 ps at the fast corner, 8 to 13 stages,
+3,434 buffers of which 2,519 are the leaf balance's BUFx2 stages, and
+the worst port register 43.4 ps after the mean of the 44.4 ps allowed.
+The hold census counts 4,814 hold cells on the same database. Neither
+count nor the mean meets its target; the balance's padding to the
+slowest leaves is where the buffers go.
+
 After the repair stage on the routed database, the port-clock stage
 moves each port register clocked more than 30 ps after the mean arrival
 of the port registers onto a leaf of a copy of its own clock gate
@@ -687,9 +703,15 @@ same way.
 
 The last-violation stage that follows steps a hold cell one size down,
 or takes it out, on each register input still within 20 ps of setup,
-while the input keeps 20 ps of hold at the fast corner. It then repairs
-setup, by sizing and SLVT twins without new buffers, and hold in both
-modes, each to 5 ps, and routes the changed nets incrementally.
+while the input keeps 20 ps of hold at the fast corner. It then repairs slew
+to the 12% margin. On the extracted wires, each clock net with a load
+over 50 ps at either corner then gets one BUFx12f repeater for its loads
+beyond 25 um of the driver, at the place on the wire that the port-clock
+stage's repeater placement finds, or its driver one size up where the
+slow loads lie near it (clock gates cannot be stepped up); up to six
+rounds, each read again. The stage then repairs setup, by sizing and
+SLVT twins without new buffers, and hold in both modes, each to 5 ps,
+and routes the changed nets incrementally.
 
 The sessions of the repair, port-clock, last-violation, finish and ECO
 stages, the timing reports and the views read the extracted wires before

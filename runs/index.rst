@@ -63,6 +63,7 @@ E7   e166df6   ECO 2 on E7's eco1   -43.6      -1.769      -15.6      0         
 24d  40e67db   detailed route       +10.2      0           +7.7       0         222    31,509
 24e  see 24    global route         +5.0       0           +0.03      0         n/a    31,506
 24g  c05ad0b   detailed route       +10.1      0           +7.6       0         0      31,547
+25   427171b   routed repair        +9.4       0           +10.0      0         0      n/a
 ===  ========  ===================  =========  ==========  =========  ========  =====  =========
 
 Run 1 used the parent of 51b3e7a with the same flow. Records: run 1 (first placement), run 2 (credit and status paths), run 4
@@ -153,3 +154,10 @@ clean (its timing is the global-route stage's). Runs 24d, 24e and 24g used
 ``CLOCK_TREE=trunk``, 24e the
 delay-cell chains of commit 9359949 (``BALANCE_CELLS=delay``) on commit
 40e67db's other scripts.
+Record 25 (runs/25_trunk_run.rst): run 25, ``make signoff RECORD=1`` from
+a clean clone of commit 427171b, the first run of the trunk as the
+default tree from the RTL; its figures are the repair stage's second
+round, and the run was still in the last-violation stage when its
+session ended, so it has no sign-off figures. The record gives the
+detailed-routed tree (369.0 ps mean insertion, 3,434 clock buffers,
+4,814 hold cells) and the trunk's slew on the extracted wires.

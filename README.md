@@ -38,20 +38,33 @@ release 1.3's commit, main has changed the scan-mode constraints (every
 register is now clocked in scan mode in the flow's own sessions, checked
 by `make clock-coverage`), gives each hold cell at the global-route stage
 the smallest delay cell that keeps the margin (record
-runs/24_hold_recovery.rst: on run 21's tree the stage ends at 11,028 um2
-against 11,275), and carries two trials that are not the default: the
-trunk of trial T5 (`CLOCK_TREE=trunk`, runs/T5_trunk_tree.rst), which
-with the recovery ends the global-route stage at 10,752 to 10,790 um2
-and routes clean since its rule doubles the spacing only, and leaf balance chains of delay
-cells (`BALANCE_CELLS=delay`). Run 24c, main's default flow of commit
-40e67db from run 21's placed database, reached a routed and filled base
-of 11,099 um2 (run 21: 11,309) and 184.21 mW, setup +5.61 ps and hold
-+5.41 ps; its sign-off run (commit 40e67db) ends SIGNOFF FAIL, 27 passed
-with the lock, failed on one register's clock-pin slew (66.9 ps against
-60), goals open. No run of main's flow has passed
-sign-off yet, so release 1.3's figures below (run 21, commit 02398d0) are the
-signed-off state, and `make signoff` on main is expected to end with the
-release bars failing on the two pending goals.
+runs/24_hold_recovery.rst), builds the trunk of trial T5 as its default
+clock tree (commit 427171b; `CLOCK_TREE=builder` keeps release 1.3's
+tree), and gives the last-violation stage a clock-path slew step on the
+extracted wires, for the clock-pin slew on which run 24c failed
+sign-off. Run 25 (record runs/25_trunk_run.rst) is `make signoff
+RECORD=1` from a clean clone of commit 427171b with the locked set beside
+it. It routed the trunk from the RTL with no violation and went through
+the repair stage's two rounds and the port-clock stage, and was in the
+last-violation stage 5 hours 34 minutes after its start (on a machine
+slower than run 21's) when its session ended, so it has no sign-off figures. On its
+detailed-routed database the registers sit 369.0 ps from the clock port
+on average at the slow corner (run 21: 462.7 ps; target at most 350),
+behind 3,434 clock buffers (3,391; at most 2,000) and 4,814 hold cells
+(8,839; at most 3,000). Its extracted trunk reads 65 to 92 ps of slew on
+the root and first-level wires, since the trunk was derived for
+double-width wires and its rule now doubles the spacing only, and the
+new slew step left eight clock gate outputs whose leaves read up to
+62.6 ps at the slow corner.
+
+Run 24c, the builder's tree with the hold cell recovery (commit 40e67db,
+from run 21's placed database), reached a routed and filled base of
+11,099 um2 and 184.21 mW, setup +5.61 ps and hold +5.41 ps; its sign-off
+run ends SIGNOFF FAIL, 27 passed with the lock, failed on one register's
+clock-pin slew (66.9 ps against 60), goals open. No run of main's flow
+has passed sign-off yet, so release 1.3's figures below (run 21, commit
+02398d0) are the signed-off state, and `make signoff` on main is
+expected to end with the release bars failing on the two pending goals.
 
 Release 1.3's first base (runs 19 and 19e, commit 847b644) was signed off
 from run 15's repair stage, taken over by signature, not from a clean
@@ -246,29 +259,59 @@ Closed since release 1.3 (main, not yet in a whole `make signoff`):
   (trial T5f, run 24d); the rule now doubles the spacing only (commit
   c05ad0b), and run 24g's detailed route of the trunk ended with no
   violation (10,790 um2 and 4,830 hold cells at global route, balance
-  target 405.6 ps); it has not been through the routed stages
+  target 405.6 ps); run 25's detailed route of the same trunk, from the
+  RTL, ended with no violation too, and its repair stage's two rounds
+  routed clean
+- the trunk is the default tree (commit 427171b): on run 25's
+  detailed-routed database the project's clock-tree report reads the
+  registers 369.0 ps from the port on average at the slow corner (run
+  21: 462.7 ps), 8 to 13 stages (14 to 22), and the hold census counts
+  4,814 hold cells of 383.6 um2 (run 21's final database: 8,839 and
+  901.6 um2)
 
 Open (signoff/pending holds the two release 2.0 goals):
 
 - `power_mw` 184.3 against at most 182.0 and `cell_area_um2` 11,309
   against at most 10,900 (run 21; run 23 the same; run 24c 184.21 mW and
   11,099 um2, not signed off)
-- release 2.0's clock targets (insertion at most 350 ps, at most 2,000
-  clock buffers, at most 3,000 hold cells, clock power 20% under
-  11.48 mW): the trunk met setup and hold at global route with 4,498 hold
-  cells and the recovery (run 24d), but keeps about 2,600 leaf balance
-  buffers and a 371 ps balance target (406 ps with the spacing-only
-  rule), has not been through the routed stages and is not signed off; the default flow keeps the builder's tree. Delay-cell
-  balance chains (run 24e) saved 165 of 2,603 balance cells, since most
-  chains are one or two stages
+- release 2.0's clock targets, measured on run 25's detailed-routed
+  trunk (record 25) before the repairs on the routed database: insertion
+  369.0 ps against at most 350 ps, 3,434 clock buffers against at most
+  2,000 (2,519 of them the leaf balance's BUFx2 stages, which pad the
+  leaves to the 405.6 ps target of the slowest), 4,814 hold cells against
+  at most 3,000 (767 of the functional endpoints that need them are input
+  registers whose input delay is set against the clock port), and clock
+  power not yet measured by sign-off on the trunk (target 20% under run
+  21's 11.48 mW). Attempts so far: trial T4's region tree, the trunk
+  (T5, runs 24d and 24g, run 25), delay-cell balance chains (run 24e,
+  165 of 2,603 balance cells saved) and the hold cell recovery (record
+  24); the port registers' worst arrival on the trunk, 43.4 ps after the
+  mean of 44.4 allowed, leaves little room to shorten the balance
+- the trunk's slew on the extracted wires (record 25): the trunk was
+  derived for double-width wires, and with the spacing-only rule its
+  root and first-level wires of 117 to 127 um read 65 to 92 ps at the
+  slow corner in run 25, and taps that drive clock gate copies 30 to 52
+  um away up to 98.6 ps. The port-clock stage gave 13 trunk nets one
+  repeater each, so the levels' branches no longer match. The fix that
+  review row CR-3 names, a repeater on every wire of a level alike, built
+  at the tree stage, and a leaf driver between a tap and far gate copies,
+  are not built
 - the ECO revisions have not run on a base with the hold recovery
 - run 24c fails sign-off's clocks check and the project's clock-slew
   script: the port-clock stage found no leaf within 25 um for the port
   register `u_intake.line_data[341]`, which stayed behind `wire9050` at
   the end of a 66.6 um wire (69.6 ps at the slow corner, 66.9 ps in
-  sign-off at the typical corner); run 21 had moved it onto a nearby leaf
-- no whole `make signoff` has run on main since release 1.3; it now runs
-  the release bars, which fail while the two goals are pending
+  sign-off at the typical corner); run 21 had moved it onto a nearby leaf.
+  Commit 427171b adds a clock-path slew step to the last-violation stage
+  on the extracted wires (repeaters for far loads, drivers a size up);
+  in run 25 it mended 5 of 13 nets and left 8 clock gate outputs, already
+  the largest gate, whose near leaves read 50.2 to 62.6 ps at the slow
+  corner (the project's script's limit is 60 ps)
+- no whole `make signoff` has ended on main since release 1.3: run 25
+  (commit 427171b) ended with its session in the last-violation stage,
+  and on its machine the flow took 5 hours 25 minutes to reach that
+  stage; `make signoff` now runs the release bars, which fail while the
+  two goals are pending
 - the lock check was not applicable in run 21's sign-off runs (no locked
   set beside the clean clone); it passed in runs 20 and 23
 - a stream of whole pages keeps the page period only at short read
@@ -292,14 +335,14 @@ four-state reset check, and the scan shift simulation.
 | `make model` | the Murphi models (needs the Debian package rumur) |
 | `make model-test` | the reference model's self-test |
 | `make fourstate` | four-state reset simulation in Icarus |
-| `make signoff` | the whole flow to the routed base, then the base's fill, views, timing reports, sign-off run, release bars and project checks beside both ECOs with their sign-off runs and release bars, then the eco2 hand-off; 4 hours 44 minutes from a clean checkout (run 21; `RECORD=1` writes runs/signoff.csv). Two at once do not fit in 47 GB of memory |
+| `make signoff` | the whole flow to the routed base, then the base's fill, views, timing reports, sign-off run, release bars and project checks beside both ECOs with their sign-off runs and release bars, then the eco2 hand-off; 4 hours 44 minutes from a clean checkout (run 21; run 25, on a slower machine, had not ended after 5 hours 34 minutes; `RECORD=1` writes runs/signoff.csv). Two at once do not fit in 47 GB of memory |
 | `make handoff` | the base's hand-off views and reports in build/handoff/base |
 | `make handoff-excerpts HANDOFF_DIR=... EXCERPT_OUT=...` | each clock's worst setup and hold paths from a hand-off's reports, the IR report's head and the file sizes, for runs/ |
 | `make eco-signoff` | ECO 1 on the routed base and ECO 2 on eco1's routed database (started as soon as that is written), each patched, routed, filled, reported against the cell limits, signed off with its own configuration and checked by the scan shift and four-state simulations (`RECORD=1` records each under its name; `ECO_BASE=` names another build of the base) |
 | `make eco-handoff` | the eco2 hand-off in build/handoff/eco2 |
 | `make clock-coverage` | a clock arrival at every register and macro clock pin of the final layout, in both modes at both corners (`make clock-coverage-fails` shows it reject `scan_en` held at 1 on the port) |
 | `make ... BALANCE_CELLS=delay` | leaf balance chains of HB4xp67 delay cells with a BUFx2 at the pin, in place of BUFx2 chains; a trial |
-| `make ... CLOCK_TREE=trunk` | the stages from the clock tree on with the trunk of trial T5 (flow/clock_trunk.tcl) and chains regrouped by clock leaf, in place of the builder's tree; a trial, not signed off |
+| `make ... CLOCK_TREE=builder` | the stages from the clock tree on with OpenROAD's builder, release 1.3's tree, in place of the default trunk (flow/clock_trunk.tcl, with chains regrouped by clock leaf) |
 | `make clock-tree-report` | the clock-tree report of the final layout at both corners (`make clock-tree-report-fails` shows it stop on a design without a tree) |
 | `make reports` | timing reports of the final layout for each mode and corner (build/wbp/reports) |
 | `make eco-bench VARIANT=eco1` | the whole bench on a variant (eco1, or eco2 with both ECOs) |
