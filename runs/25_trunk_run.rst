@@ -50,8 +50,9 @@ time       step
            hold repair and incremental route running
 =========  ============================================================
 
-The run was still in the last-violation stage when the session that
-started it had to end, and it ends with the session: the base was not
+The run was stopped at 03:46, in the last-violation stage's incremental
+route, to free the machine for the CI check before its session's end,
+which the run could not have outlived: the base was not
 filled, no sign-off run started, and the ECO chain, which starts after
 the last-violation stage, did not start. The machine of this run (15
 cores of a 2.0 GHz Xeon) was slower than run 21's: run 21 went from an

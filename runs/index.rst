@@ -157,7 +157,7 @@ delay-cell chains of commit 9359949 (``BALANCE_CELLS=delay``) on commit
 Record 25 (runs/25_trunk_run.rst): run 25, ``make signoff RECORD=1`` from
 a clean clone of commit 427171b, the first run of the trunk as the
 default tree from the RTL; its figures are the repair stage's second
-round, and the run was still in the last-violation stage when its
-session ended, so it has no sign-off figures. The record gives the
+round, and the run was stopped in the last-violation stage at its
+session's end, so it has no sign-off figures. The record gives the
 detailed-routed tree (369.0 ps mean insertion, 3,434 clock buffers,
 4,814 hold cells) and the trunk's slew on the extracted wires.

@@ -47,7 +47,7 @@ RECORD=1` from a clean clone of commit 427171b with the locked set beside
 it. It routed the trunk from the RTL with no violation and went through
 the repair stage's two rounds and the port-clock stage, and was in the
 last-violation stage 5 hours 34 minutes after its start (on a machine
-slower than run 21's) when its session ended, so it has no sign-off figures. On its
+slower than run 21's) when it was stopped at its session's end, so it has no sign-off figures. On its
 detailed-routed database the registers sit 369.0 ps from the clock port
 on average at the slow corner (run 21: 462.7 ps; target at most 350),
 behind 3,434 clock buffers (3,391; at most 2,000) and 4,814 hold cells
@@ -308,7 +308,7 @@ Open (signoff/pending holds the two release 2.0 goals):
   the largest gate, whose near leaves read 50.2 to 62.6 ps at the slow
   corner (the project's script's limit is 60 ps)
 - no whole `make signoff` has ended on main since release 1.3: run 25
-  (commit 427171b) ended with its session in the last-violation stage,
+  (commit 427171b) was stopped at its session's end in the last-violation stage,
   and on its machine the flow took 5 hours 25 minutes to reach that
   stage; `make signoff` now runs the release bars, which fail while the
   two goals are pending
