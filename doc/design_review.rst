@@ -415,8 +415,8 @@ design as it stands.
      - bench run late on variant eco1 with a probe on ``forward_select``,
        ``forward``, ``store_rd_req`` and ``store_rd_ack``. Nothing is seen
        at the ports.
-     - closed. ``forward_select`` is ``forward`` & |(``forward_head`` &
-       ``fetch_step``), a NOR2 with the output of ``forward`` in the
+     - closed. ``forward_select`` is
+       ``forward & |(forward_head & fetch_step)``, a NOR2 with the output of ``forward`` in the
        netlist. The probe counts no cycle with ``forward_select`` high and
        ``forward`` clear while a store read is pending (2 cycles on the RTL
        before the fix).
