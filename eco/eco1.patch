@@ -105,25 +105,33 @@ diff -ruN a/rtl/wbp_directory.sv b/rtl/wbp_directory.sv
  
    input  logic [7:0]  member,
    input  logic [63:0] older,
-@@ -40,6 +43,7 @@
+@@ -40,6 +43,8 @@
    dir_op_t     op1;
    logic [7:0]  addr1;
    dir_op_t     op2;
 +  dir_op_t     op2_seen;
++  logic        line_dropped;
    logic [7:0]  addr2;
    logic [63:0] word2;
    logic [7:0]  hit2;
-@@ -90,6 +94,9 @@
+@@ -90,6 +95,16 @@
      end
    end
  
-+  // a forwarded line leaves its field as the merge cleared it
-+  assign op2_seen = dir_op_t'({op2[1], op2[0] & line_kept});
++  // A forwarded line leaves the store from its place, so its directory
++  // write is dropped (line_kept clear). The dropped write clears the ACTIVE
++  // page's fields of its line in the word instead, as a merge clear does, so
++  // that an older copy of the line written into a slot of the page after the
++  // merge read the word goes as well, and the slots' counts fall with it. Its
++  // response registers load as a merge's do, unread, since dir_rsp_valid
++  // stays low for it.
++  assign line_dropped = op2[0] & ~line_kept;
++  assign op2_seen = dir_op_t'({op2[1] | line_dropped, op2[0] & line_kept});
 +
    // line write and merge clear
    logic [63:0] member_mask;
    logic [63:0] line_word;
-@@ -103,8 +110,8 @@
+@@ -103,8 +118,8 @@
        member_mask[8*s +: 8] = {8{mask2[s]}};
        line_word[8*s +: 8] = place_slot == 3'(s) ? {1'b1, place_index, 1'b0} : word2[8*s +: 8];
      end
@@ -134,7 +142,7 @@ diff -ruN a/rtl/wbp_directory.sv b/rtl/wbp_directory.sv
    end
  
    always_comb begin
-@@ -168,6 +175,9 @@
+@@ -168,6 +183,9 @@
      end
    end
  
@@ -144,12 +152,12 @@ diff -ruN a/rtl/wbp_directory.sv b/rtl/wbp_directory.sv
    // a write in the cycle after a read replaces that read's word
    logic [63:0] word1;
    logic [7:0]  hit1;
-@@ -215,14 +225,14 @@
+@@ -215,14 +233,14 @@
        count_inc <= 1'b0;
        clear_slots <= '0;
      end else begin
 -      dir_rsp_valid <= op2 == OP_MERGE;
-+      dir_rsp_valid <= op2_seen == OP_MERGE;
++      dir_rsp_valid <= op2_seen == OP_MERGE & ~line_dropped;
        count_inc <= write_line & ~word2[8*place_slot + 7];
 -      clear_slots <= op2 == OP_MERGE ? hit2 : '0;
 +      clear_slots <= op2_seen == OP_MERGE ? hit2 : '0;
@@ -261,7 +269,7 @@ diff -ruN a/rtl/wbp_merge.sv b/rtl/wbp_merge.sv
 +  // (codeword_found) and has not yet fetched the line's entry. The lane then
 +  // fetches that entry from the store at the line's place. Any other late line
 +  // stays late, so the intake waits at most for the rest of one codeword,
-+  // apart from a cw_ready stall. The decision falls in the cycle after the
++  // unless the output is held. The decision falls in the cycle after the
 +  // placement (bound_placed), and forward_head already acts in that cycle on a
 +  // guess from the placement cycle (line_deciding), which bound_placed
 +  // confirms. The terms follow the netlist change term for term, so that the
@@ -339,7 +347,15 @@ diff -ruN a/rtl/wbp_slot_tracker.sv b/rtl/wbp_slot_tracker.sv
 diff -ruN a/tb/wbp_tb.sv b/tb/wbp_tb.sv
 --- a/tb/wbp_tb.sv
 +++ b/tb/wbp_tb.sv
-@@ -237,6 +237,7 @@
+@@ -214,6 +214,7 @@
+   int rb_gap_most = 1;
+   int cw_stall = 0;
+   bit read_in_order = 0;
++  int held_codeword = -1;
+ 
+   typedef enum {CREDITS_AMPLE, CREDITS_TRICKLE, CREDITS_HELD} credit_mode_t;
+   credit_mode_t credit_mode = CREDITS_AMPLE;
+@@ -237,6 +238,7 @@
    request_t request_log [$];
  
    longint chain_low = 0;
@@ -347,7 +363,7 @@ diff -ruN a/tb/wbp_tb.sv b/tb/wbp_tb.sv
    longint page_ends [$];
    longint writebacks_ended = 0;
    longint lines_accepted = 0;
-@@ -365,8 +366,11 @@
+@@ -365,8 +367,11 @@
        rq_ready <= $urandom_range(99) >= rq_stall;
  
        if (rb_valid && rb_ready) begin
@@ -359,7 +375,30 @@ diff -ruN a/tb/wbp_tb.sv b/tb/wbp_tb.sv
            read_beat = 0;
            read_position++;
          end
-@@ -484,40 +488,76 @@
+@@ -383,7 +388,7 @@
+         rb_valid <= 0;
+         if (read_gap > 0) begin
+           read_gap--;
+-        end else if (reads.size() > 0 && cycle + 1 >= reads[0].due) begin
++        end else if (reads.size() > 0 && cycle + 1 >= reads[0].due && !(read_started && read_order[read_position] == held_codeword)) begin
+           if (!read_started) begin
+             for (int c = 0; c < 16; c++)
+               read_order[c] = c;
+@@ -393,6 +398,13 @@
+               read_order[c] = read_order[swap];
+               read_order[swap] = other;
+             end
++
++            // a held codeword goes last and waits there until released
++            for (int c = 0; c < 15; c++)
++              if (read_order[c] == held_codeword) begin
++                read_order[c] = read_order[c + 1];
++                read_order[c + 1] = held_codeword;
++              end
+             read_started = 1;
+           end
+           address = {reads[0].page, 4'(read_order[read_position]), 4'(read_beat / 2)};
+@@ -484,40 +496,76 @@
      return "no bound";
    endfunction
  
@@ -444,7 +483,15 @@ diff -ruN a/tb/wbp_tb.sv b/tb/wbp_tb.sv
    function automatic void resolve_line(writeback w, int offset, logic [511:0] line, longint offered);
      logic [39:0] address;
      logic [511:0] read_copy;
-@@ -564,9 +604,16 @@
+@@ -526,6 +574,7 @@
+     int chosen;
+     address = {w.page, offset[7:0]};
+     w.offered_at[offset] = offered;
++    w.carried_data[offset] = line;
+     if (offered - 1 < w.cut_high[offset])
+       w.cut_high[offset] = offered - 1;
+     count = pending.exists(address) ? pending[address].size() : 0;
+@@ -564,9 +613,16 @@
                         pending[address][chosen + 1].accepted));
        total_late++;
        w.left_at[offset] = pending[address][chosen + 1].accepted;
@@ -463,7 +510,7 @@ diff -ruN a/tb/wbp_tb.sv b/tb/wbp_tb.sv
      for (int j = 0; j <= chosen; j++) begin
        void'(pending[address].pop_front());
        pending_lines--;
-@@ -608,6 +655,8 @@
+@@ -608,6 +664,8 @@
      chain_low = w.last_low + 2;
      if (requested.size() > 0 && requested[0].cut_low[0] < chain_low)
        requested[0].cut_low[0] = chain_low;
@@ -472,7 +519,7 @@ diff -ruN a/tb/wbp_tb.sv b/tb/wbp_tb.sv
    endfunction
  
    function automatic void codeword_done(writeback w);
-@@ -618,6 +667,8 @@
+@@ -618,6 +676,8 @@
      int parity_bytes = 48;
      int lines = 16;
      k = w.codewords;
@@ -481,7 +528,7 @@ diff -ruN a/tb/wbp_tb.sv b/tb/wbp_tb.sv
      for (int b = 0; b < 64; b++)
        message[128*b +: 128] = beats[b];
      parity = {beats[66], beats[65], beats[64]};
-@@ -659,6 +710,7 @@
+@@ -659,6 +719,7 @@
      requested.delete();
      issue = null;
      chain_low = 0;
@@ -489,7 +536,7 @@ diff -ruN a/tb/wbp_tb.sv b/tb/wbp_tb.sv
      writebacks_ended = 0;
      lines_accepted = 0;
      requests_since_reset = 0;
-@@ -827,6 +879,7 @@
+@@ -827,6 +888,7 @@
        w.accepted = cycle;
        w.due = cycle + read_latency;
        w.cut_low[0] = cycle + 1 > chain_low ? cycle + 1 : chain_low;
@@ -497,7 +544,7 @@ diff -ruN a/tb/wbp_tb.sv b/tb/wbp_tb.sv
        for (int o = 0; o < 256; o++)
          w.read_copy[o] = flash.exists({w.page, 8'(o)}) ? flash[{w.page, 8'(o)}] : 0;
        requested.push_back(w);
-@@ -1500,6 +1553,149 @@
+@@ -1500,6 +1562,260 @@
      drain("late hold");
    endtask
  
@@ -644,10 +691,121 @@ diff -ruN a/tb/wbp_tb.sv b/tb/wbp_tb.sv
 +    quiet_partners(24);
 +  endtask
 +
++  // A copy of line 0xCB of the ACTIVE page is left late while the read path
++  // holds codeword 12 back, and a newer copy is forwarded once the codeword
++  // is present, into the same slot or, with the slot filled up to the late
++  // copy, into a new slot of the page. The write-back carries the newer copy
++  // and leaves no late line, and the page's next write-back must carry it
++  // again. The filling lines lie in codewords 14 and 15, which the merge
++  // cannot read before lane 0 has taken codeword 12.
++  task automatic forward_over_late(bit new_slot);
++    logic [31:0] page;
++    logic [39:0] address;
++    logic [31:0] value;
++    logic [31:0] rewrites_before;
++    logic [31:0] rewrites_after;
++    int unsigned late_serial;
++    int unsigned newer_serial;
++    int slots_before;
++    writeback w;
++    writeback next;
++    string where;
++    where = new_slot ? "forward over a late copy, new slot" : "forward over a late copy";
++    quiet_partners(20);
++    read_in_order = 1;
++    apb_write(IDLE_LIMIT, 0);
++
++    // sticky bit of the write-backs so far, then cleared
++    apb_read(STATUS, value);
++    if ((flagged_low > 0 && !value[1]) || (flagged_high == 0 && value[1]))
++      fail($sformatf("%s: STATUS rewrite bit is %b, the write-backs since the last clear allow %0d to %0d flagged", where, value[1], flagged_low, flagged_high));
++    clear_errors();
++    apb_read(REWRITES, rewrites_before);
++
++    page = new_page(new_slot ? 15 : 14);
++    address = {page, 8'hCB};
++    send_lines(page, 8'h05, 10, 23);
++    wait_lines_taken(where);
++    held_codeword = 12;
++    apb_write(CTRL, FLUSH);
++    wait_request_of(page, w, where);
++
++    // next slot of the page, 63 lines
++    if (new_slot) begin
++      for (int i = 0; i < 63; i++)
++        send_line(page, 8'hE0 + i % 32);
++      wait_lines_taken(where);
++    end
++
++    // late copy, with lane 0 waiting for codeword 12
++    while (w.codewords < 12)
++      @(posedge clk);
++    send_line(page, 8'hCB);
++    late_serial = next_serial - 1;
++    wait_lines_taken(where);
++    if (new_slot) begin
++      apb_read(STATUS, value);
++      slots_before = $countones(value[15:8]);
++    end
++    held_codeword = -1;
++
++    // The newer copy is offered 14 cycles after the codeword's last beat,
++    // since the forward window opens at most 16 cycles after it and lane 0
++    // reaches line 11 some 80 cycles later.
++    while (w.read_done[12] < 0)
++      @(posedge clk);
++    while (cycle < w.read_done[12] + 14)
++      @(posedge clk);
++    send_line(page, 8'hCB);
++    newer_serial = next_serial - 1;
++    wait_lines_taken(where);
++    if (new_slot) begin
++      apb_read(STATUS, value);
++      if ($countones(value[15:8]) != slots_before + 1)
++        fail($sformatf("%s: page %h had %0d slots in use after its late copy of line %h and %0d after the newer one at cycle %0d, one more expected",
++                       where, page, slots_before, address, $countones(value[15:8]), accepted_of[newer_serial]));
++    end
++    wait_sent(w, where);
++    wait_cycles(20);
++    apb_read(REWRITES, rewrites_after);
++    apb_read(STATUS, value);
++
++    // the write-back carries the newer copy and flags nothing
++    if (w.taken_at[8'hCB] != accepted_of[newer_serial]) begin
++      fail($sformatf("%s: write-back %0d of page %h did not forward the copy of line %h accepted at cycle %0d, %0d cycles after the last read-back beat of codeword 12 (late copy accepted at cycle %0d)",
++                     where, w.number, page, address, accepted_of[newer_serial], accepted_of[newer_serial] - w.read_done[12], accepted_of[late_serial]));
++    end else begin
++      if (rewrites_after != rewrites_before)
++        fail($sformatf("%s: REWRITES went from %0d to %0d over write-back %0d of page %h, which carried the newest copy of line %h (accepted at cycle %0d, late copy at %0d)",
++                       where, rewrites_before, rewrites_after, w.number, page, address, accepted_of[newer_serial], accepted_of[late_serial]));
++      if (value[1])
++        fail($sformatf("%s: STATUS rewrite bit set after write-back %0d of page %h, which carried the newest copy of line %h (accepted at cycle %0d, late copy at %0d)",
++                       where, w.number, page, address, accepted_of[newer_serial], accepted_of[late_serial]));
++      if (value[15:8] != 0 && pending_lines == 0)
++        fail($sformatf("%s: STATUS shows slots %b in use after write-back %0d of page %h, which carried the newest copy of line %h (accepted at cycle %0d) and left no line",
++                       where, value[15:8], w.number, page, address, accepted_of[newer_serial]));
++    end
++
++    // the next write-back carries the newer copy again
++    send_line(page, 8'h05);
++    wait_lines_taken(where);
++    apb_write(CTRL, FLUSH);
++    wait_request_of(page, next, where);
++    wait_sent(next, where);
++    if (next.carried_data[8'hCB] != line_data(address, newer_serial))
++      fail($sformatf("%s: write-back %0d of page %h carries %s at offset cb, first offered at cycle %0d, not the newest copy accepted at cycle %0d",
++                     where, next.number, page,
++                     next.carried_data[8'hCB] == line_data(address, late_serial) ? $sformatf("the older copy accepted at cycle %0d", accepted_of[late_serial]) : "data of neither copy",
++                     next.offered_at[8'hCB], accepted_of[newer_serial]));
++    drain(where);
++    read_in_order = 0;
++    quiet_partners(24);
++  endtask
++
    task automatic run_late();
      logic [31:0] page;
      logic [31:0] other;
-@@ -1509,7 +1705,7 @@
+@@ -1509,7 +1825,7 @@
      logic [31:0] value;
      logic [31:0] status;
      int last_read;
@@ -656,22 +814,25 @@ diff -ruN a/tb/wbp_tb.sv b/tb/wbp_tb.sv
      quiet_partners(24);
      rb_stall = 15;
      rb_gap_most = 3;
-@@ -1549,6 +1745,8 @@
+@@ -1549,6 +1865,10 @@
      rb_stall = 0;
      sweep_reads(last_read);
      hold_at_last_read(last_read);
 +    sweep_forward(0);
 +    sweep_forward(1);
++    forward_over_late(0);
++    forward_over_late(1);
      final_checks("late");
  
      // clearing the sticky bits leaves the counter
 diff -ruN a/tb/wbp_tb_pkg.sv b/tb/wbp_tb_pkg.sv
 --- a/tb/wbp_tb_pkg.sv
 +++ b/tb/wbp_tb_pkg.sv
-@@ -128,6 +128,10 @@
+@@ -128,6 +128,11 @@
      longint taken_at [256];
      longint left_at [256];
      longint offered_at [256];
++    logic [511:0] carried_data [256];
 +    longint read_low;
 +    longint first_beat;
 +    longint read_done [16];
@@ -679,7 +840,7 @@ diff -ruN a/tb/wbp_tb_pkg.sv b/tb/wbp_tb_pkg.sv
      longint last_low;
      longint last_high;
      int codewords;
-@@ -139,6 +143,9 @@
+@@ -139,6 +144,9 @@
        this.issued = issued;
        accepted = -1;
        due = -1;
@@ -689,7 +850,7 @@ diff -ruN a/tb/wbp_tb_pkg.sv b/tb/wbp_tb_pkg.sv
        last_low = 0;
        last_high = 0;
        codewords = 0;
-@@ -151,6 +158,8 @@
+@@ -151,6 +159,8 @@
          left_at[o] = -1;
          offered_at[o] = -1;
        end

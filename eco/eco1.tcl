@@ -407,4 +407,15 @@ set op2 [register u_directory.op2 0]
 gate op2_n_0 OR2x2 A [base [q_net $op2]] B [new line_kept_n]
 cut_output $op2 [new op2_n_0]
 
+# the dropped write clears the active page's fields of the line instead: op2[1] reads 1 for it,
+# as for a merge clear, and dir_rsp_valid is held low
+set line_kept [gate line_kept INVx1 A [new line_kept_n]]
+set not_dropped [gate not_dropped OR2x2 A [base [q_net $op2]] B $line_kept]
+set op2_merge [register u_directory.op2 1]
+gate op2_n_1 AND2x2 A [base [q_net $op2_merge]] B $not_dropped
+cut_output $op2_merge [new op2_n_1]
+set response_valid [register u_directory.dir_rsp_valid]
+gate response_valid_next AND2x2 A [base [d_net $response_valid]] B $not_dropped
+lappend eco_sinks [list pin [$response_valid getName] D [new response_valid_next] [base [d_net $response_valid]]]
+
 puts "eco1: [llength $eco_cells] gates and [llength $eco_flops] flops to add, [llength $eco_nets] new nets, [llength $eco_sinks] pins and nets rewired"
