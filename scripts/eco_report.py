@@ -92,10 +92,11 @@ def main():
         print(f"{'resized' if name in resized else 'moved'} {name} {old_master} {place(old_location, dbu)}"
               f" -> {master} {place(location, dbu)}")
 
-    # the names that the sign-off configuration's [frozen] table lets change: start cells removed
-    # or moved, and the new flops, which join the clock tree
+    # the names that the sign-off configuration's [frozen] table lets change: the start gates that
+    # the patch removed, and the new flops, which join the clock tree. A moved start cell is not
+    # listed, so that the check judges it.
     flops = [name for name in added if after[name][0].startswith(("SDF", "DFF"))]
-    listed = sorted(set(removed) | set(moved) | set(flops))
+    listed = sorted(set(removed) | set(flops))
     patterns = [name.replace("\\", "") for name in listed]
     print(f"eco_report: {len(patterns)} names for the [frozen] except list")
     if options.frozen:
