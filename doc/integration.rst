@@ -42,6 +42,11 @@ The read path must:
   cycles,
 * hold a beat while ``rb_ready`` is low, for any number of cycles.
 
+The block has at most six pages requested and not yet merged, and a page
+counts as merged when its write-back ends. Up to seven requested pages can
+therefore be in the read path at once, the oldest with part of its
+read-back still to come.
+
 The block never requests a page while an earlier write-back of it has a
 codeword not yet accepted on ``cw_``. Read-after-write therefore only
 concerns codewords that the channel has accepted but the die has not yet
@@ -52,10 +57,11 @@ APB side
 
 ``pclk`` must run whenever the core leaves reset, because the core stays
 not ready until the APB side has sent it the whole configuration again.
-After an APB reset alone the core keeps its last configuration while the
-registers return to their defaults, so the firmware writes ``IDLE_LIMIT``
-again after every APB reset. Each reset must be held low for at least 40
-ns.
+``pclk`` may stop while the core is ready, and the core then keeps its
+configuration and goes on with its traffic. After an APB reset alone the
+core keeps its last configuration while the registers return to their
+defaults, so the firmware writes ``IDLE_LIMIT`` again after every APB
+reset. Each reset must be held low for at least 40 ns.
 
 Clocks and resets
 -----------------

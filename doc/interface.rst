@@ -260,21 +260,29 @@ A page closes in any of these cases:
 A page's newest slot takes its lines while it is OPEN and has room. A line
 whose page has no such slot takes a FREE slot, which becomes the page's
 newest. A slot opened while the page's write-back is queued, or active
-before the merge's last directory read, joins that write-back. The idle
-count of a slot restarts with every line of its page and whenever the slot
-becomes OPEN, and the page closes within four cycles of the count reaching
-``IDLE_LIMIT``.
+before the merge's last directory read, joins that write-back. Such a slot
+is OPEN and takes lines like any other. The idle count of a slot restarts
+with every line of its page and whenever the slot becomes OPEN, and the
+page closes within four cycles of the count reaching ``IDLE_LIMIT``. On an
+otherwise idle block, the page is then offered on ``rq_`` within 32 cycles
+of its count reaching the limit. No slot of a page whose write-back is
+queued or active is closed by ``IDLE_LIMIT`` before that write-back ends.
 
 Read request and read-back
 --------------------------
 
-Queued pages are requested on ``rq_`` in the order chosen by the
-write-back scheduler, which takes the die queue heads round-robin. At most
-six pages are requested and not yet merged at any time, the page being
-merged included. Pages are merged and sent on ``cw_`` in the order of
-their requests. A page is never requested while an earlier write-back of
-the same page has a codeword whose last beat has not yet been accepted on
-``cw_``.
+Each die queues up to two closed pages, and a queue entry frees when its
+page's request is offered on ``rq_``. Queued pages are requested in any
+order among dies, and the pages of one die in the order in which they were
+queued. Pages that close in the same cycle are queued in any order.
+
+At most six pages are requested and not yet merged at any time, the page
+being merged included. A page counts as merged when its write-back ends,
+so up to seven requested pages can be in the read path at once, the oldest
+with part of its read-back still to come. Pages are merged and sent on
+``cw_`` in the order of their requests. A page is never requested while an
+earlier write-back of the same page has a codeword whose last beat has not
+yet been accepted on ``cw_``.
 
 The read path returns whole pages in request order, each as its 16
 codewords in any order among themselves, each codeword once. A codeword is
@@ -443,11 +451,15 @@ FLUSH, is not closed by it, so a second FLUSH after that write-back has
 ended (``PAGES_WRITTEN`` has advanced) is needed to send every line
 accepted before the first. Writing both bits performs both commands.
 
-An access to ``ID`` completes without wait states. Every other access is a
-handshake with the core. A write is complete when the core has taken it,
-and a read when the core has sampled the register. It completes with
-``pready`` within twelve ``pclk`` cycles of its setup phase. A FLUSH takes
-effect in the core between the setup phase and the completing cycle.
+A read of ``ID``, an address error and a write to a read-only register
+complete without wait states. Every other access is a handshake with the
+core. A write is complete when the core has taken it, and a read when the
+core has sampled the register. It completes with ``pready`` within twelve
+``pclk`` cycles of its setup phase. A FLUSH takes effect in the core
+between the setup phase and the completing cycle. A read of ``STATUS`` or
+of a counter returns the values of one ``clk`` cycle between its setup
+phase and its completion, and a line accepted in cycle *t* is counted in
+``LINES_ACCEPTED`` from cycle *t* + 2.
 
 An access ends with ``pslverr`` high in these cases:
 
@@ -455,13 +467,18 @@ An access ends with ``pslverr`` high in these cases:
   included),
 * a write to ``ID``, ``STATUS``, ``PAGES_WRITTEN``, ``LINES_ACCEPTED`` or
   ``REWRITES``,
-* the core is in reset, or has not yet received its configuration again
-  after a core reset, at any time between the setup phase and the
-  completion of a handshake,
-* the access was in progress when the APB reset began.
+* ``rst_n`` is low at the setup phase of a handshake,
+* a core reset cuts a handshake before the core has acted on it,
+* an APB reset cuts the access.
 
-Address errors, like ``ID``, complete without wait states. A write that
-ends with an error does not change ``IDLE_LIMIT``.
+A handshake that the core acted on before a core reset completes without
+error, and so does a handshake whose setup phase comes after ``rst_n``
+rises, which waits for the configuration reload. The APB side sees the
+core reset through two flip-flops, so within three ``pclk`` cycles of an
+edge of ``rst_n`` either outcome can occur. An access cut by an APB reset
+may already have been carried out by the core (its ``IDLE_LIMIT`` value,
+FLUSH or CLEAR_ERRORS). A write that ends with an error leaves the
+``IDLE_LIMIT`` register unchanged.
 
 Resets
 ------
@@ -504,14 +521,14 @@ completes without error before then returns bit 2 set.
 APB reset
 ~~~~~~~~~
 
-An APB reset returns every APB register to its reset value and drops a
-handshake in flight. The core goes on with its traffic unchanged and keeps
-the configuration it last received until the next write or the reload
-after a core reset. After an APB reset alone, ``IDLE_LIMIT`` therefore
-reads ``0x0000_0400`` while the core may still use an older value, and the
-firmware writes it again. While the synchronised APB reset is asserted,
-``pready`` is low, and an access still held when the reset ends completes
-with ``pslverr`` high in its first cycle.
+An APB reset returns every APB register to its reset value. The core goes
+on with its traffic unchanged and keeps the configuration it last received
+until the next write or the reload after a core reset. After an APB reset
+alone, ``IDLE_LIMIT`` therefore reads ``0x0000_0400`` while the core may
+still use an older value, and the firmware writes it again. While the
+synchronised APB reset is asserted, ``pready`` is low, and an access still
+held when the reset ends completes with ``pslverr`` high in its first
+cycle.
 
 Both resets
 ~~~~~~~~~~~
@@ -535,11 +552,15 @@ the merge has read its directory word is forwarded into the merge when the
 merge is working on the line's codeword, with the codeword's read-back
 present, and has not yet fetched its copy of that line, that is, issued
 the read of the line from the store or the read-back buffer. The write-back
-carries the forwarded line, its field is left cleared, and it does not flag
-the page for rewrite. A late line that is not forwarded stays late as in
-the base, with its field kept and the page flagged. A line that takes a new
-slot after the last directory read is never forwarded and waits for the
-next write-back, as in the base.
+carries the forwarded line, which does not flag the page for rewrite. A
+late line that is not forwarded stays late as in the base, with its field
+kept and the page flagged. A forwarded line's own directory write is
+dropped, and every older field of its line in the ACTIVE page's slots is
+cleared instead, as the merge clears the fields that it reads, so an older
+copy left in a slot before the forward neither leaves with a later
+write-back nor flags the page. A line that takes a new slot after the last
+directory read is never forwarded and waits for the next write-back, as in
+the base.
 
 Codeword *k* of *W* opens to forwarding in a cycle *g* at least three
 cycles after its last read-back beat and after the merge has fetched line
@@ -561,12 +582,12 @@ when the page has an OPEN slot with room). It still lies between *r* and
 Lane 0 fetches the even codewords and lane 1 the odd ones, each in line
 order. Along the lines of one lane, in which line 15 of codeword *k* is
 followed by line 0 of codeword *k* + 2, the cuts never decrease, and the
-cuts of the two lanes are not ordered against each other. While
-``cw_ready`` holds the output, the lines that a lane has already fetched
-wait in its landing register and line buffer and are not forwarded, and
-the lines behind them in the same codeword stay open to forwarding until
-the lane moves on. A forwarded line is not late, so the rule for the
-rewrite flag holds unchanged for the lines that are.
+cuts of the two lanes are not ordered against each other. While the output
+is held, by ``cw_ready`` or for lack of credits, the lines that a lane has
+already fetched wait in its landing register and line buffer and are not
+forwarded, and the lines behind them in the same codeword stay open to
+forwarding until the lane moves on. A forwarded line is not late, so the
+rule for the rewrite flag holds unchanged for the lines that are.
 
 A line accepted at *t* whose word the merge read at *t* + 1 is forwarded
 with no effect on the intake. A forwarded line whose word was read earlier
@@ -575,9 +596,9 @@ is low in every intake cycle from *t* + 4 until then, which is before beat
 4(*o* mod 16) of its codeword is first offered on ``cw_``. Since the merge
 is then already working on that codeword with its read-back present, the
 wait is at most the time it takes to fetch the rest of the codeword,
-unless ``cw_ready`` holds the output. A second late line therefore never
-meets a forward in progress, and a line that is not forwarded leaves the
-intake as in the base.
+unless the output is held. A second late line therefore never meets a
+forward in progress, and a line that is not forwarded leaves the intake as
+in the base.
 
 Credits before a codeword
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -268,10 +268,11 @@ cases:
   page opened longest ago.
 
 A closed page is QUEUED once its die has a free descriptor entry and no
-other write-back of the page is queued or active. The scheduler takes die
-queue heads round-robin and requests the page's read-back, and the page is
-ACTIVE from the start of its merge to the end of its write-back. One page
-is ACTIVE at a time.
+other write-back of the page is queued or active. The scheduler scans the
+die queue heads in turn and requests the read-back of a head page whenever
+fewer than six pages are in flight, so the die served next depends on when
+a place frees. The page is ACTIVE from the start of its merge to the end of
+its write-back. One page is ACTIVE at a time.
 
 A write-back covers every slot that the page owns at each of its directory
 reads. Membership is looked up by the slot's page tag at every read rather
@@ -389,7 +390,9 @@ An APB reset returns the registers to their defaults. The core keeps the
 configuration it last received until the next write or the reload after a
 core reset. Configuration reaches the core by a handshake on each APB
 write, and status is sampled by a handshake on each read. A handshake cut
-by either reset is dropped, and the access completes with PSLVERR.
+by a core reset before the core has acted on it ends with PSLVERR. An
+access cut by an APB reset ends with PSLVERR too, and the core may already
+have carried it out.
 
 Each reset must last at least 40 ns, four ``pclk`` periods. An APB reset
 needs two ``pclk`` edges through its synchroniser, and a core reset must
@@ -400,9 +403,12 @@ phase between the clocks.
 In ``scan`` both clocks run at 10 ns and ``scan_en`` is held at 1 by case
 analysis on the scan flip-flops' ``SE`` pins. The clock gates' test
 enables stay free, since OpenSTA passes no clock edge through a gate whose
-test enable is a constant 1. Every chain stays within one clock domain and holds at most 450
-flip-flops, within the limit of 500, and no chain ends on the first stage
-of a synchroniser.
+test enable is a constant 1. Every chain stays within one clock domain,
+and no chain ends on the first stage of a synchroniser. A chain may hold
+at most 500 flip-flops, a limit that the flow checks. The base has 26
+chains of 80 to 454 flip-flops (run 21). ECO 1's nine flip-flops take
+chains 9 and 11 to 461 and 456, and ECO 2's seventeen take chain 18 to
+470, the longest chain of ``eco2``.
 
 Ports
 -----
@@ -874,13 +880,14 @@ ECO 1 carries a late line in the write-back it came late for, as long as
 its lane works on the line's codeword with the codeword's read-back present
 and has not yet fetched the line's queue entry. The intake therefore waits
 for a late line at most while the lane fetches the rest of one codeword,
-unless ``cw_ready`` holds the output. It is written for the netlist that
-exists: it keeps the next-state function of every register array, in
-particular the 320 registers of ``entry_hit``, ``entry_slot`` and
-``entry_index``, whose write decode synthesis folds into every entry, and
-it cuts in only at register outputs and inputs and at the one net of each
-lane that reads ``entry_hit`` at the fetch pointer. The change exists for
-``LANES`` = 2 only, and the eco1 RTL stops elaboration for any other value.
+unless the output is held, by ``cw_ready`` or for lack of credits. It is
+written for the netlist that exists: it keeps the next-state function of
+every register array, in particular the 320 registers of ``entry_hit``,
+``entry_slot`` and ``entry_index``, whose write decode synthesis folds into
+every entry, and it cuts in only at register outputs and inputs and at the
+one net of each lane that reads ``entry_hit`` at the fetch pointer. The
+change exists for ``LANES`` = 2 only, and the eco1 RTL stops elaboration
+for any other value.
 
 A line accepted in cycle *t* has its offset in the intake's line register
 from *t* + 1, is placed at *t* + 2 (``decide_valid``), is known to be bound
@@ -926,12 +933,17 @@ A late line takes one of two paths:
   line's own falls at *t* + 3, and the intake takes no other line while
   ``forward`` is set.
 
-In both paths the line's directory write at *t* + 4 is dropped: ``op2[0]``
-reads 0 while ``line_kept`` is clear, which it is while ``forward`` or
-``response_forward`` is set, registered a cycle ahead. The line's field
-stays as the merge cleared it, its slot's valid count does not take it,
-and no rewrite is flagged. A single held forward is enough, because the
-intake takes no line while one waits.
+In both paths the line's directory write at *t* + 4 is dropped, and the
+word is cleared of the ACTIVE page's fields instead, as a merge clear
+does. ``line_kept`` is clear while ``forward`` or ``response_forward`` is
+set, registered a cycle ahead, and while it is clear a line write in the
+directory's last stage reads as a merge clear (``op2[0]`` reads 0 and
+``op2[1]`` reads 1). ``dir_rsp_valid`` stays low for it, so the merge
+takes no response. The line's own field is not written, and an older copy
+of the line written into a slot of the page after the merge read the word
+is cleared with its slot's valid count, so it neither leaves with the
+page's next write-back nor flags a rewrite. A single held forward is
+enough, because the intake takes no line while one waits.
 
 .. list-table:: ECO 1 cut-in points
    :header-rows: 1
@@ -950,6 +962,10 @@ intake takes no line while one waits.
      - ``place_slot``, ``place_index`` while ``forward_select``
    * - output of ``u_directory`` register ``op2[0]``
      - 0 while ``line_kept`` is clear
+   * - output of ``u_directory`` register ``op2[1]``
+     - 1 while ``op2[0]`` is set and ``line_kept`` is clear
+   * - input of ``u_directory`` register ``dir_rsp_valid``
+     - 0 while ``op2[0]`` is set and ``line_kept`` is clear
    * - input of ``in_ready``
      - 0 while ``forward`` is set or being set
    * - input of ``u_merge`` register ``fetch_pointer[0]`` of each lane
@@ -1011,10 +1027,12 @@ clock:
      - 14
    * - hit overrides, ``in_ready``, ``op2[0]``
      - 6
+   * - clear of older fields (``op2[1]``, ``dir_rsp_valid``)
+     - 4
    * - flip-flops
      - 9
    * - total
-     - 120
+     - 124
 
 Buffers that the ECO stage adds for slew and capacitance count against the
 limit of 150 as well. No base cell is sized or moved by the change itself.
@@ -1026,8 +1044,8 @@ from ``flight[0]`` a cycle after placement, and a lane's grant reaches
 so both lanes are compared in parallel and the late lane is chosen last.
 On base paths the change adds one gate after the ``entry_hit`` read mux,
 one select on the store read address and on the response data, and one
-gate each at ``in_ready`` and behind ``op2[0]``, each with its other inputs
-from flip-flops. Nothing is added on ``landing_valid``,
+gate each at ``in_ready``, at ``dir_rsp_valid`` and behind ``op2[0]`` and
+``op2[1]``, each with its other inputs from flip-flops. Nothing is added on ``landing_valid``,
 ``landing_to_buffer`` or the shift control of the landing buffers.
 
 With *m* the cycle of the merge read of the line's word and *f* the cycle
@@ -1063,13 +1081,13 @@ While one is held the intake takes no line, so the second is accepted
 after the first's store read at the earliest and is carried if its own
 entry is still unfetched, as it is whenever it lies behind the first in
 the codeword. A response forward holds nothing, and a line accepted in the
-next intake cycle takes its own path. A late line during a ``cw_ready``
-stall finds its lane stopped with a full landing register and line buffer.
-Lines already fetched into them are late, and a later line of the codeword
-the lane stopped on is held until the stall ends and the lane reaches it,
-with ``in_ready`` low for that time. A core reset in mid-forward clears all
-nine new registers within its first two cycles, and drops the held line
-with every other line in the block.
+next intake cycle takes its own path. A late line during a stall of the
+output, by ``cw_ready`` or for credits, finds its lane stopped with a full
+landing register and line buffer. Lines already fetched into them are late,
+and a later line of the codeword the lane stopped on is held until the
+stall ends and the lane reaches it, with ``in_ready`` low for that time. A
+core reset in mid-forward clears all nine new registers within its first
+two cycles, and drops the held line with every other line in the block.
 
 ECO 2 releases a codeword only when its die holds 67 credits. The compare
 is taken off the enable of the output register's clock gate
