@@ -7,8 +7,8 @@ Rows BR come from bench runs on the RTL. Rows E1 come from a review of
 ECO 1 on the RTL of variant ``eco1``. The rows named after a Murphi
 variant are the counterexamples of Batik-WBP protocol models, section
 Findings. Every fault outside rows E1 and CR was fixed in the specification.
-Rows E1-1 to E1-4 are fixed in ECO 1, E1-5 is open and E1-6 found no
-fault. The covered-by column names the bench run
+Rows E1-1 to E1-4 and E1-7 are fixed in ECO 1, E1-5 and the start of the
+window in E1-1 are open, and E1-6 found no fault. The covered-by column names the bench run
 (``tb/wbp_tb.sv`` with ``+test=`` and the name), Murphi model or flow check
 that must show the fix, and the status column gives the result on the
 design as it stands.
@@ -327,8 +327,8 @@ design as it stands.
        (``late_guessed``), since ``codeword_found`` can rise in the cycle
        of the decision. Any other late line stays late as in the base,
        with its field kept and the page flagged. The ``page_waiting`` term
-       is gone. The wait is at most the rest of one codeword, apart from a
-       ``cw_ready`` stall, and the Batik-WBP interface, section Late-line
+       is gone. The wait is at most the rest of one codeword, unless the
+       output is held, and the Batik-WBP interface, section Late-line
        forwarding, states the window and the bound.
      - directed run forward_long (below), offsets 0x10 and 0x90 at a read
        latency of 4,000 cycles, and bench run late, forward sweep, where a
@@ -343,6 +343,16 @@ design as it stands.
        the last read-back beat of codeword 1 at 168. The fix adds 3 cells,
        2 in the compare and ``late_guessed`` with its gate in place of an
        inverter.
+       The window therefore opens at *g*, after the last read-back beat of
+       the line's codeword, and not at the merge's directory read as the
+       requirements ask of ECO 1. A copy accepted after the directory read
+       and up to that beat stays late and flags the page. This start of
+       the window is open as a miss against the requirement. Forwarding
+       such a line without closing the intake needs its place written into
+       the lane's queue entry after the response, which changes the
+       next-state function of the 320 entry registers that the netlist
+       change keeps, and no such change has been designed within the limit
+       of 150 cells.
    * - E1-2
      - With ``LANES`` = 1 the eco1 RTL loses a line. Lane 0 then fetches
        every codeword and ``codeword_next`` steps by one, but the late
@@ -457,6 +467,35 @@ design as it stands.
        and the twelve bench runs on variant eco1
      - all pass. forward_cases fails, as it must, on a copy whose
        ``forward_select`` ignores ``forward_head``.
+   * - E1-7
+     - A forwarded line's directory write is dropped, and an older copy of
+       the same line written into the page's slot after the merge read the
+       word keeps its field. With codeword 12's read-back held back, copy A
+       of line (P, 0xCB) is accepted after the merge's read of offset 0xCB
+       and is late, so its field is written into P's slot. A newer copy B,
+       accepted after codeword 12's last read-back beat while lane 0 has
+       not fetched line 11, is held and carried by the write-back W. After
+       W, ``REWRITES`` has risen, ``STATUS`` bit 1 is set and the slot is in
+       use, and the next write-back of P carries A at 0xCB, so the die is
+       programmed back to the older data. The same happens when B opens a
+       new slot of the page because A filled the old one.
+     - major
+     - The dropped write acts as a merge clear of the ACTIVE page's
+       fields in the word (``op2[1]`` reads 1 and ``dir_rsp_valid`` stays
+       low while ``op2[0]`` is set and ``line_kept`` is clear), so every
+       older field of the line in the page's slots goes with its slot's
+       valid count. The patched RTL and the netlist script change alike,
+       with 4 gates in the netlist.
+     - bench run late on variant eco1, test forward over a late copy, in
+       the same slot and in a new slot, which checks the next write-back's
+       copy at 0xCB, ``REWRITES`` and ``STATUS``
+     - closed. On the RTL before the fix the test gives 12 errors, among
+       them "write-back 326 of page d5a5ea2e carries the older copy
+       accepted at cycle 507428 at offset cb, first offered at cycle
+       509106, not the newest copy accepted at cycle 507476", and the same
+       in the new slot. With the fix the late run passes (seeds 1 to 4),
+       all twelve runs of variants eco1 and eco2 pass, and the netlist
+       script proves equal to the patched RTL.
 
 The status gives the last bench run of all twelve runs together on the
 design as it stands, with every run passing, and for the flow checks the
