@@ -161,3 +161,25 @@ eco-handoff-views: $(ECO_VIEWS) $(ECO_TIMING_REPORTS)
 
 eco-handoff: eco-handoff-views
 	$(call handoff_copy,$(HANDOFF_OUT),$(HANDOFF_OUT)/signoff,$(HANDOFF_ROOT)/$(HANDOFF_VARIANT))
+
+# Both ECO revisions on the signed-off base of release 1.3. That base comes from the flow of run 21
+# (commit 02398d0, OpenROAD's tree builder), built in a work tree of that commit, because this
+# commit's flow builds the trunk, which has no signed-off base. Once the base is routed, its fill
+# and sign-off run beside the ECO chain, as in make signoff.
+RELEASE_BASE_COMMIT ?= 02398d0
+RELEASE_BASE_TREE ?= build/release_base
+.PHONY: release-ecos
+
+release-ecos:
+	[ -d $(RELEASE_BASE_TREE) ] || git worktree add --detach $(RELEASE_BASE_TREE) $(RELEASE_BASE_COMMIT)
+	$(MAKE) -C $(RELEASE_BASE_TREE) --no-print-directory trim
+	mkdir -p $(ECO_BUILD)
+	status=0; \
+	$(MAKE) --no-print-directory eco-signoff CLOCK_TREE=builder ECO_BASE=$(abspath $(RELEASE_BASE_TREE))/build/wbp \
+	  SIGNOFF_THREADS=$(ECO_SIGNOFF_THREADS) > $(ECO_BUILD)/release_ecos.log 2>&1 & \
+	chain=$$!; \
+	$(MAKE) -C $(RELEASE_BASE_TREE) --no-print-directory finish || status=1; \
+	(cd $(RELEASE_BASE_TREE) && signoff run signoff/wbp.toml -j $(SIGNOFF_THREADS) --out build/signoff/wbp) || status=1; \
+	wait $$chain || status=1; \
+	cat $(ECO_BUILD)/release_ecos.log; \
+	exit $$status
