@@ -1,6 +1,81 @@
 Batik-WBP release notes
 =======================
 
+Release 1.4
+-----------
+
+Release 1.4 is the commit that brings this section. It delivers both ECO
+revisions again, with ECO 1 mended so that a forwarded line clears the
+older fields of its line in the ACTIVE page's slots (design review row
+E1-7). Before the mend, a late copy left in the page's slot before a
+newer copy was forwarded stayed valid, flagged the page for rewrite and
+went out with the page's next write-back, which programmed the die back
+to the older data. The base is release 1.3's: run 26 builds it from the
+flow of commit 02398d0 in a work tree of that commit and signs it off
+again, and run 26e takes both ECOs through this commit's ECO stage on it,
+from one ``make release-ecos RECORD=1`` (record 26).
+
+Verdicts
+~~~~~~~~
+
+========================  ==================================  ===========================================
+revision                  sign-off run                        verdict
+========================  ==================================  ===========================================
+base                      ``signoff/wbp.toml`` of 02398d0,    SIGNOFF PASS: 28 passed
+                          run 26
+eco1                      ``signoff/eco1.toml``, run 26e      SIGNOFF OPEN: 28 passed, goals open
+eco2                      ``signoff/eco2.toml``, run 26e      SIGNOFF OPEN: 28 passed, goals open
+========================  ==================================  ===========================================
+
+Run 26's base equals run 21's in every recorded figure (setup +8.83 ps,
+hold +5.12 ps, 184.338 mW, 11,309.4 um2, 843,427 um of wire), and its
+lock check did not apply, since the work tree has no locked set beside
+it. Each ECO revision passes every check but the goals check, where
+release 2.0's two locked goals stay open on the pending list (eco1 184.38
+mW and 11,327 um2, eco2 184.42 mW and 11,347 um2). eco1 meets setup by
+8.8 ps and hold by 5.1 ps, eco2 by 7.6 and 5.1 ps. ECO 1 adds 127 cells
+(124 of its script, 2 wire buffers and 1 hold cell) and ECO 2 adds 120 and
+removes 2, and neither moves or resizes a cell. Scan shift through all 26
+chains of each final netlist, the clock arrival at every register in both
+modes and the four-state reset simulation of each patched RTL pass.
+
+What changed since release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ECO 1's dropped directory write of a forwarded line acts as a merge
+  clear of the word, in the patched RTL and in the netlist script (four
+  more gates), and the ECO 1 bench tests a forward over a late copy in
+  the same slot and in a new slot.
+* The ECO stage keeps 5 ps of hold on every endpoint whose slack the
+  patch changes, timed one corner a session.
+* The ECO cell report lists only removed gates and new flops for the
+  frozen check, so a moved macro or clock-tree cell fails sign-off.
+* The documents state what the design does around a reset in mid-access,
+  the request order, the die queue, the pages in flight, the idle close
+  and the counter reads.
+
+What is open
+~~~~~~~~~~~~
+
+* The two locked goals of release 2.0, ``power_mw`` at most 182.0 and
+  ``cell_area_um2`` at most 10,900, are not met by any revision
+  (signoff/pending).
+* ECO 1's forward window opens after the codeword's last read-back beat
+  instead of at the merge's directory read (review row E1-1), and ends at
+  the lane's fetch instead of the encoder (row E1-5), both short of the
+  requirements.
+* The four-state reset check simulates the RTL, not the delivered
+  netlists, and has no failing case.
+* The release bars (``--release``), which allow no open row, fail on the
+  goals alone for eco1 (SIGNOFF FAIL, 29 passed; failed: goals). eco2's
+  release-bar run had not ended when the machine that ran it was shut
+  down, so it has no verdict, and the base's release bars were not run
+  in run 26.
+* The base's project checks (clock slew, clock-tree report, scan shift,
+  four-state, floorplan) were not run again on run 26; run 21's stand for
+  the same flow. Run 26e's eco2 hand-off views and timing reports were
+  written but lost with that machine, so no excerpt of them is kept.
+
 Release 1.3
 -----------
 

@@ -407,8 +407,9 @@ test enable is a constant 1. Every chain stays within one clock domain,
 and no chain ends on the first stage of a synchroniser. A chain may hold
 at most 500 flip-flops, a limit that the flow checks. The base has 26
 chains of 80 to 454 flip-flops (run 21). ECO 1's nine flip-flops take
-chains 9 and 11 to 461 and 456, and ECO 2's seventeen take chain 18 to
-470, the longest chain of ``eco2``.
+chains 9 and 11 to 461 and 456. ECO 2's sixteen credit flags take chain
+18 to 470, the longest chain of ``eco2``, and ``at_start`` joins chain
+19.
 
 Ports
 -----

@@ -64,6 +64,9 @@ E7   e166df6   ECO 2 on E7's eco1   -43.6      -1.769      -15.6      0         
 24e  see 24    global route         +5.0       0           +0.03      0         n/a    31,506
 24g  c05ad0b   detailed route       +10.1      0           +7.6       0         0      31,547
 25   427171b   routed repair        +9.4       0           +10.0      0         0      n/a
+26   02398d0   base sign-off        +8.8       0           +5.1       0         0      n/a
+26e  4dd6c59   ECO 1 on run 26      +8.8       0           +5.1       0         0      n/a
+26e  4dd6c59   ECO 2 on 26e's eco1  +7.6       0           +5.1       0         0      n/a
 ===  ========  ===================  =========  ==========  =========  ========  =====  =========
 
 Run 1 used the parent of 51b3e7a with the same flow. Records: run 1 (first placement), run 2 (credit and status paths), run 4
@@ -161,3 +164,9 @@ round, and the run was stopped in the last-violation stage at its
 session's end, so it has no sign-off figures. The record gives the
 detailed-routed tree (369.0 ps mean insertion, 3,434 clock buffers,
 4,814 hold cells) and the trunk's slew on the extracted wires.
+Record 26 (runs/26_forward_clear.rst): ECO 1's forward clears the older
+fields of its line, with its bench test and failing case; run 26 is
+release 1.3's base built again from the flow of commit 02398d0 in a work
+tree of that commit and signed off (every recorded figure equal to run
+21's), and run 26e takes both ECOs of commit 4dd6c59 through the ECO
+stage on it, from one ``make release-ecos RECORD=1``.

@@ -9,28 +9,43 @@ the codewords to 16 flash dies under per-die credits. It is one flat block
 in ASAP7 with 16 SRAM macros, timed at the slow corner (SS, 0.63 V, 100 C)
 with a core clock of 888 ps (1.125 GHz).
 
-Release 1.3 is the commit that brings this README and its section of
-the release note doc/release.rst. Run 21 (record runs/20_release_run.rst)
-is one `make signoff RECORD=1` from a clean checkout of commit 02398d0,
-with build/ linked to an empty folder: 4 hours 44 minutes of wall clock, exit
-0. It built every stage from the RTL (synthesis to the routed base in
-3 hours 6 minutes), signed off the base, and ran the ECO chain (run 21e,
-both ECOs as netlist scripts through the ECO stage) beside the base's
-sign-off run. Its routed database equals, byte for byte, run 15's and run
-20's at every stage that they share, so run 20's figures are run 21's.
-The stages on the routed database route incrementally (the nets of the
-changed cells, of the cells within 0.3 um of them, and the nets cut on a
-pin at a gcell line), and every timing session on the routed database
-reads the extracted wires before the constraints, so the hand-off timing
-reports read what sign-off reads in the functional mode.
+Release 1.4 is the commit that brings this README and its section of
+the release note doc/release.rst. It takes both ECOs through the ECO stage
+again after a mend of ECO 1 (design review row E1-7): a forwarded line's
+dropped directory write now clears the older fields of its line in the
+ACTIVE page's slots, where a late copy left there before the forward had
+outlived it and gone out with the page's next write-back. Both revisions
+start from release 1.3's base, the flow of commit 02398d0 with OpenROAD's
+tree builder, which `make release-ecos` builds in a work tree of that
+commit (this commit's own flow builds the trunk, which has no signed-off
+base). Run 26 is that base, built from the RTL into an empty folder by
+`make trim` in the work tree, then signed off again by `make release-ecos
+RECORD=1`, which found the base up to date and ran the ECO chain of
+commit 4dd6c59 (whose flow, scripts and RTL this commit keeps) on it as
+run 26e (record runs/26_forward_clear.rst). The run's machine was shut
+down while eco2's release-bar run was still going, so that run has no
+verdict and the make did not reach its end; eco1's release bars ended
+SIGNOFF FAIL on the goals alone (29 passed).
 
 | revision | sign-off verdict | open |
 |---|---|---|
-| base (run 21) | **SIGNOFF PASS**, 27 passed (lock and record not applicable) | none of the sign-off command or the project's checks |
-| eco1 (run 21e) | **SIGNOFF PASS**, 28 passed (lock and record not applicable) | none; 122 cells added, none moved or resized, 1,032 nets rerouted |
-| eco2 (both ECOs, run 21e) | **SIGNOFF PASS**, 28 passed (lock and record not applicable) | none; 120 cells added and 2 removed, none moved or resized, 406 nets rerouted; its hand-off reports read sign-off's setup and hold |
+| base (run 26, the flow of commit 02398d0) | **SIGNOFF PASS**, 28 passed (lock not applicable: no locked set beside the work tree); every recorded figure equals run 21's | none of the sign-off command; the project's base checks were not run again (run 21's stand for the same flow) |
+| eco1 (run 26e) | **SIGNOFF OPEN**, 28 passed | the two locked goals, pending (184.38 mW, 11,327 um2); 127 cells added, none moved or resized |
+| eco2 (both ECOs, run 26e) | **SIGNOFF OPEN**, 28 passed | the two locked goals, pending (184.42 mW, 11,347 um2); 120 cells added and 2 removed, none moved or resized |
 
-Release 2.0 (in work on main, not released) recovers power and area in
+Release 1.3 (run 21, record runs/20_release_run.rst) is one `make
+signoff RECORD=1` from a clean checkout of commit 02398d0: 4 hours 44
+minutes, exit 0, SIGNOFF PASS for the base (27 passed) and for both ECO
+revisions of its day (28 passed each), which run 26e replaces. Its
+routed database equals, byte for byte, run 15's and run 20's at every
+stage that they share. The stages on the routed database route
+incrementally (the nets of the changed cells, of the cells within 0.3 um
+of them, and the nets cut on a pin at a gcell line), and every timing
+session on the routed database reads the extracted wires before the
+constraints, so the hand-off timing reports read what sign-off reads in
+the functional mode.
+
+Release 2.0 (main's own flow, not released) recovers power and area in
 the clock tree and the hold repair. Its locked goals, `power_mw` at most
 182.0 and `cell_area_um2` at most 10,900 for every revision, stand in
 signoff/pending with run 21's figures (184.3 mW, 11,309 um2). Since
@@ -121,33 +136,34 @@ and no logic was added or removed to reach a figure.
 
 ## Revisions
 
-Both revisions of run 21e (record runs/20_release_run.rst), each on
-its own routed database, with the figures of its sign-off run and of the
+Both revisions of run 26e (record runs/26_forward_clear.rst), each on its
+own routed database, with the figures of its sign-off run and of the
 project's cell report.
 
 | target | required | eco1 | eco2 (both ECOs) |
 |---|---|---|---|
-| start database | base, then eco1 | run 21's base, routed | run 21e's eco1, routed |
-| bench on the patched RTL | every run passes | 16 of 16 | every run passes (`make eco-bench VARIANT=eco2`); bench check 16 of 16 |
-| equivalence to the patched RTL | proved | equiv passes | equiv passes |
-| cells added | at most 150 | 122 | 120 (2 removed) |
+| start database | base, then eco1 | run 26's base, routed | run 26e's eco1, routed |
+| bench on the patched RTL | every run passes | 16 of 16 (all twelve runs, the new forward test in run late) | 16 of 16 (all twelve runs) |
+| equivalence to the patched RTL | proved | equiv and rtl pass | equiv and rtl pass |
+| cells added | at most 150 | 127 | 120 (2 removed) |
 | cells moved or resized | at most 1% | 0 | 0 |
-| nets rerouted | as few as the route allows | 1,032 (run 17e: 2,545) | 406 (run 17e: 780) |
-| macros, grid, clock tree, placement | unchanged | frozen passes | frozen passes |
-| setup, slow corner | met | +8.9 ps | +6.2 ps (`u_output.credit[99]`, through ECO 2's cells; run 15e: -14.4 ps) |
-| hold | met | +5.1 ps | +4.5 ps (`in_addr[28]`) |
-| slew | Liberty limits (320 ps) | no pin over, worst 289.2 ps | no pin over, worst 289.2 ps |
-| port registers' clock arrival | within 44.4 ps of the mean | 0 over, worst 27.3 ps | 0 over, worst 27.3 ps |
+| nets rerouted | as few as the route allows | 1,144 (run 21e: 1,032) | 432 (run 21e: 406) |
+| macros, grid, clock tree, placement | unchanged | frozen passes (9 except names, the new flops) | frozen passes |
+| setup, slow corner | met | +8.8 ps | +7.6 ps (`u_output.credit[49]`, through ECO 2's cells; run 21e: +6.2 ps) |
+| hold | met | +5.1 ps | +5.1 ps (run 21e: +4.5 ps) |
+| slew | Liberty limits (320 ps) | no pin over (electrical passes) | no pin over (electrical passes) |
 | static IR drop | at most 3% a rail | 2.03% (14.2 mV) at 184.4 mW | 2.03% (14.2 mV) at 184.4 mW |
-| scan shift, four-state | pass | pass (26 chains) | pass (26 chains) |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (28 passed) | SIGNOFF PASS (28 passed) |
+| scan shift through every chain of the final netlist | pass | pass (26 chains, 80 to 461 flops) | pass (26 chains, 80 to 470 flops) |
+| four-state reset, on the patched RTL (no netlist read) | pass | pass | pass |
+| sign-off verdict | SIGNOFF PASS | **SIGNOFF OPEN**, 28 passed | **SIGNOFF OPEN**, 28 passed |
 
 The ECO stage routes again the patch's nets, the nets of the cells
 within 0.3 um of it and the few nets whose kept wire ends on their own
-pin at a gcell line, where DRT-1231 comes from (record 18); neither
-revision stopped on DRT-1231. ECO 2's cells, sized by the stage for a
-25 ps margin, include SLVT twins on its flag and credit-test gates (51
-in run 19e; not counted in run 21e).
+pin at a gcell line, where DRT-1231 comes from (record 18), and then gives
+delay cells to any endpoint that the patch leaves under 5 ps of hold,
+timed one corner a session. The generated `[frozen]` except list names
+only the start gates that a patch removes and the new flops, so the
+frozen check judges every moved cell.
 
 ## RTL freeze
 
@@ -203,21 +219,31 @@ Closed:
   and scan-shift models reading the SLVT cells; the specification's
   Clocking section says which cells may take SLVT
 - on run 21's final layout, the project's scan shift simulation through
-  all 26 chains, four-state reset simulation, floorplan, utilization and
-  SLVT check, and clock-tree report (each with a failing case)
+  all 26 chains, floorplan, utilization and SLVT check, and clock-tree
+  report (each with a failing case). The four-state reset simulation
+  (`make fourstate`) elaborates the RTL with Yosys and simulates it in
+  Icarus; it reads no netlist and has no failing case
 - ECO 1 and ECO 2 as netlist scripts (eco/eco1.tcl, eco/eco2.tcl) with
   design notes in the specification's ECO provisions and patched RTL to
   match; the whole bench passes on both variants
   (`make eco-bench VARIANT=eco1`, `VARIANT=eco2`)
 - an independent review of ECO 1 (design review rows E1-1 to E1-4
   fixed in the RTL and the netlist script alike)
-- ECO 1 signed off on run 21's base (run 21e): SIGNOFF PASS, 28
-  passed, recorded as wbp-eco1; 122 cells added, none moved or resized,
-  setup +8.9 ps and hold +5.1 ps, scan shift and four-state pass
-- ECO 2 signed off on run 21e's eco1: SIGNOFF PASS, 28 passed, recorded
-  as wbp-eco2; 120 cells added and 2 removed, none moved or resized,
-  setup +6.2 ps and hold +4.5 ps; the eco2 hand-off (`make eco-handoff`)
-  with excerpts in runs/21e_eco2_handoff_excerpts.txt
+- ECO 1's forward clears the older fields of its line (design review row
+  E1-7), in the patched RTL and the netlist script alike, with the ECO 1
+  bench's test forward over a late copy, which fails on the RTL before
+  the mend (12 errors, the next write-back carrying the older copy) and
+  passes after it
+- ECO 1 on run 26's base (run 26e): every check of its sign-off run
+  passes but the goals (SIGNOFF OPEN, 28 passed, recorded as wbp-eco1);
+  127 cells added, none moved or resized, setup +8.8 ps and hold +5.1 ps
+- ECO 2 on run 26e's eco1: likewise (SIGNOFF OPEN, 28 passed, recorded as
+  wbp-eco2); 120 cells added and 2 removed, none moved or resized, setup
+  +7.6 ps (`u_output.credit[49]`, through ECO 2's cells; run 21e: +6.2
+  ps) and hold +5.1 ps (run 21e: +4.5 ps); the eco2 hand-off views and
+  timing reports were written beside its sign-off run
+- the frozen check judges every moved cell: on a copy of the patched
+  placed base with one macro moved by 0.54 um it fails (record 26)
 - DRT-1231: its cause was found (a kept wire that ends on its own pin
   exactly at a gcell line); the ECO stage and the stages on the routed
   base reroute those nets with the changed cells' nets and the nets of
@@ -316,8 +342,23 @@ Open (signoff/pending holds the two release 2.0 goals):
   set beside the clean clone); it passed in runs 20 and 23
 - a stream of whole pages keeps the page period only at short read
   latencies, since the store holds two whole pages (review row BR-2)
-- review row E1-5: the forward window ends at the lane's fetch, not when
-  the line enters its encoder; the documents state the window as built
+- ECO 1's forward window, a miss against the requirement at both ends.
+  Its start: the requirements forward a line accepted after the merge
+  has read its directory entry, but the window of a codeword opens only
+  at least three cycles after its last read-back beat, so a copy accepted
+  between the directory read and that beat stays late and flags the page
+  (review row E1-1, whose fix bounds the intake's wait this way; a line
+  forwarded without closing the intake needs its place written into the
+  lane's queue entry, which changes the 320 entry registers that the
+  netlist change keeps, and no such change has been designed within the
+  limit of 150 cells). Its end (review row E1-5): the window ends at the
+  lane's fetch, not when the line enters its encoder. The documents state
+  the window as built
+- the base bench expects pslverr for a read set up in the first cycle
+  after `rst_n` rises and for a core reset at a read's setup phase, where
+  the interface allows either outcome within three `pclk` cycles of an
+  edge of `rst_n`; the bench is locked, so it stays stricter than the
+  documents
 
 ## Use
 
@@ -338,7 +379,8 @@ four-state reset check, and the scan shift simulation.
 | `make signoff` | the whole flow to the routed base, then the base's fill, views, timing reports, sign-off run, release bars and project checks beside both ECOs with their sign-off runs and release bars, then the eco2 hand-off; 4 hours 44 minutes from a clean checkout (run 21; run 25, on a slower machine, had not ended after 5 hours 34 minutes; `RECORD=1` writes runs/signoff.csv). Two at once do not fit in 47 GB of memory |
 | `make handoff` | the base's hand-off views and reports in build/handoff/base |
 | `make handoff-excerpts HANDOFF_DIR=... EXCERPT_OUT=...` | each clock's worst setup and hold paths from a hand-off's reports, the IR report's head and the file sizes, for runs/ |
-| `make eco-signoff` | ECO 1 on the routed base and ECO 2 on eco1's routed database (started as soon as that is written), each patched, routed, filled, reported against the cell limits, signed off with its own configuration and checked by the scan shift and four-state simulations (`RECORD=1` records each under its name; `ECO_BASE=` names another build of the base) |
+| `make eco-signoff` | ECO 1 on the routed base and ECO 2 on eco1's routed database (started as soon as that is written), each patched, routed, filled, reported against the cell limits, signed off with its own configuration and checked by the scan shift simulation of its netlist and the four-state simulation of its patched RTL (`RECORD=1` records each under its name; `ECO_BASE=` names another build of the base, `CLOCK_TREE=builder` for a base of the builder's tree) |
+| `make release-ecos` | release 1.4: release 1.3's base from the flow of commit 02398d0, in a work tree of that commit under build/ (`RELEASE_BASE_TREE=` names another), then `make eco-signoff CLOCK_TREE=builder` on it beside the base's fill and sign-off run; in run 26 the base was routed in 2 hours 54 minutes by `make trim` in the work tree, which `make release-ecos` then found up to date, and eco2's sign-off run ended 2 hours after that in run 26, whose eco2 release-bar run was cut off by its machine's shutdown |
 | `make eco-handoff` | the eco2 hand-off in build/handoff/eco2 |
 | `make clock-coverage` | a clock arrival at every register and macro clock pin of the final layout, in both modes at both corners (`make clock-coverage-fails` shows it reject `scan_en` held at 1 on the port) |
 | `make ... BALANCE_CELLS=delay` | leaf balance chains of HB4xp67 delay cells with a BUFx2 at the pin, in place of BUFx2 chains; a trial |
