@@ -190,8 +190,8 @@ sign-off.
 The ECO stage routes again the nets of the patch, of the cells within
 0.3 um of it, and the few base nets whose kept wire ends on one of their
 own pins at a gcell line, where the router would otherwise stop with
-DRT-1231 (run 21e: 1,032 nets for ECO 1 and 406 for ECO 2). Those base nets' parasitics change after the
-netlist freeze; each revision's hand-off SPEF is extracted from its own
+DRT-1231 (run 26e: 1,144 nets for ECO 1 and 432 for ECO 2). Those base
+nets' parasitics change after the netlist freeze; each revision's hand-off SPEF is extracted from its own
 routed database.
 
 Each timing model is written in a session with its corner alone, so the
@@ -248,5 +248,8 @@ lane works on the line's codeword with the codeword's read-back present
 and has not yet fetched the line's queue entry, and a codeword is released
 to a die only when its credits cover all 67 beats. The timing models
 differ on paths through the patched logic, such as the per-die credit
-flags that feed the output's clock gate in ``eco2``. Both revisions are
-signed off (runs 19 and 19e); the block's status lists what stays open.
+flags that feed the output's clock gate in ``eco2``. The base is signed
+off (run 26, SIGNOFF PASS); ``eco2`` (run 26e) is not signed off
+(SIGNOFF OPEN) while release 2.0's two locked goals, power and cell area,
+are pending; the README's revision table gives the figures and what
+stays open.
