@@ -158,7 +158,7 @@ port-clock: $(OUT)/8_4_port_clock.odb
 # then timed one corner a session, as sign-off times it, and any endpoint under the hold margin
 # gets delay cells (flow/eco_hold.tcl)
 $(STAMPS)/trim.sig: $(STAMPS)/port_clock.sig FORCE
-	$(call signature,,$< flow/trim_hold.tcl flow/eco_hold.tcl flow/routed.tcl flow/hold.tcl flow/reroute.tcl flow/reroute_pins.tcl flow/reroute_stubs.tcl flow/route_again.sh flow/extract.tcl flow/vt.tcl $(FLOW_COMMON) constraints/wbp_func.sdc constraints/wbp_scan.sdc)
+	$(call signature,,$< flow/trim_hold.tcl flow/eco_hold.tcl flow/hold_place.tcl flow/routed.tcl flow/hold.tcl flow/reroute.tcl flow/reroute_pins.tcl flow/reroute_stubs.tcl flow/route_again.sh flow/extract.tcl flow/vt.tcl $(FLOW_COMMON) constraints/wbp_func.sdc constraints/wbp_scan.sdc)
 
 $(OUT)/8_5_trim.odb: $(STAMPS)/trim.sig | $(OUT)/8_4_port_clock.odb
 	DATABASE=$(OUT)/8_4_port_clock.odb SPEF=$(OUT)/8_4_port_clock.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/8_extract_4.log

@@ -9,7 +9,9 @@
 # both and does not see such a move, so the routed revision is timed on its extraction one corner
 # a session, as sign-off times it (ECO_HOLD_CORNER set). A session with both corners then gives
 # each endpoint under the last-violation stage's 5 ps margin the smallest delay cell that covers
-# its miss, where setup keeps the same margin, and routes the new nets incrementally.
+# its miss, on a pin of its hold path where setup keeps the same margin (flow/hold_place.tcl),
+# sizes the cells of any path under the margin of setup, and routes the changed nets
+# incrementally.
 source flow/config.tcl
 set result $::env(ECO_RESULT)
 set prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco"}]
@@ -52,6 +54,7 @@ source flow/reroute.tcl
 source flow/reroute_pins.tcl
 source flow/reroute_stubs.tcl
 source flow/routed.tcl
+source flow/hold_place.tcl
 read_db $::env(ECO_START)
 source flow/vt.tcl
 set_dont_use $dont_use
@@ -73,13 +76,18 @@ foreach corner {slow fast} {
   close $stream
 }
 puts "eco_hold: [dict size $misses] endpoints under $margin ps of hold"
-if {![dict size $misses]} {
-  write_db ${result}.odb
-  exit
-}
 
 read_routed_timing $::env(ECO_SPEF)
 snapshot_routed
+global_route -start_incremental
+
+# setup misses under the margin, such as a patch's gate on a base path with little to spare,
+# get their cells sized, with SLVT twins allowed as in the last-violation stage, and no buffer;
+# resized cells are legalised and routed with the delay cells
+allow_slvt
+repair_timing -setup -setup_margin $margin -skip_buffering -skip_gate_cloning -skip_buffer_removal
+bar_slvt
+report_worst_slack -max
 
 # delay of each hold cell over up to 200 cells of the design: the least at the fast corner, which
 # it adds to hold, and the most at the slow corner, which it takes from setup
@@ -137,16 +145,20 @@ dict for {name slack} $misses {
   if {$setup eq ""} {
     set setup inf
   }
-  if {$setup - $cells * $slow < $margin} {
-    puts [format "eco_hold: %s at %.2f ps, setup %.1f ps leaves no room for %d %s" $name $slack $setup $cells $master]
+  set at [hold_cell_pin $name $cells $slow $margin]
+  if {$at eq ""} {
+    puts [format "eco_hold: %s at %.2f ps, setup %.1f ps: no pin of its hold path has room for %d %s" $name $slack $setup $cells $master]
     continue
   }
-  dict set fixes $name [list $master $cells]
-  puts [format "eco_hold: %s at %.2f ps, setup %.1f ps: %d %s, predicted hold %.1f ps" \
-    $name $slack $setup $cells $master [expr {$slack + $cells * $fast}]]
+  if {[dict exists $fixes $at]} {
+    lassign [dict get $fixes $at] - placed
+    if {$placed >= $cells} continue
+  }
+  dict set fixes $at [list $master $cells]
+  puts [format "eco_hold: %s at %.2f ps, setup %.1f ps: %d %s at %s, predicted hold %.1f ps" \
+    $name $slack $setup $cells $master $at [expr {$slack + $cells * $fast}]]
 }
 
-global_route -start_incremental
 set hold_libs [get_lib_cells HB*xp67_ASAP7_75t_L]
 unset_dont_use $hold_libs
 set added 0
@@ -162,6 +174,11 @@ set_dont_use $hold_libs
 puts "eco_hold: $added delay cells on [dict size $fixes] endpoints"
 
 set changed [legalise_changed]
+if {![llength $changed]} {
+  puts "eco_hold: no cell added or resized"
+  write_db ${result}.odb
+  exit
+}
 lassign [remove_touched_wires $changed] touched removed
 puts "eco_hold: [llength $changed] new cells, $touched nets touched, $removed wires removed"
 remove_nearby_wires $changed

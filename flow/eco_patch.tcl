@@ -3,6 +3,7 @@ source flow/load.tcl
 source flow/reroute.tcl
 source flow/reroute_pins.tcl
 source flow/reroute_stubs.tcl
+source flow/hold_place.tcl
 set result $::env(ECO_RESULT)
 set prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco"}]
 set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
@@ -544,11 +545,32 @@ for {set round 0} {$round < 6} {incr round} {
 }
 
 # hold endpoints of the patch in both modes, each given delay cells for its miss plus the margin,
-# at 15 ps a cell and at most four. Scan mode is checked too, since the new flops sit in the chains.
+# at 15 ps a cell and at most four, on the pin of its hold path that flow/hold_place.tcl chooses:
+# the endpoint where its functional setup covers the cells' slow-corner delay (the median over up
+# to 200 such cells in the design, on placement parasitics) with patch_margin left, else a gate
+# input on the short path. Scan mode is checked too, since the new flops sit in the chains.
 # Paths outside the patch whose hold it changes are read and mended after the route
 # (flow/eco_hold.tcl).
 set hold_cell [lindex [get_lib_cells HB4xp67_ASAP7_75t_L] 0]
+set hold_cell_delays {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "HB4xp67_ASAP7_75t_L"} continue
+  set in [get_pins [$inst getName]/A]
+  set out [get_pins [$inst getName]/Y]
+  if {[catch {
+    set delay [tcl::mathfunc::max {*}[lmap edge {rise fall} {
+      expr {[get_property $out arrival_max_$edge] - [get_property $in arrival_max_$edge]}}]]
+  }]} continue
+  lappend hold_cell_delays $delay
+  if {[llength $hold_cell_delays] >= 200} break
+}
+if {![llength $hold_cell_delays]} {
+  error "eco: no HB4xp67 cell in the design to time"
+}
+set hold_cell_slow [lindex [lsort -real $hold_cell_delays] [expr {[llength $hold_cell_delays] / 2}]]
+puts [format "eco: a delay cell takes %.1f ps at the slow corner (the median of %d in the design)" $hold_cell_slow [llength $hold_cell_delays]]
 set hold_loads {}
+set hold_needs {}
 foreach mode {func scan} {
   if {$mode eq "scan"} {
     read_sdc constraints/wbp_scan.sdc
@@ -558,11 +580,12 @@ foreach mode {func scan} {
   set count 0
   foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max $hold_margin] {
     if {[llength [patch_drivers $path_end]]} {
-      set pin [get_full_name [$path_end pin]]
+      set endpoint [get_full_name [$path_end pin]]
       set slack [sta::time_sta_ui [$path_end slack]]
       set cells [expr {min(4, max(1, int(ceil(($hold_margin - $slack) / 15.0))))}]
-      if {![dict exists $hold_loads $pin] || [dict get $hold_loads $pin] < $cells} {
-        dict set hold_loads $pin $cells
+      puts [format "eco: %s at %.1f ps of hold in %s mode: %d delay cells" $endpoint $slack $mode $cells]
+      if {![dict exists $hold_needs $endpoint] || [dict get $hold_needs $endpoint] < $cells} {
+        dict set hold_needs $endpoint $cells
       }
       incr count
     }
@@ -570,6 +593,22 @@ foreach mode {func scan} {
   puts "eco: $count hold endpoints of the patch in $mode mode"
 }
 read_sdc constraints/wbp_func.sdc
+
+# each endpoint's cells go where flow/hold_place.tcl finds functional setup for them, along its
+# functional hold path; the path search comes after the loops above, since a new search frees the
+# path ends of the one before it
+estimate_parasitics -placement
+dict for {endpoint cells} $hold_needs {
+  set pin [hold_cell_pin $endpoint $cells $hold_cell_slow $patch_margin]
+  if {$pin eq ""} {
+    puts "eco: $endpoint: no pin of its hold path has setup for $cells delay cells"
+    continue
+  }
+  puts "eco: $endpoint: $cells delay cells at $pin"
+  if {![dict exists $hold_loads $pin] || [dict get $hold_loads $pin] < $cells} {
+    dict set hold_loads $pin $cells
+  }
+}
 
 # slew and capacitance 20% inside their limits, on the nets of the patch alone. Over the whole
 # design it found 34 slew and 7 capacitance misses on run 12's patched database, on the new nets

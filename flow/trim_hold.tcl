@@ -282,13 +282,90 @@ report_worst_slews "after the slew repair"
 # driver, registers among them, at the place that repeater_place finds; where the loads over the
 # target all lie near the driver, the driver is stepped up a size. The loads are read again after
 # each round, and the closing setup and hold repairs below time the repeaters' delay.
+# A clock gate steps up through the RVT sizes that the tree's own sizing uses (the LVT families
+# above hold no clock gate). A driver at its largest size whose loads over the target lie near it
+# gets a copy of itself on the same inputs, placed at the centre of the half of its loads that lies
+# away from it, and that half moves to the copy: a clock gate at ICGx5 whose leaf buffers lie
+# within 25 um of it can read over the target on its load alone.
 set clock_slew_target 50.0
 set clock_wire_reach 25.0
 set clock_repeater BUFx12f_ASAP7_75t_L
 set dbu [$block getDbUnitsPerMicron]
+set clock_gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+
+proc clock_driver_larger {master} {
+  global clock_gate_sizes
+  set position [lsearch -exact $clock_gate_sizes $master]
+  if {$position >= 0} {
+    return [expr {$position < [llength $clock_gate_sizes] - 1 ? [lindex $clock_gate_sizes [expr {$position + 1}]] : ""}]
+  }
+  return [larger_size $master]
+}
+
+# the copy of a clock driver for the half of its loads away from it, halved along the longer side
+# of the loads' box; returns the copy's name, or "" where the driver has fewer than two loads
+proc split_clock_driver {cell} {
+  global clock_net_type
+  set block [ord::get_db_block]
+  set driver [sta::sta_to_db_inst $cell]
+  set cell_name [$driver getName]
+  set output NULL
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  set loads [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] < 2} {
+    return ""
+  }
+  set xs [lmap load $loads {lindex [pin_center $load] 0}]
+  set ys [lmap load $loads {lindex [pin_center $load] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed [lmap load $loads {list [lindex [pin_center $load] $axis] $load}]
+  set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+  set half [expr {[llength $sorted] / 2}]
+  lassign [pin_center $output] x0 y0
+  set groups {}
+  foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign [pin_center $load] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set cx [expr {$sum_x / [llength $group]}]
+    set cy [expr {$sum_y / [llength $group]}]
+    lappend groups [list [expr {abs($cx - $x0) + abs($cy - $y0)}] $cx $cy $group]
+  }
+  lassign [lindex [lsort -real -decreasing -index 0 $groups] 0] - cx cy group
+  set name ${cell_name}_slew_copy
+  set copy [odb::dbInst_create $block [$driver getMaster] $name]
+  $copy setLocation $cx $cy
+  $copy setPlacementStatus PLACED
+  foreach iterm $inputs {
+    [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+  }
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType $clock_net_type
+  [$copy findITerm [[$output getMTerm] getName]] connect $net
+  foreach load $group {
+    $load disconnect
+    $load connect $net
+  }
+  puts [format "trim: %s copied as %s for %d of its %d loads, at (%.1f, %.1f)" $cell_name $name \
+    [llength $group] [llength $loads] [expr {double($cx) / [$block getDbUnitsPerMicron]}] [expr {double($cy) / [$block getDbUnitsPerMicron]}]]
+  return $name
+}
 
 set clock_repeated {}
 set clock_stepped {}
+set clock_copied {}
 for {set round 0} {$round < 6} {incr round} {
   set misses [clock_slew_loads $clock_slew_target]
   set acted 0
@@ -330,9 +407,21 @@ for {set round 0} {$round < 6} {incr round} {
       continue
     }
     set cell [get_cells -of_objects [get_pins $driver]]
-    set master [larger_size [get_property $cell ref_name]]
+    set master [clock_driver_larger [get_property $cell ref_name]]
     if {$master eq ""} {
-      puts "trim: $driver drives clock pins over $clock_slew_target ps and has no larger size"
+      set cell_name [[sta::sta_to_db_inst $cell] getName]
+      if {[dict exists $clock_copied $cell_name]} {
+        puts "trim: $driver drives clock pins over $clock_slew_target ps, has no larger size and has a copy"
+        continue
+      }
+      set copy [split_clock_driver $cell]
+      if {$copy eq ""} {
+        puts "trim: $driver drives clock pins over $clock_slew_target ps, has no larger size and one load"
+        continue
+      }
+      dict set clock_copied $cell_name $copy
+      dict set clock_copied $copy $cell_name
+      incr acted
       continue
     }
     replace_cell $cell $master
@@ -351,7 +440,7 @@ foreach entry $left {
     puts [format "trim: clock pin %s still over the target at %.1f ps" [lindex $load 0] [lindex $load 1]]
   }
 }
-puts "trim: clock slew: [dict size $clock_repeated] repeaters, [dict size $clock_stepped] drivers stepped up, [llength $left] nets still over the target"
+puts "trim: clock slew: [dict size $clock_repeated] repeaters, [dict size $clock_stepped] drivers stepped up, [expr {[dict size $clock_copied] / 2}] drivers copied, [llength $left] nets still over the target"
 
 # last setup and hold misses
 # The two-corner reading of this session differs from sign-off's, one corner at a time, by up to
