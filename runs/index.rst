@@ -67,6 +67,9 @@ E7   e166df6   ECO 2 on E7's eco1   -43.6      -1.769      -15.6      0         
 26   02398d0   base sign-off        +8.8       0           +5.1       0         0      n/a
 26e  4dd6c59   ECO 1 on run 26      +8.8       0           +5.1       0         0      n/a
 26e  4dd6c59   ECO 2 on 26e's eco1  +7.6       0           +5.1       0         0      n/a
+27   b696f92   base sign-off        +5.7       0           +5.0       0         0      n/a
+27e  b696f92   ECO 1 on run 27      +5.7       0           +5.1       0         0      n/a
+27e  b696f92   ECO 2 on 27e's eco1  +3.0       0           +5.1       0         0      n/a
 ===  ========  ===================  =========  ==========  =========  ========  =====  =========
 
 Run 1 used the parent of 51b3e7a with the same flow. Records: run 1 (first placement), run 2 (credit and status paths), run 4
@@ -170,3 +173,9 @@ release 1.3's base built again from the flow of commit 02398d0 in a work
 tree of that commit and signed off (every recorded figure equal to run
 21's), and run 26e takes both ECOs of commit 4dd6c59 through the ECO
 stage on it, from one ``make release-ecos RECORD=1``.
+Record 27 (runs/27_main_signoff.rst): runs 27 and 27e, main's flow (the
+trunk) from the RTL through ``make signoff RECORD=1`` with the
+last-violation and ECO stages of commit b696f92 (the stages before the
+last-violation stage ran as ``make trim`` of commit 82fb7be, whose inputs
+to them are the same): the base SIGNOFF OPEN on the power goal alone,
+the area goal met, and both ECO revisions on it.

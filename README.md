@@ -9,87 +9,39 @@ the codewords to 16 flash dies under per-die credits. It is one flat block
 in ASAP7 with 16 SRAM macros, timed at the slow corner (SS, 0.63 V, 100 C)
 with a core clock of 888 ps (1.125 GHz).
 
-Release 1.4 is the commit that brings this README and its section of
-the release note doc/release.rst. It takes both ECOs through the ECO stage
-again after a mend of ECO 1 (design review row E1-7): a forwarded line's
-dropped directory write now clears the older fields of its line in the
-ACTIVE page's slots, where a late copy left there before the forward had
-outlived it and gone out with the page's next write-back. Both revisions
-start from release 1.3's base, the flow of commit 02398d0 with OpenROAD's
-tree builder, which `make release-ecos` builds in a work tree of that
-commit (this commit's own flow builds the trunk, which has no signed-off
-base). Run 26 is that base, built from the RTL into an empty folder by
-`make trim` in the work tree, then signed off again by `make release-ecos
-RECORD=1`, which found the base up to date and ran the ECO chain of
-commit 4dd6c59 (whose flow, scripts and RTL this commit keeps) on it as
-run 26e (record runs/26_forward_clear.rst). The run's machine was shut
-down while eco2's release-bar run was still going, so that run has no
-verdict and the make did not reach its end; eco1's release bars ended
-SIGNOFF FAIL on the goals alone (29 passed).
+This commit's flow is main's own: the trunk clock tree
+(flow/clock_trunk.tcl), the hold cell recovery at global route and the
+stages on the routed database, taken by `make signoff RECORD=1` from the
+RTL into an empty build folder as run 27 (base) and run 27e (both ECO
+revisions), record runs/27_main_signoff.rst. The stages up to the
+port-clock stage ran as `make trim` of commit 82fb7be, whose inputs to
+them equal this commit's; the last-violation stage and everything after
+it ran with this commit's flow.
 
-| revision | sign-off verdict | open |
+| revision | sign-off verdict (run 27 / 27e) | open |
 |---|---|---|
-| base (run 26, the flow of commit 02398d0) | **SIGNOFF PASS**, 28 passed (lock not applicable: no locked set beside the work tree); every recorded figure equals run 21's | none of the sign-off command; the project's base checks were not run again (run 21's stand for the same flow) |
-| eco1 (run 26e) | **SIGNOFF OPEN**, 28 passed | the two locked goals, pending (184.38 mW, 11,327 um2); 127 cells added, none moved or resized |
-| eco2 (both ECOs, run 26e) | **SIGNOFF OPEN**, 28 passed | the two locked goals, pending (184.42 mW, 11,347 um2); 120 cells added and 2 removed, none moved or resized |
+| base | **SIGNOFF OPEN**, every check but the goal `power_mw` (183.15 mW against at most 182.0, pending); `cell_area_um2` met (10,844 um2 against at most 10,900) | the power goal |
+| eco1 | sign-off run with `--record`: SIGNOFF FAIL, 28 passed, failed only on the goals check: `power_mw` 183.19 mW (pending) and the stale area row (`cell_area_um2` 10,862 um2, met); its run with the row removed had not ended when this was written | the power goal |
+| eco2 (both ECOs) | **SIGNOFF OPEN**, 28 passed, every check but `power_mw` (183.22 mW, pending); `cell_area_um2` met (10,882 um2) | the power goal |
 
-Release 1.3 (run 21, record runs/20_release_run.rst) is one `make
-signoff RECORD=1` from a clean checkout of commit 02398d0: 4 hours 44
-minutes, exit 0, SIGNOFF PASS for the base (27 passed) and for both ECO
-revisions of its day (28 passed each), which run 26e replaces. Its
-routed database equals, byte for byte, run 15's and run 20's at every
-stage that they share. The stages on the routed database route
-incrementally (the nets of the changed cells, of the cells within 0.3 um
-of them, and the nets cut on a pin at a gcell line), and every timing
-session on the routed database reads the extracted wires before the
-constraints, so the hand-off timing reports read what sign-off reads in
-the functional mode.
+The base's sign-off run with `--record` ended SIGNOFF FAIL on the goals
+check alone (27 passed), since the pending list still carried the area
+goal that the run met; the sign-off configuration run again on the same
+build with that row removed ended SIGNOFF OPEN, 28 passed, open only the
+power goal. `make signoff` also runs the release bars, which fail while
+the power goal is open. In run 27 it ended with status 1: eco2's ECO
+stage was killed for memory while three sign-off runs shared the
+machine, and was run again by hand with the same targets (record 27).
 
-Release 2.0 (main's own flow, not released) recovers power and area in
-the clock tree and the hold repair. Its locked goals, `power_mw` at most
-182.0 and `cell_area_um2` at most 10,900 for every revision, stand in
-signoff/pending with run 21's figures (184.3 mW, 11,309 um2). Since
-release 1.3's commit, main has changed the scan-mode constraints (every
-register is now clocked in scan mode in the flow's own sessions, checked
-by `make clock-coverage`), gives each hold cell at the global-route stage
-the smallest delay cell that keeps the margin (record
-runs/24_hold_recovery.rst), builds the trunk of trial T5 as its default
-clock tree (commit 427171b; `CLOCK_TREE=builder` keeps release 1.3's
-tree), and gives the last-violation stage a clock-path slew step on the
-extracted wires, for the clock-pin slew on which run 24c failed
-sign-off. Run 25 (record runs/25_trunk_run.rst) is `make signoff
-RECORD=1` from a clean clone of commit 427171b with the locked set beside
-it. It routed the trunk from the RTL with no violation and went through
-the repair stage's two rounds and the port-clock stage, and was in the
-last-violation stage 5 hours 34 minutes after its start (on a machine
-slower than run 21's) when it was stopped at its session's end, so it has no sign-off figures. On its
-detailed-routed database the registers sit 369.0 ps from the clock port
-on average at the slow corner (run 21: 462.7 ps; target at most 350),
-behind 3,434 clock buffers (3,391; at most 2,000) and 4,814 hold cells
-(8,839; at most 3,000). Its extracted trunk reads 65 to 92 ps of slew on
-the root and first-level wires, since the trunk was derived for
-double-width wires and its rule now doubles the spacing only, and the
-new slew step left eight clock gate outputs whose leaves read up to
-62.6 ps at the slow corner.
+Release 1.4 (runs 26 and 26e, record runs/26_forward_clear.rst) stays
+the delivered set: its base is release 1.3's, built from the flow of
+commit 02398d0 with OpenROAD's tree builder and signed off (SIGNOFF PASS,
+28 passed), and its two ECO revisions are SIGNOFF OPEN on the then
+pending goals (184.38 mW and 11,327 um2 for eco1, 184.42 mW and 11,347
+um2 for eco2). `make release-ecos` rebuilds it; doc/release.rst holds
+the release history.
 
-Run 24c, the builder's tree with the hold cell recovery (commit 40e67db,
-from run 21's placed database), reached a routed and filled base of
-11,099 um2 and 184.21 mW, setup +5.61 ps and hold +5.41 ps; its sign-off
-run ends SIGNOFF FAIL, 27 passed with the lock, failed on one register's
-clock-pin slew (66.9 ps against 60), goals open. No run of main's flow
-has passed sign-off yet, so release 1.3's figures below (run 21, commit
-02398d0) are the signed-off state, and `make signoff` on main is
-expected to end with the release bars failing on the two pending goals.
-
-Release 1.3's first base (runs 19 and 19e, commit 847b644) was signed off
-from run 15's repair stage, taken over by signature, not from a clean
-checkout. Releases 1.1 and 1.2 (runs 17 and 17e) signed off the base and
-both ECOs with the project's clock-slew script failing at 67.0 ps on the
-tree repeater `wire9050`. Release 1.0 (run 13) left the base at -26.9 ps
-of setup at 47 endpoints. Trial T4 (runs/T4_region_tree.rst) planned a
-clock tree by region and was not taken into the flow.
-
-![run 21's layout: cell density in 2 um tiles, macros grey; store macros along the north edge with the intake above their channels, read-back macros south-west, staging on the east edge](runs/layout_final.png)
+![run 27's final layout: cell density in tiles, macros grey](runs/layout_final.png)
 
 ## Targets and results
 
@@ -98,37 +50,37 @@ runs/signoff.csv and a record of each run that decided something).
 
 | target | required | measured | source |
 |---|---|---|---|
-| throughput, sustained workload and whole pages | at most 1,072 cycles a page | 1,072 in both streams | bench, run 21 |
+| throughput, sustained workload and whole pages | at most 1,072 cycles a page | 1,072 in both streams | bench, run 27 |
 | core clock, placed, slow corner | 888 ps, worst slack no worse than -44 ps at placement | worst +12.4 ps, total 0 | run 13 |
-| core clock, signed off | 888 ps with extracted parasitics, all corners | setup +8.8 ps at the slow corner (`lane[1].u_bch_lane.out_first` to `state[306]`), TNS 0 (run 19: +8.1 ps; run 15: -67.1 ps) | run 21 |
-| hold | met at every corner | +5.1 ps (fast corner, `u_store.write_line[13]` to `u_intake.line_data[77]/SI`; run 19: +4.6 ps) | run 21 |
+| core clock, signed off | 888 ps with extracted parasitics, all corners | setup +5.7 ps at the slow corner (`u_slot_tracker.state[1][1]` to `u_slot_tracker.queue_page[27]`), TNS 0 (release 1.3's base, run 21: +8.8 ps) | run 27 |
+| hold | met at every corner | +5.0 ps (fast corner; +12.6 ps at the slow corner, `in_addr[14]` to `u_intake.line_addr[14]`) | run 27 |
 | cells | about 48,000 | 57,997 after synthesis (LANES = 2) | run 13 |
 | outline | fixed at RTL freeze, at most 65,556 um2 | 65,556 um2 (280.368 x 233.820 um) | run 13 |
 | utilization | 46% at the start | 46.01% at the floorplan | run 13 |
-| SLVT cells | at most 25% | 170 of 72,196 cells (0.24%), logic cells of the setup repairs | run 21 |
-| scan chains | at most 500 flops each | 26 chains of 80 to 454 flops, all shifted on the final netlist | run 21 |
-| keep-out, pin sides, macro rows | as the floorplan section states | floorplan check passes on the final database | run 21 |
-| routing, DRC, LVS | clean | no router marker; drc and lvs pass | run 21 |
-| static IR drop | at most 3% a rail | 2.03% (14.2 mV) at 184.3 mW, 2.16 mW of it leakage | run 21 |
-| slew | Liberty limits (320 ps) | no pin over; worst 288.6 ps (fast corner, `_099826_/B`) and 281.2 ps (slow corner, `_096989_/A`); the fast corner's is outside the 12% margin (281.6 ps) that the port-clock stage keeps for ECO reroutes (run 19: 317.4 ps) | run 21 |
-| clock-path slew | at most 60 ps | 36.3 ps at sign-off (typical corner); the project's script, at every corner and mode: 52.8 ps at the slow corner on `wire9044/A` behind the clock port and 42.4 ps at the fast one (run 17: 67.0 ps on `wire9050/A`) | run 21 |
-| port registers | within 44.4 ps of the mean arrival | 0 of 1,810 over, worst 27.1 ps at sign-off; the clock-tree report, without derates, 26.9 ps (slow corner) and 27.6 ps (fast) after the mean (run 15: 7 over, up to 118.7 ps) | run 21 |
-| mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | run 21 |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | run 21 |
+| SLVT cells | at most 25% | 284 of 69,180 cells (0.41%), logic cells of the setup repairs | run 27 |
+| scan chains | at most 500 flops each | 26 chains of 80 to 454 flops, all shifted on the final netlist | run 27 |
+| keep-out, pin sides, macro rows | as the floorplan section states | floorplan check passes on the final database | run 27 |
+| routing, DRC, LVS | clean | no router marker; drc and lvs pass | run 27 |
+| static IR drop | at most 3% a rail | 1.90% (13.3 mV, VDD) at 183.15 mW, 2.16 mW of it leakage | run 27 |
+| slew | Liberty limits (320 ps) | no pin over; worst 276.3 ps (slow corner, `u_store.store_rd_data[493]/D`) and 271.3 ps (fast corner, `_099826_/B`), inside the 12% margin (281.6 ps) that the stages keep for ECO reroutes | run 27 |
+| clock-path slew | at most 60 ps (the SDC's clock-path limit) | 30.9 ps at sign-off (typical corner); the project's script, at every corner and mode: 59.1 ps at the slow corner on `u_store.u_write_gate.u_icg_split_5_slew_copy/CLK`, a clock gate's input, and 44.8 ps at the fast one on `clock_trunk_63/A`; 0 of 18,760 clock pins over | run 27 |
+| port registers | within 44.4 ps of the mean arrival | 0 of 1,810 over, worst 31.4 ps at sign-off (slow corner, `u_readback.spare_data[41]`) | run 27 |
+| mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | run 27 |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | run 27 |
 
-The project's clock-tree report (`make clock-tree-report`) on run 21's
-final layout, without OCV derates:
+The project's clock-tree report (`make clock-tree-report`) on run 27's
+final layout (the trunk), without OCV derates:
 
 | figure | slow corner | fast corner |
 |---|---|---|
-| register insertion delay, mean | 462.7 ps | 274.4 ps |
-| register insertion delay, minimum to maximum | 435.9 to 489.6 ps | 258.9 to 302.0 ps |
-| register spread | 53.8 ps (run 15: 147.6 ps) | 43.1 ps (run 15: 113.2 ps) |
-| macro insertion delay, mean (spread) | 427.3 ps (37.7 ps) | 254.1 ps (31.8 ps) |
-| stages from the clock port | 14 to 22 | 14 to 22 |
-| tree cells | 3,391 buffers and 122 clock gates | the same |
-| port registers over 44.4 ps from the mean | 0, worst 26.9 ps | 0, worst 27.6 ps |
-| worst setup path at the corner, uncommon clock delay (launch, capture) | 315.4 and 272.3 ps | 103.7 and 99.8 ps |
+| register insertion delay, mean | 395.0 ps (run 21, builder's tree: 462.7 ps) | 247.5 ps (run 21: 274.4 ps) |
+| register insertion delay, minimum to maximum | 361.8 to 446.2 ps | 223.2 to 281.1 ps |
+| register spread | 84.4 ps | 57.9 ps |
+| macro insertion delay, mean (spread) | 362.0 ps (46.7 ps) | 228.9 ps (23.3 ps) |
+| stages from the clock port | 10 to 15 | 10 to 15 |
+| tree cells | 3,442 buffers (2,512 of them the leaf balance's BUFx2) and 207 clock gates | the same |
+| port registers over 44.4 ps from the mean | 0, worst 29.9 ps | 0, worst 24.0 ps before the mean |
+| worst setup path at the corner, uncommon clock delay (launch, capture) | 231.9 and 178.2 ps | 227.9 and 220.0 ps |
 
 The cell count is 20% over the plan's estimate. The two BCH lanes take
 about 17,400 cells each, most of them the XOR trees of the parity update,
@@ -136,34 +88,31 @@ and no logic was added or removed to reach a figure.
 
 ## Revisions
 
-Both revisions of run 26e (record runs/26_forward_clear.rst), each on its
+Both revisions of run 27e (record runs/27_main_signoff.rst), each on its
 own routed database, with the figures of its sign-off run and of the
 project's cell report.
 
 | target | required | eco1 | eco2 (both ECOs) |
 |---|---|---|---|
-| start database | base, then eco1 | run 26's base, routed | run 26e's eco1, routed |
-| bench on the patched RTL | every run passes | 16 of 16 (all twelve runs, the new forward test in run late) | 16 of 16 (all twelve runs) |
-| equivalence to the patched RTL | proved | equiv and rtl pass | equiv and rtl pass |
-| cells added | at most 150 | 127 | 120 (2 removed) |
-| cells moved or resized | at most 1% | 0 | 0 |
-| nets rerouted | as few as the route allows | 1,144 (run 21e: 1,032) | 432 (run 21e: 406) |
-| macros, grid, clock tree, placement | unchanged | frozen passes (9 except names, the new flops) | frozen passes |
-| setup, slow corner | met | +8.8 ps | +7.6 ps (`u_output.credit[49]`, through ECO 2's cells; run 21e: +6.2 ps) |
-| hold | met | +5.1 ps | +5.1 ps (run 21e: +4.5 ps) |
+| start database | base, then eco1 | run 27's base, routed | run 27e's eco1, routed |
+| equivalence to the patched RTL, bench on it | proved, every run passes | equiv, rtl and bench pass in sign-off | equiv, rtl and bench pass in sign-off |
+| cells added | at most 150 | 129 | 120 (2 removed) |
+| cells moved or resized | at most 1% | 0 | 6 resized (0.01%), the setup sizing on the routed revision |
+| nets rerouted | as few as the route allows | 1,088 | 456 |
+| macros, grid, clock tree, placement | unchanged | frozen passes | frozen passes |
+| setup, slow corner | met | +5.7 ps (`u_slot_tracker.state[1][1]` to `queue_page[27]`, the base's path) | +3.0 ps (`u_output.read_pointer[0]` to `u_output.credit[125]`; -18.6 ps on the routed revision before its setup sizing) |
+| hold | met | +5.1 ps | +5.1 ps |
 | slew | Liberty limits (320 ps) | no pin over (electrical passes) | no pin over (electrical passes) |
-| static IR drop | at most 3% a rail | 2.03% (14.2 mV) at 184.4 mW | 2.03% (14.2 mV) at 184.4 mW |
-| scan shift through every chain of the final netlist | pass | pass (26 chains, 80 to 461 flops) | pass (26 chains, 80 to 470 flops) |
-| four-state reset, on the patched RTL (no netlist read) | pass | pass | pass |
-| sign-off verdict | SIGNOFF PASS | **SIGNOFF OPEN**, 28 passed | **SIGNOFF OPEN**, 28 passed |
+| static IR drop | at most 3% a rail | 1.90% (13.3 mV) at 183.19 mW | 1.90% (13.3 mV) at 183.22 mW |
+| cell area (goal, at most 10,900 um2) | met | 10,862 um2 | 10,882 um2 |
+| sign-off verdict | SIGNOFF PASS | FAIL on the stale area row and the pending power goal (see above) | **SIGNOFF OPEN**, 28 passed |
 
-The ECO stage routes again the patch's nets, the nets of the cells
-within 0.3 um of it and the few nets whose kept wire ends on their own
-pin at a gcell line, where DRT-1231 comes from (record 18), and then gives
-delay cells to any endpoint that the patch leaves under 5 ps of hold,
-timed one corner a session. The generated `[frozen]` except list names
-only the start gates that a patch removes and the new flops, so the
-frozen check judges every moved cell.
+ECO 1's gate in front of `in_ready` sits on a path from the intake's
+held page that the trunk launches about 100 ps later than it captures
+`in_ready`. The patch's hold endpoint there takes its two delay cells on
+ECO 1's own gate input, where its setup allows them, and the routed
+revision's setup misses under 5 ps get their cells sized before its
+delay cells (the ECO stage, flow/eco_hold.tcl and flow/hold_place.tcl).
 
 ## RTL freeze
 
@@ -254,90 +203,62 @@ Closed:
   `u_output.credit[98]` 17 ps better than sign-off); the rebuild now sets
   the platform's figures and stops if they are missing
 
-Closed since release 1.3 (main, not yet in a whole `make signoff`):
+Closed since release 1.3, in main's flow (run 27 is its whole `make
+signoff`, record runs/27_main_signoff.rst):
 
 - every register is clocked in scan mode in the flow's own sessions and
   the hand-off SDC (`make clock-coverage`, 0 of 11,442 clock pins without
-  an arrival on run 21's layout; 8,480 with the old constraint)
-- the last-violation stage repairs slew to the 12% margin, and a routed
-  base or ECO revision is timed one corner a session and given delay cells
-  for any endpoint under 5 ps of hold. Run 23 (run 21's port-clock
-  database through these stages of commit f1c4bf3, filled and signed
-  off, not a clean-checkout run): SIGNOFF OPEN, 28 passed, lock and record
-  passing, open only the two pending goals; setup +8.83 ps, hold +5.42
-  ps, worst slew 281.2 ps (slow) and 258.3 ps (fast), port registers
-  within 27.1 ps. Its release-bar run had not ended when this was
-  written. On run 21's eco1 the new ECO stage gives eco2 +5.12 ps of hold
-  (run 21e: +4.48 ps), 121 cells added, 424 nets rerouted (not signed off)
+  an arrival in either mode at either corner on run 27's layout; 8,480
+  with the old constraint on run 21's)
+- the trunk as the default tree (flow/clock_trunk.tcl; `CLOCK_TREE=builder`
+  keeps release 1.3's tree), with the hold cell recovery at global route
+  (flow/hold_recover.tcl, record 24) and the trunk's rule of doubled
+  spacing, which routes with no violation (M2 to M7 are rect-only
+  layers). Run 27's registers sit 395.0 ps from the clock port on average
+  at the slow corner (run 21: 462.7 ps), and its base's cells take
+  10,844 um2 (run 21: 11,309)
+- the goal `cell_area_um2` (at most 10,900) is met by the base in run 27
+  (10,844 um2) and its pending row is gone
+- the last-violation stage repairs slew to the 12% margin and clock-path
+  slew on the extracted wires: a repeater for far clock loads, a size up
+  for a driver (clock gates through ICGx1 to ICGx5), and for a driver at
+  its largest size a copy on the same inputs that takes the half of its
+  loads away from it (eight clock gates in run 27). The project's
+  clock-slew script then reads no clock pin over 60 ps at any corner or
+  mode (worst 59.1 ps, slow corner, the input of a copied gate), and
+  sign-off's clocks and electrical checks pass
+- a routed base or ECO revision is timed one corner a session; its setup
+  misses under 5 ps get their cells sized, and each endpoint under 5 ps of
+  hold gets delay cells on the pin of its hold path nearest the endpoint
+  whose setup covers them (flow/hold_place.tcl), as the ECO stage's own
+  hold cells for the patch do. ECO 1's hold endpoint `in_ready`, whose
+  input path from the intake's held page has little setup on the trunk,
+  takes its two delay cells on ECO 1's own gate input
 - record 22: run 21's hold cells and clock power by cause
-- hold cell recovery at the global-route stage (flow/hold_recover.tcl,
-  record 24): each hold cell takes the smallest HB cell that keeps the
-  stage's 10 ps margin, or goes, and the hold repair of both modes runs
-  again. From run 21's placement with the builder's tree (run 24c, commit
-  40e67db) the stage ends with 7,933 hold cells (621 um2) against run
-  21's 8,516 (869 um2), 11,028 um2 of cells against 11,275, setup +0.6 ps
-  and hold +5.0 ps on the global route; with the trunk (run 24d) 4,498
-  hold cells and 10,752 um2. Run 24c's final database has 8,622 hold
-  cells (692 um2, run 21: 8,839 and 902 um2) and 11,099 um2 of cells,
-  since the first repair round on the extracted base puts back 629 cells
-- the trunk's rule: M2 to M7 are rect-only layers, and the double-width
-  trunk wires left 222 Rect Only violations after detailed routing
-  (trial T5f, run 24d); the rule now doubles the spacing only (commit
-  c05ad0b), and run 24g's detailed route of the trunk ended with no
-  violation (10,790 um2 and 4,830 hold cells at global route, balance
-  target 405.6 ps); run 25's detailed route of the same trunk, from the
-  RTL, ended with no violation too, and its repair stage's two rounds
-  routed clean
-- the trunk is the default tree (commit 427171b): on run 25's
-  detailed-routed database the project's clock-tree report reads the
-  registers 369.0 ps from the port on average at the slow corner (run
-  21: 462.7 ps), 8 to 13 stages (14 to 22), and the hold census counts
-  4,814 hold cells of 383.6 um2 (run 21's final database: 8,839 and
-  901.6 um2)
 
-Open (signoff/pending holds the two release 2.0 goals):
+Open (signoff/pending holds the release 2.0 power goal):
 
-- `power_mw` 184.3 against at most 182.0 and `cell_area_um2` 11,309
-  against at most 10,900 (run 21; run 23 the same; run 24c 184.21 mW and
-  11,099 um2, not signed off)
-- release 2.0's clock targets, measured on run 25's detailed-routed
-  trunk (record 25) before the repairs on the routed database: insertion
-  369.0 ps against at most 350 ps, 3,434 clock buffers against at most
-  2,000 (2,519 of them the leaf balance's BUFx2 stages, which pad the
-  leaves to the 405.6 ps target of the slowest), 4,814 hold cells against
-  at most 3,000 (767 of the functional endpoints that need them are input
-  registers whose input delay is set against the clock port), and clock
-  power not yet measured by sign-off on the trunk (target 20% under run
-  21's 11.48 mW). Attempts so far: trial T4's region tree, the trunk
-  (T5, runs 24d and 24g, run 25), delay-cell balance chains (run 24e,
-  165 of 2,603 balance cells saved) and the hold cell recovery (record
-  24); the port registers' worst arrival on the trunk, 43.4 ps after the
+- `power_mw`: 183.15 mW for run 27's base against at most 182.0 (10.30
+  mW of it in the clock network; run 21: 184.3 mW, 11.48 mW), pending for
+  every revision
+- release 2.0's clock targets, on run 27's final layout: insertion 395.0
+  ps against at most 350 ps, 3,442 clock buffers against at most 2,000
+  (2,512 of them the leaf balance's BUFx2 stages), hold cells not counted
+  in run 27 (run 25's detailed-routed trunk: 4,814 against at most
+  3,000), and clock power 10.30 mW against 20% under run 21's 11.48 mW
+  (at most 9.18 mW). The port registers' worst arrival, 29.9 ps after the
   mean of 44.4 allowed, leaves little room to shorten the balance
-- the trunk's slew on the extracted wires (record 25): the trunk was
-  derived for double-width wires, and with the spacing-only rule its
-  root and first-level wires of 117 to 127 um read 65 to 92 ps at the
-  slow corner in run 25, and taps that drive clock gate copies 30 to 52
-  um away up to 98.6 ps. The port-clock stage gave 13 trunk nets one
-  repeater each, so the levels' branches no longer match. The fix that
+- the clock-path slew holds by 0.9 ps at the slow corner (59.1 ps at
+  `u_store.u_write_gate.u_icg_split_5_slew_copy/CLK` against 60): the
+  copies load the nets that feed them, and the stage reads the copied
+  nets on the extraction from before its changes, so it does not see
+  that load; an ECO reroute near those gates can take the margin
+- the trunk's levels: the port-clock stage gives single trunk nets a
+  repeater each, so the levels' branches no longer match; the fix that
   review row CR-3 names, a repeater on every wire of a level alike, built
-  at the tree stage, and a leaf driver between a tap and far gate copies,
-  are not built
-- the ECO revisions have not run on a base with the hold recovery
-- run 24c fails sign-off's clocks check and the project's clock-slew
-  script: the port-clock stage found no leaf within 25 um for the port
-  register `u_intake.line_data[341]`, which stayed behind `wire9050` at
-  the end of a 66.6 um wire (69.6 ps at the slow corner, 66.9 ps in
-  sign-off at the typical corner); run 21 had moved it onto a nearby leaf.
-  Commit 427171b adds a clock-path slew step to the last-violation stage
-  on the extracted wires (repeaters for far loads, drivers a size up);
-  in run 25 it mended 5 of 13 nets and left 8 clock gate outputs, already
-  the largest gate, whose near leaves read 50.2 to 62.6 ps at the slow
-  corner (the project's script's limit is 60 ps)
-- no whole `make signoff` has ended on main since release 1.3: run 25
-  (commit 427171b) was stopped at its session's end in the last-violation stage,
-  and on its machine the flow took 5 hours 25 minutes to reach that
-  stage; `make signoff` now runs the release bars, which fail while the
-  two goals are pending
+  at the tree stage, is not built
+- run 27's base release-bar run was stopped to free memory for eco2 and
+  has no verdict; with the power goal open it cannot pass
 - the lock check was not applicable in run 21's sign-off runs (no locked
   set beside the clean clone); it passed in runs 20 and 23
 - a stream of whole pages keeps the page period only at short read
@@ -376,7 +297,7 @@ four-state reset check, and the scan shift simulation.
 | `make model` | the Murphi models (needs the Debian package rumur) |
 | `make model-test` | the reference model's self-test |
 | `make fourstate` | four-state reset simulation in Icarus |
-| `make signoff` | the whole flow to the routed base, then the base's fill, views, timing reports, sign-off run, release bars and project checks beside both ECOs with their sign-off runs and release bars, then the eco2 hand-off; 4 hours 44 minutes from a clean checkout (run 21; run 25, on a slower machine, had not ended after 5 hours 34 minutes; `RECORD=1` writes runs/signoff.csv). Two at once do not fit in 47 GB of memory |
+| `make signoff` | the whole flow to the routed base, then the base's fill, views, timing reports, sign-off run, release bars and project checks beside both ECOs with their sign-off runs and release bars, then the eco2 hand-off; run 27 routed the base in 3 hours 21 minutes from an empty folder and its ECO chain, with eco2 run again after its patch session was killed for memory, ended 2 hours 32 minutes later (`RECORD=1` writes runs/signoff.csv). Two at once do not fit in 47 GB of memory, and in run 27 three sign-off runs beside eco2's patch session did not either |
 | `make handoff` | the base's hand-off views and reports in build/handoff/base |
 | `make handoff-excerpts HANDOFF_DIR=... EXCERPT_OUT=...` | each clock's worst setup and hold paths from a hand-off's reports, the IR report's head and the file sizes, for runs/ |
 | `make eco-signoff` | ECO 1 on the routed base and ECO 2 on eco1's routed database (started as soon as that is written), each patched, routed, filled, reported against the cell limits, signed off with its own configuration and checked by the scan shift simulation of its netlist and the four-state simulation of its patched RTL (`RECORD=1` records each under its name; `ECO_BASE=` names another build of the base, `CLOCK_TREE=builder` for a base of the builder's tree) |
