@@ -40,6 +40,7 @@ time         step
 03:44        eco1's release-bar run stopped, and eco1's sign-off
              configuration started again with the area row removed;
              eco2's sign-off run (``--record``) had ended SIGNOFF OPEN
+04:37        eco1's run again ends SIGNOFF OPEN, 29 passed
 ===========  ================================================================
 
 Base (run 27)
@@ -123,7 +124,8 @@ verdict        FAIL, 28 passed, goals only: the   SIGNOFF OPEN, 28 passed, open:
 =============  =================================  ==================================
 
 eco1's sign-off run read the pending list before its area row was
-removed; its run again with the row removed had started when this record
-was written and had no verdict. eco2's release-bar run had no verdict
+removed; its sign-off configuration run again on the same build with the
+row removed ended SIGNOFF OPEN, 29 passed (the record check compared
+against the figures of the first run), open only ``power_mw``. eco2's release-bar run had no verdict
 either, and eco2's hand-off views were written but its hand-off copy was
 not made, since ``make eco-handoff`` ran while eco2 was being rebuilt.

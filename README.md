@@ -21,7 +21,7 @@ it ran with this commit's flow.
 | revision | sign-off verdict (run 27 / 27e) | open |
 |---|---|---|
 | base | **SIGNOFF OPEN**, every check but the goal `power_mw` (183.15 mW against at most 182.0, pending); `cell_area_um2` met (10,844 um2 against at most 10,900) | the power goal |
-| eco1 | sign-off run with `--record`: SIGNOFF FAIL, 28 passed, failed only on the goals check: `power_mw` 183.19 mW (pending) and the stale area row (`cell_area_um2` 10,862 um2, met); its run with the row removed had not ended when this was written | the power goal |
+| eco1 | **SIGNOFF OPEN**, 29 passed (record compared), every check but `power_mw` (183.19 mW, pending); `cell_area_um2` met (10,862 um2). Its run with `--record` had ended SIGNOFF FAIL on the goals check alone, under the stale area row | the power goal |
 | eco2 (both ECOs) | **SIGNOFF OPEN**, 28 passed, every check but `power_mw` (183.22 mW, pending); `cell_area_um2` met (10,882 um2) | the power goal |
 
 The base's sign-off run with `--record` ended SIGNOFF FAIL on the goals
@@ -105,7 +105,7 @@ project's cell report.
 | slew | Liberty limits (320 ps) | no pin over (electrical passes) | no pin over (electrical passes) |
 | static IR drop | at most 3% a rail | 1.90% (13.3 mV) at 183.19 mW | 1.90% (13.3 mV) at 183.22 mW |
 | cell area (goal, at most 10,900 um2) | met | 10,862 um2 | 10,882 um2 |
-| sign-off verdict | SIGNOFF PASS | FAIL on the stale area row and the pending power goal (see above) | **SIGNOFF OPEN**, 28 passed |
+| sign-off verdict | SIGNOFF PASS | **SIGNOFF OPEN**, 29 passed (run again without the area row) | **SIGNOFF OPEN**, 28 passed |
 
 ECO 1's gate in front of `in_ready` sits on a path from the intake's
 held page that the trunk launches about 100 ps later than it captures
