@@ -248,8 +248,11 @@ lane works on the line's codeword with the codeword's read-back present
 and has not yet fetched the line's queue entry, and a codeword is released
 to a die only when its credits cover all 67 beats. The timing models
 differ on paths through the patched logic, such as the per-die credit
-flags that feed the output's clock gate in ``eco2``. The base is signed
-off (run 26, SIGNOFF PASS); ``eco2`` (run 26e) is not signed off
-(SIGNOFF OPEN) while release 2.0's two locked goals, power and cell area,
-are pending; the README's revision table gives the figures and what
-stays open.
+flags that feed the output's clock gate in ``eco2``. The base (run 26)
+was signed off against release 1.3's limits (SIGNOFF PASS). Against
+release 2.0's locked goals, it and ``eco2`` (run 26e) miss cell area
+(11,309 and 11,347 um2 against at most 10,900) and power (184.34 and
+184.42 mW against at most 182.0, pending); the cell-area goal is not on
+the pending list, so their sign-off runs against the current limits
+would fail the goals check (they have not been run again). The release
+notes, section Release 1.4, give their figures.

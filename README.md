@@ -35,11 +35,16 @@ machine, and was run again by hand with the same targets (record 27).
 
 Release 1.4 (runs 26 and 26e, record runs/26_forward_clear.rst) stays
 the delivered set: its base is release 1.3's, built from the flow of
-commit 02398d0 with OpenROAD's tree builder and signed off (SIGNOFF PASS,
-28 passed), and its two ECO revisions are SIGNOFF OPEN on the then
-pending goals (184.38 mW and 11,327 um2 for eco1, 184.42 mW and 11,347
-um2 for eco2). `make release-ecos` rebuilds it; doc/release.rst holds
-the release history.
+commit 02398d0 with OpenROAD's tree builder, and its ECO revisions are
+run 26e's. The base (run 26) was signed off against release 1.3's limits
+(SIGNOFF PASS). Against release 2.0's locked goals, the base, eco1 and
+eco2 miss cell area (11,309, 11,327 and 11,347 um2 against at most
+10,900) and power (184.34, 184.38 and 184.42 mW against at most 182.0,
+pending); the cell-area goal is not on the pending list, so their
+sign-off runs against the current limits would fail the goals check
+(they have not been run again). The release notes (doc/release.rst),
+section Release 1.4, give their figures; the tables here are run 27's
+and 27e's. `make release-ecos` rebuilds the set.
 
 ![run 27's final layout: cell density in tiles, macros grey](runs/layout_final.png)
 
@@ -151,10 +156,11 @@ Closed:
 - the release run: run 21, one `make signoff RECORD=1` from a clean
   checkout of commit 02398d0 into an empty build folder, 4 hours 44 minutes, exit
   0 (record runs/20_release_run.rst has its timeline)
-- the base signed off: run 21's sign-off run ends SIGNOFF PASS (27
-  passed), recorded as wbp in runs/signoff.csv: setup +8.8 ps, hold
-  +5.1 ps, no port register over 44.4 ps from the mean (worst 27.1 ps),
-  clock-pin slew 36.3 ps at the typical corner, IR drop 2.03%
+- release 1.3's base against release 1.3's limits: run 21's sign-off
+  run ends SIGNOFF PASS (27 passed): setup +8.8 ps, hold +5.1 ps, no
+  port register over 44.4 ps from the mean (worst 27.1 ps), clock-pin
+  slew 36.3 ps at the typical corner, IR drop 2.03% (its status against
+  release 2.0's goals is the delivered set's, stated above)
 - one timing picture: every session on the routed database reads the
   SPEF before the SDC, so the hand-off timing reports read sign-off's
   slack (run 21: base +8.83 ps and +5.12 ps, eco2 +6.17 ps and +4.48 ps, in both), every mode and corner positive (record
@@ -183,11 +189,12 @@ Closed:
   bench's test forward over a late copy, which fails on the RTL before
   the mend (12 errors, the next write-back carrying the older copy) and
   passes after it
-- ECO 1 on run 26's base (run 26e): every check of its sign-off run
-  passes but the goals (SIGNOFF OPEN, 28 passed, recorded as wbp-eco1);
-  127 cells added, none moved or resized, setup +8.8 ps and hold +5.1 ps
-- ECO 2 on run 26e's eco1: likewise (SIGNOFF OPEN, 28 passed, recorded as
-  wbp-eco2); 120 cells added and 2 removed, none moved or resized, setup
+- ECO 1 on run 26's base (run 26e): 127 cells added, none moved or
+  resized, setup +8.8 ps and hold +5.1 ps; every check of its sign-off
+  run but the goals passed (its status against release 2.0's goals is
+  stated above)
+- ECO 2 on run 26e's eco1: likewise; 120 cells added and 2 removed, none
+  moved or resized, setup
   +7.6 ps (`u_output.credit[49]`, through ECO 2's cells; run 21e: +6.2
   ps) and hold +5.1 ps (run 21e: +4.5 ps); the eco2 hand-off views and
   timing reports were written beside its sign-off run
@@ -238,6 +245,8 @@ signoff`, record runs/27_main_signoff.rst):
 
 Open (signoff/pending holds the release 2.0 power goal):
 
+- the delivered set, release 1.4, misses the cell-area goal as well as
+  the power goal (its figures and status at the top of this file)
 - `power_mw`: 183.15 mW for run 27's base against at most 182.0 (10.30
   mW of it in the clock network; run 21: 184.3 mW, 11.48 mW), pending for
   every revision
